@@ -1,0 +1,158 @@
+Coleraine-RXEQ design review
+============================
+
+The first plan of the block was reviewed by engineers who had no part in it,
+working from the requirements and the plan alone. They worked concrete cases
+through it and recomputed its budgets. The plan was then fixed, and the
+specification carries each fix. A second review of the plan added the cases
+R2-1 to R2-6. Each row names the bench run or flow run that covers it. The
+bench runs are described in the testbench plan.
+
+Figures that the review recomputed and found sound: a core of about 1,850 by
+1,140 um at 56% utilization with 585,355 um2 of macros, gaps of 183 um
+(south) and 363 um (north), the pin counts of each edge, the SRAM read path
+at the slow corner, the static drop of the Metal1 rails, one accumulator pass
+a cycle at three to five units, and the replica loop at five units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With the main tap at 8, switching range and feedback set when the
+       frame-start sample enters folds the last four symbols of the old frame
+       in the new range and rebuilds them with the wrong set.
+     - high
+     - The frame-start flag travels with the samples and is applied at the
+       decision of y(k0 + 4), the frame's first decided symbol.
+     - bench runs ``boundary`` and ``vectors``
+   * - DR-2
+     - A confirming header one cycle before a frame start cannot load eight
+       taps through port B in time, and sending would compete for port B.
+     - high
+     - Active and pending replica sets, the pending set loaded at the frame
+       start and swapped by the delayed flag; a nine-word send buffer, so
+       port B serves only the replica.
+     - bench runs ``profiles`` (leads 1 to 20) and ``messages``
+   * - DR-3
+     - Lanes reading a working set that updates during a symbol give some taps
+       a different update delay, and gaps move it, so no symbol-level model
+       can be bit-exact.
+     - high
+     - Ring of three snapshots, symbol k reads the snapshot of symbol k - 3;
+       ``LMS_DELAY`` = 3 at every setting.
+     - bench runs ``vectors`` and ``vectors`` with gaps and stalls
+   * - DR-4
+     - A history cleared to zeros and always shifted by eight scales every set
+       issued in the first 16,384 symbols by n/256.
+     - medium
+     - Entry count and division through a reciprocal table until 256 entries
+       exist; entries are never read before they are written.
+     - bench run ``workload`` (sent sets against the mean of the entries)
+   * - DR-5
+     - After a core reset alone the block took version 0 as zeros, or re-sent
+       from an SRAM that holds unknown data.
+     - high
+     - The far end's set is unknown after reset; the block issues an all-zero
+       set past the reported version and holds its updates until that set
+       or a later own version is confirmed.
+     - bench run ``startup``; gate-level runs from random SRAM contents
+   * - DR-6
+     - A core reset after completion but before ``reg_ack`` made the core
+       serve the same request again, and the next read returned the previous
+       value.
+     - high
+     - ``reg_ack`` in ``reg_clk`` set by the synchronized completion; the core
+       serves only while the synchronized acknowledge is low; the read-data
+       hold register has no reset; reset minimum of 160 ns.
+     - bench run ``resets``
+   * - DR-7
+     - Register-port inputs timed against ``clk`` with a 10 ns budget on
+       ``reg_clk`` gave a setup of about -10.5 ns, or no bound at all.
+     - medium
+     - A ``reg_clk`` rank at the pins, and bounded crossings into ``clk``
+       with a written reason.
+     - slow-corner timing from the register inputs; sign-off checks
+       ``constrained`` and ``sdc``
+   * - DR-8
+     - A profile change during a message either delays the new message past
+       the limit or produces a twelve-word message with one ``tap_last``.
+     - high
+     - The next word after the one in progress closes the old message; the
+       far end discards messages that are not nine words.
+     - bench run ``messages``; Murphi message model
+   * - DR-9
+     - Spare groups on a 140 um grid gave 2.2 to 2.8% of cell area and left
+       sites up to 285 um from a group.
+     - high
+     - Groups region by region at 120 um or less, three flops a group, about
+       110 groups.
+     - spare script on the placed and final layouts
+   * - DR-10
+     - The lane adder tree, accumulator and a carry-propagate add do not fit
+       one cycle at the slow corner.
+     - medium
+     - Carry-save accumulator; the carry-propagate add is in the slicer's
+       cycle.
+     - placed slow-corner timing from the lane product registers
+   * - DR-11
+     - A 60 um history channel is half full before any arithmetic and has one
+       exit for 372 pins.
+     - medium
+     - A 100 um channel, shared tie cells, and the channel budgeted in the
+       floorplan.
+     - placement density of the channel rows; trial global route overflow
+   * - DR-12
+     - A last-sent register that updates two cycles after the header makes
+       the late change depend on header lead; with seven versions unconfirmed
+       a profile change has no version number.
+     - medium
+     - The late-change net is the newest issued version, set the cycle after
+       the header; a full window re-sends the newest version and counts it.
+     - bench run ``messages`` (window full); Murphi message model
+   * - R2-1
+     - A header accepted just after a frame's first sample replaced that
+       frame's fields before its delayed flag applied them, so a whole frame
+       was sliced in the wrong range.
+     - high
+     - A frame rank copies the header fields when the frame's first sample is
+       accepted, and the delayed flag applies the rank.
+     - bench run ``profiles`` (header just after the first sample)
+   * - R2-2
+     - A profile change during start-up replaced the start-up version, which
+       was then never confirmed, so adaptation stayed held.
+     - high
+     - Adaptation starts on confirmation of the start-up set or any later own
+       version.
+     - bench run ``startup``
+   * - R2-3
+     - A message fully received before a core reset could confirm the new
+       all-zero set by its number.
+     - high
+     - The block waits for the second header after reset before it numbers
+       the start-up set.
+     - bench run ``startup``; Murphi message model
+   * - R2-4
+     - Closing a cut message at its ninth word sent a tap of the new version
+       as the old message's b_8, a whole but corrupt set.
+     - high
+     - A holding register keeps the old b_8 for a closing ninth word.
+     - bench run ``messages`` (cut at each word); Murphi pipeline model
+   * - R2-5
+     - At three units a single committed copy taken at the first pass mixed
+       two symbols' updates, so the delay was 2 for some taps.
+     - high
+     - The ring of three snapshots of DR-3.
+     - bench run ``vectors`` with gaps
+   * - R2-6
+     - Nothing said when a new set is issued while the profile stays the
+       same.
+     - medium
+     - A new version is issued when the newest is confirmed and the history
+       has a new entry since it was issued.
+     - bench run ``workload``; Murphi message model

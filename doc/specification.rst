@@ -1,0 +1,543 @@
+Coleraine-RXEQ specification
+============================
+
+Coleraine-RXEQ is the receive equalizer of one carrier of a microwave
+backhaul modem. The far-end transmitter sends Tomlinson-Harashima precoded
+QAM. The block equalizes the received samples with a fractionally spaced
+feed-forward equalizer, slices them modulo the range of the current
+adaptive-modulation profile, rebuilds the transmitted sequence with a replica
+of the far-end precoder, and estimates the feedback set that the far end
+should precode with. That estimate is averaged over a long history and sent
+back to the far end over the tap message port, version by version, until a
+frame header confirms it. The modem places two instances of the block, one
+for each carrier.
+
+The block is one flat hardened level, ``rxeq``, on IHP SG13G2. It contains
+ten SRAM macros and is closed at 137.5 MHz at the slow corner.
+
+The ports and registers are specified in the Coleraine-RXEQ interface
+specification, which is the reference for verification. This document gives
+the function, the arithmetic, the timing and the physical plan. The Python
+reference model (``model/rxeq_model.py``) implements the arithmetic of the
+section on the symbol-level model bit-exactly.
+
+Rates and sizes
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core clock ``clk``
+     - 137.5 MHz (7.272 ns)
+   * - Register port clock ``reg_clk``
+     - 50 MHz (20 ns), asynchronous to ``clk``
+   * - Scan shift
+     - 25 MHz (40 ns) on both clock ports
+   * - Samples
+     - complex, 12-bit I and Q, two per symbol
+   * - Feed-forward equalizer
+     - 20 complex taps, T/2 spaced
+   * - Feedback set
+     - 8 complex taps
+   * - Multiply-accumulate units, ``MAC_UNITS``
+     - 3, 4 or 5 (package ``rxeq_pkg``)
+   * - Cycles per symbol, ``SYMBOL_CYCLES``
+     - ceil(20 / ``MAC_UNITS``): 7, 5 or 4
+   * - Symbol rate
+     - 19.6, 27.5 or 34.4 Mbaud
+   * - Profiles
+     - 2 to 10 bits per symbol (4- to 1024-QAM)
+   * - Decision delay, ``REF_TAP`` / 2
+     - 4 symbols (``REF_TAP`` = 8)
+   * - Adaptation delay, ``LMS_DELAY``
+     - 3 symbols
+
+The value of ``MAC_UNITS`` is chosen after the first synthesis as the setting
+whose placed cell count comes nearest 32,000. The counts at each setting are
+recorded in the run records.
+
+Profiles and the decision grid
+------------------------------
+
+A profile of b bits per symbol has 2^mI levels in the I dimension and 2^mQ
+levels in the Q dimension, with mI = ceil(b/2) and mQ = floor(b/2). Odd
+values of b give rectangular constellations (32-QAM is 8 by 4). The modem's
+gain control keeps the decision distance constant, so the decision grid is
+the same for every profile. In grid units the symbol values of a dimension
+with m bits are the odd integers from -(2^m - 1) to 2^m - 1, and the modulo
+interval is [-2^m, 2^m). A profile change alters only m.
+
+Profile codes are the value of b (2 to 10) on ``hdr_mod``. Other codes are
+invalid.
+
+Fixed-point formats
+-------------------
+
+Qa.f denotes a two's-complement number with a bits left of the binary point
+(the sign included) and f bits right of it. Every quantity below is given per
+component, I and Q alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Notes
+   * - sample r
+     - Q7.5, 12 bits
+     - 32 LSBs per grid unit
+   * - FFE tap c
+     - Q3.13, 16 bits
+     - bits [23:8] of the tap's 24-bit accumulator
+   * - FFE accumulator
+     - 24 bits, LSB 2^-21
+     - saturating
+   * - lane product r c
+     - 28 bits, LSB 2^-18
+     -
+   * - FFE sum
+     - 34 bits, LSB 2^-18
+     - cannot overflow
+   * - equalizer output y
+     - Q8.8, 16 bits
+     - sum shifted right by 10 (floor), saturated
+   * - folded output and soft decision
+     - Q8.8, 16 bits
+     - within [-2^m, 2^m)
+   * - symbol index s
+     - m bits, sign-extended to 5
+     - decision a = 2s + 1
+   * - extended decision v
+     - integer, 10 bits
+     - odd
+   * - precoder output x
+     - Q8.8, 16 bits
+     - within [-2^m, 2^m)
+   * - feedback tap b, b'
+     - Q3.13, 16 bits
+     - b' is bits [23:8] of a 24-bit accumulator
+   * - error e
+     - exact, LSB 2^-8
+     - only its sign bits are used
+   * - tap history entry
+     - two Q3.13 words, I in [31:16], Q in [15:0]
+     -
+   * - running sum
+     - 24 bits per component
+     -
+   * - average
+     - Q3.13
+     - saturated
+
+Here "floor" is the arithmetic right shift, and sat16(z) limits z to
+[-32768, 32767]. wrap_m(z), for a Q8.8 value z, keeps the low m + 9 bits of z
+and sign-extends them, which folds z into [-2^m, 2^m).
+
+Symbol-level model
+------------------
+
+Symbols are numbered k = 0, 1, 2 ... from the first symbol accepted after a
+core reset. Symbol k consists of the samples r(2k) and r(2k+1), accepted in
+that order. The newest sample of a symbol is therefore its second sample.
+To keep the equations in the usual form, the samples are indexed here so that
+n(k) = 2k + 1 is the index of symbol k's second sample, and r(n) = 0 for
+every n < 0. Complex products are ordinary complex products and conj() is the
+complex conjugate.
+
+Feed-forward equalizer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The FFE forms, with the tap set C(k) that symbol k uses::
+
+    acc(k) = sum over i = 0..19 of c_i(k) * r(n(k) - i)
+    y(k)   = sat16(floor(acc(k) / 2^10))
+
+Tap i = 0 multiplies the newest sample. ``REF_TAP`` = 8 is the reference tap.
+After a core reset c_8 = 1.0 (8192 in I, 0 in Q) and every other tap is zero,
+so y(k) starts as r(n(k) - 8), the second sample of symbol k - 4. The
+decision for y(k) is therefore the decision for the symbol that the far end
+sent four symbols before symbol k.
+
+Slicer
+~~~~~~
+
+With the range (mI, mQ) that applies to symbol k, each component is folded
+and decided::
+
+    f(k) = wrap_m(y(k))             soft decision
+    s(k) = floor(f(k) / 2^9)        symbol index, -2^(m-1) .. 2^(m-1) - 1
+    a(k) = 2 s(k) + 1               decision in grid units
+    v(k) = (y(k) - f(k)) / 2^8 + a(k)
+
+v(k) is the extended decision: the decision plus the modulo offset that the
+fold removed. The decision port carries s(k) as ``dec_sym`` and f(k) as
+``dec_soft``.
+
+Precoder replica
+~~~~~~~~~~~~~~~~
+
+The far end precodes with the feedback set B = b_1 .. b_8 that it applies::
+
+    p(k) = sum over j = 1..8 of b_j * x(k - j)         (exact, LSB 2^-21)
+    x(k) = wrap_m(a(k) * 2^8 - floor(p(k) / 2^13))
+
+The replica computes the same x(k) from v(k) in place of a(k), which gives
+the same result because v(k) and a(k) differ by a multiple of 2^(m+1).
+x(k) = 0 for k < 0. The replica uses the set and the range that the far end
+used for that symbol, which the frame structure determines (section on
+frames). When every decision is right, the replica's x(k) equals the far
+end's bit for bit.
+
+Feedback estimator
+~~~~~~~~~~~~~~~~~~
+
+The estimator holds its own feedback estimate B'(k) and forms the error::
+
+    q(k) = sum over j = 1..8 of b'_j(k) * x(k - j)     (exact, LSB 2^-21)
+    e(k) = y(k) - x(k) - floor(q(k) / 2^13)             (LSB 2^-8)
+
+The sign of each component, sr and si, is +1 for a value of zero or more and
+-1 otherwise.
+
+Sign-error updates
+~~~~~~~~~~~~~~~~~~
+
+Both sets adapt from the signs of e(k). Each tap has a 24-bit accumulator
+whose top 16 bits are the tap. With g = sr + j si::
+
+    FFE:      A_i <- satacc(A_i - shift(g * conj(R_i), 8 - MU_FFE))
+    feedback: A'_j <- satacc(A'_j + shift(g * conj(X_j), 5 - MU_FB))
+
+R_i is r(n(k) - i) as a 12-bit integer and X_j is x(k - j) as a 16-bit
+integer. shift(z, s) is z * 2^s for s >= 0 and floor(z / 2^-s) for s < 0,
+applied per component. satacc() limits each component to the 24-bit range.
+MU_FFE and MU_FB are 4-bit fields of the CONTROL register (the interface
+specification). The step of the FFE is 2^-(MU_FFE + 8) and that of the
+feedback estimate is 2^-(MU_FB + 8), both relative to the data.
+
+A symbol is adapting if the block was in the ADAPTING state (section on the
+tap handoff) when the symbol's first sample was accepted. The flag travels
+with the symbol, so the first adapting symbol is the first symbol of the
+frame whose header started adaptation. The updates of symbol k are applied
+only if it is adapting and the field's enable is set in CONTROL. A symbol
+whose update is held leaves its set as it was.
+
+Adaptation delay
+~~~~~~~~~~~~~~~~
+
+Let W(k) be the working set after the update of symbol k, with W(k) equal to
+the reset set for k < 0. Symbol k uses the tap values of W(k - 3), both for
+the FFE (C(k)) and for the error filter (B'(k)). ``LMS_DELAY`` is 3 for every
+setting of ``MAC_UNITS``, with any gaps in the sample stream and any stalls at
+the decision port. The implementation keeps the top 16 bits of W in a ring of
+three snapshots, written after each symbol's update in symbol order. Symbol k
+reads the snapshot of symbol k - 3, and its own update overwrites that
+snapshot only after its last pass. A single committed copy taken at a
+symbol's first pass does not give a fixed delay: at three units a symbol's
+first pass starts while some taps already hold the next symbol's update.
+
+Tap history
+~~~~~~~~~~~
+
+Every 64th adapting symbol, counted from the start of adaptation, hands its B' (the top
+16 bits of each accumulator after that symbol's update) to the history. The
+history keeps the last 256 entries of each of the eight taps in one SRAM per
+tap, a running sum per component, and the entry count n (at most 256). A new
+entry is added to the sum, and once 256 entries exist the entry it overwrites
+is subtracted. The average of each component is::
+
+    R(n)   = floor((2^17 + n) / (2 n))          round(2^16 / n), 1 <= n <= 256
+    avg    = sat16(floor((sum * R(n) + 2^15) / 2^16))
+    avg    = 0 for n = 0
+
+R(256) is 256, so a full history averages as the sum shifted right by eight
+bits with rounding. The averages are recomputed after every entry and held in
+registers. They are recomputed within 40 cycles of an entry and replaced all
+at once, so a set quantized in that time uses the previous averages. No entry
+is read before it has been written, so the SRAMs need no
+clearing after power-up.
+
+Quantization
+~~~~~~~~~~~~
+
+A set issued for a profile of b bits per symbol is the average rounded to
+2^-(3 + b)::
+
+    k     = 10 - b
+    quant = sat16(floor((avg + 2^(k-1)) / 2^k) * 2^k)    for k > 0
+    quant = avg                                          for k = 0
+
+Fine steps are needed only by dense profiles, because the precoder's error
+from a tap step grows with the number of levels.
+
+Frames
+------
+
+``smp_sof`` marks the first sample of a frame, which must be the first sample
+of a symbol. A frame is at least 16 symbols long. The header of frame f
+carries the profile and the feedback version that the far end applies from
+frame f on. A header that is accepted in an earlier cycle than the frame's
+first sample applies to that frame. The least lead is therefore one cycle.
+
+When the first sample of a frame is accepted, the block copies the header
+fields held at that time into a frame rank: the frame's profile and the
+frame's version. Later headers change only the header register, so a header
+accepted after a frame's first sample applies from the next frame.
+
+The frame-start flag travels with the symbol through the FFE, so it leaves
+the FFE with y(k0 + 4), where k0 is the frame's first symbol. That output is
+the frame's first decided symbol. The delayed flag, in that cycle:
+
+- loads the range register from the frame's profile,
+- swaps the replica's pending set into its active set, if one was loaded,
+- may start the capture countdown, and
+- leaves on ``dec_sof`` with that decision.
+
+Symbols from y(k0 + 4) on are sliced with the new range and precoded with the
+new set. The x(k - j) of earlier symbols are kept as they were, exactly as
+the far end keeps them.
+
+The pending set is loaded from the version store through port B when the
+frame's first sample is accepted and the frame's version differs from the
+active version. The eight reads finish within 12 cycles, which is long
+before the delayed flag (at least 4 symbols and 16 cycles later). A frame's
+version that has not been written since the core reset is not loaded, the
+active set is kept, and the flag UNKNOWN_VERSION is set if the block is
+adapting. An invalid profile code in a header leaves the header's profile as
+it was and sets INVALID_PROFILE.
+
+Tap handoff protocol
+--------------------
+
+Messages
+~~~~~~~~
+
+A message is nine words on ``tap_data``: a version word, then the eight tap
+words b_1 to b_8. ``tap_last`` marks the ninth word. The version word holds
+the version in bits [2:0] and the profile code it was quantized for in bits
+[11:8], and zeros elsewhere. A tap word holds I in bits [31:16] and Q in bits
+[15:0]. The far end keeps a message only if ``tap_last`` comes with its ninth
+word, and discards any other word sequence that ends with ``tap_last``.
+
+Versions
+~~~~~~~~
+
+Versions are numbered modulo 8. The version store holds the words of version
+v at addresses 8v to 8v + 7. The newest issued version N is the one that the
+block sends. The applied version A is the version field of the last accepted
+header. The versions issued after A are unconfirmed. There are at most seven,
+so a new version never overwrites the one that the far end applies.
+
+A new version is issued:
+
+1. once after a core reset, as the start-up set (below),
+2. on a header whose profile differs from the header register's profile,
+   quantized for the new profile, and
+3. while adapting, when N is confirmed and the history has taken a new entry
+   since N was issued.
+
+In WAIT no header issues a version. After reset the header register holds
+profile 2, which is also the reset value of the range register.
+
+When seven versions are unconfirmed, a profile change issues no version. The
+block re-sends N instead, and counts the event in WINDOW_FULL_COUNT. Any
+version is valid under any profile, because both ends apply the stored words
+with the current range.
+
+Issue timing
+~~~~~~~~~~~~
+
+For a header accepted in cycle h that issues a version, the new version
+number is registered as N at h + 1. At h + 2 the quantized averages are
+loaded into the nine-word send buffer, and port A writes them to the version
+store in the following eight cycles. The version word is offered at h + 3 and
+the first tap word at h + 4 when ``tap_ready`` is high. A version issued by a
+history entry follows the same steps from the cycle in which the entry's
+averages are ready.
+
+Sending, re-sending and cuts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A word that is offered stays on ``tap_data`` until it is accepted. A header
+whose version field is not N requests a re-send of N, which starts a message
+of N unless one is already being sent. When a version is issued while a
+message of an older version is in flight, that message is cut: the next word
+offered after the word in progress carries ``tap_last``. If that closing word
+is the old message's ninth word, it carries the old tap b_8, which the block
+keeps in a holding register when the send buffer is refilled, so the far end
+receives a whole and correct message. Otherwise the closing word is zero and
+the far end discards the short message. The new message follows at once.
+With ``tap_ready`` high, its first tap word is offered within 8 cycles of the
+issuing header, and at h + 6 at the latest after a cut.
+
+Start-up after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The far end is not reset with the block, so after a core reset the block
+takes the far end's set as unknown. It holds both updates and the history,
+the replica starts from zeros, and nothing is sent until the second header
+after the reset has been accepted. The far end may have received a whole
+message before the reset and apply it at its next frame, and it reports that
+version in the header that precedes the frame. Waiting for the second header
+makes sure that the block numbers its first set past any such version.
+
+With R the version field of that second header, the block issues the
+all-zero start-up set as version R + 1 and sends it. Adaptation starts when a
+header reports the start-up version or any version issued after it. All of
+these are zero, because the history is empty until adaptation starts. A
+profile change before that issues another zero set, and the block still
+starts once the far end reports it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Updates and history
+     - Leaves on
+   * - WAIT
+     - held
+     - second header after reset: issue start-up set
+   * - STARTING
+     - held
+     - header reporting a version issued since reset
+   * - ADAPTING
+     - applied when enabled in CONTROL
+     - core reset
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Each
+is asserted asynchronously and released through a two-stage synchronizer in
+its own domain. ``test_mode`` bypasses both synchronizers. While a domain is
+in reset, including the two cycles of the release, no port of that domain
+accepts or offers a transfer: ``smp_ready``, ``hdr_ready``, ``dec_valid`` and
+``tap_valid`` are low, and ``reg_ack`` is low.
+
+Each reset must be held low for at least 160 ns, which is eight ``reg_clk``
+cycles and 22 ``clk`` cycles. That covers one round trip of the register
+handshake (about 105 ns) and the release synchronizers of both domains.
+
+A core reset alone clears every ``clk`` register except the register-port
+read-data hold register, which has no reset. The SRAM contents are kept but
+are never read before they are written again. The register domain keeps its
+state. An access whose completion had not reached ``reg_clk`` is served once
+after the core reset ends, on the reset state. An access whose ``reg_ack``
+was already set is not served again.
+
+A register reset alone clears the register domain. The ``clk`` side then
+sees the request fall and ends its part of the access. A write that the core
+had served before the reset stays written. Configuration and status
+registers are in the ``clk`` domain and keep their values.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 7.272 ns, ``reg_clk`` 20 ns, asynchronous
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk`` and ``reg_clk`` 40 ns, each chain on one clock
+
+Clock gates are ``sg13g2_slgcp_1`` cells in ``rxeq_clock_gate``, with the
+scan enable on the test input. The history, the capture, the handoff send
+buffer and the configuration registers are gated.
+
+The only crossings are in the register port. The request, write flag,
+address and write data are registered in ``reg_clk`` at the pins and held by
+the master while ``reg_req`` is high. The registered request is synchronized
+into ``clk``, and the held address and data cross into ``clk`` qualified by
+it, under a bounded delay. The completion flag crosses back through a
+synchronizer into ``reg_clk``. The read data is held in a ``clk`` register
+that is stable while ``reg_ack`` is being set, and is captured in ``reg_clk``
+in that cycle.
+
+Pipeline budget
+---------------
+
+Cycle t is the cycle in which a symbol's second sample is accepted. The
+schedule below is for four units; the other settings keep the same latency
+after t.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - t-3 to t
+     - passes over the 16 oldest taps
+   * - t+1 to t+2
+     - last pass with the newest sample, two product stages
+   * - t+3
+     - adder tree and carry-save accumulator give acc(k)
+   * - t+4
+     - carry-propagate add, fold, decision, extended decision
+   * - t+5
+     - replica x(k)
+   * - t+6
+     - error e(k) and its signs
+   * - t+7 to t+9
+     - updates, seven FFE taps and three feedback taps a cycle
+
+The LMS update is complete in the working set at t+9, three cycles inside
+the limit of 12 cycles from the symbol's last sample.
+
+The replica's recursion closes once per symbol. At five units a symbol lasts
+four cycles, and the loop holds a two-stage multiply by b_1, one add and the
+fold. The terms of b_2 to b_8 are summed ahead of the loop, in full
+precision.
+
+A profile-changing header accepted at cycle h gives its first re-sent tap
+word at h + 4, and at h + 6 after a cut (section on the tap handoff).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Count
+     - Use
+   * - Tap history
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 8
+     - one per feedback tap, one read and one write per entry
+   * - Version store
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 1
+     - port A writes versions, port B reads them
+   * - Capture
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 1
+     - one write per symbol while armed, reads through the registers
+
+The read data of every macro goes straight into a flip-flop, because the
+slow-corner clock-to-output of 5.1 to 5.4 ns leaves about 0.9 ns for the
+wire. ``A_DLY`` and ``B_DLY`` are tied high as the datasheet requires, and
+the BIST inputs are tied inactive. Port A never writes the address that port
+B reads in the same cycle, because the far end can report a version only
+after its whole message, which is sent after the version has been written.
+
+Capture
+-------
+
+The capture SRAM is a ring of 64-bit words, one per decided symbol: y(k) I
+in [63:48], y(k) Q in [47:32], x(k) I in [31:16] and x(k) Q in [15:0]. After
+reset it is armed. When the delayed frame-start flag changes the range or the
+active set, the capture writes 128 more symbols and then freezes until a
+write to CAPTURE_CONTROL re-arms it. A change during the 128 symbols does not
+restart the count.
