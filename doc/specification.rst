@@ -199,7 +199,8 @@ The estimator holds its own feedback estimate B'(k) and forms the error::
     e(k) = y(k) - x(k) - floor(q(k) / 2^13)             (LSB 2^-8)
 
 The sign of each component, sr and si, is +1 for a value of zero or more and
--1 otherwise.
+-1 otherwise. Every adapting symbol counts toward the history, whatever the
+enables in CONTROL.
 
 Sign-error updates
 ~~~~~~~~~~~~~~~~~~
@@ -219,8 +220,8 @@ feedback estimate is 2^-(MU_FB + 8), both relative to the data.
 
 A symbol is adapting if the block was in the ADAPTING state (section on the
 tap handoff) when the symbol's first sample was accepted. The flag travels
-with the symbol, so the first adapting symbol is the first symbol of the
-frame whose header started adaptation. The updates of symbol k are applied
+with the symbol, so a header that starts adaptation takes effect from the
+next symbol whose first sample is accepted. The updates of symbol k are applied
 only if it is adapting and the field's enable is set in CONTROL. A symbol
 whose update is held leaves its set as it was.
 
@@ -301,7 +302,7 @@ the far end keeps them.
 
 The pending set is loaded from the version store through port B when the
 frame's first sample is accepted and the frame's version differs from the
-active version. The eight reads finish within 12 cycles, which is long
+active version, or no set is active yet. The eight reads finish within 12 cycles, which is long
 before the delayed flag (at least 4 symbols and 16 cycles later). A frame's
 version that has not been written since the core reset is not loaded, the
 active set is kept, and the flag UNKNOWN_VERSION is set if the block is
@@ -335,8 +336,9 @@ A new version is issued:
 1. once after a core reset, as the start-up set (below),
 2. on a header whose profile differs from the header register's profile,
    quantized for the new profile, and
-3. while adapting, when N is confirmed and the history has taken a new entry
-   since N was issued.
+3. while adapting, as soon as N is confirmed and the history has taken a
+   new entry since N was issued. Such a version is quantized for the profile
+   in the header register.
 
 In WAIT no header issues a version. After reset the header register holds
 profile 2, which is also the reset value of the range register.
