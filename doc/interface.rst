@@ -393,12 +393,17 @@ Concurrent requests
      - the new version is sent
    * - A profile change with seven versions unconfirmed
      - N is re-sent and WINDOW_FULL_COUNT counts
+   * - A profile change in STARTING
+     - no version is issued; the start-up set is re-sent until reported
+   * - A version issued with the number of the active or pending set
+     - that set is stale and is loaded again at the next frame start
    * - A history entry and a profile-changing header in one cycle
      - one version is issued, quantized for the new profile from the
        averages held at h + 2
    * - Port A writes and port B reads of the version store in one cycle
-     - never the same address, because a version is reported only after its
-       message has been sent
+     - never the same address in one cycle, because port B reads each tap
+       ahead of any port A write of that tap (the specification's section on
+       memories)
    * - A capture write and a capture read in one cycle
      - the write goes first and the read follows in the next free cycle
    * - A register access and a core reset

@@ -302,8 +302,11 @@ the far end keeps them.
 
 The pending set is loaded from the version store through port B when the
 frame's first sample is accepted and the frame's version differs from the
-active version, or no set is active yet. The eight reads finish within 12 cycles, which is long
-before the delayed flag (at least 4 symbols and 16 cycles later). A frame's
+active version, no set is active yet, or the active set is stale. A set is
+stale when a version with its number has been issued since it was loaded,
+which can happen after the version numbers wrap. The same applies to a
+pending set between its load and the swap. The eight reads finish within 12
+cycles, which is long before the delayed flag (at least 4 symbols and 16 cycles later). A frame's
 version that has not been written since the core reset is not loaded, the
 active set is kept, and the flag UNKNOWN_VERSION is set if the block is
 adapting. An invalid profile code in a header leaves the header's profile as
@@ -334,8 +337,8 @@ so a new version never overwrites the one that the far end applies.
 A new version is issued:
 
 1. once after a core reset, as the start-up set (below),
-2. on a header whose profile differs from the header register's profile,
-   quantized for the new profile, and
+2. in ADAPTING, on a header whose profile differs from the header register's
+   profile, quantized for the new profile, and
 3. while adapting, as soon as N is confirmed and the history has taken a
    new entry since N was issued. Such a version is quantized for the profile
    in the header register.
@@ -371,8 +374,8 @@ is the old message's ninth word, it carries the old tap b_8, which the block
 keeps in a holding register when the send buffer is refilled, so the far end
 receives a whole and correct message. Otherwise the closing word is zero and
 the far end discards the short message. The new message follows at once.
-With ``tap_ready`` high, its first tap word is offered within 8 cycles of the
-issuing header, and at h + 6 at the latest after a cut.
+With ``tap_ready`` high from the header on, its first tap word is offered at
+h + 4, and at h + 6 at the latest after a cut.
 
 Start-up after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -387,10 +390,11 @@ makes sure that the block numbers its first set past any such version.
 
 With R the version field of that second header, the block issues the
 all-zero start-up set as version R + 1 and sends it. Adaptation starts when a
-header reports the start-up version or any version issued after it. All of
-these are zero, because the history is empty until adaptation starts. A
-profile change before that issues another zero set, and the block still
-starts once the far end reports it.
+header reports the start-up version or any version issued after it. No header
+issues a version in STARTING, so the start-up set stays the newest version
+and is re-sent until the far end reports it. A profile change in STARTING
+only updates the header register, which is safe because every set is zero
+until adaptation starts.
 
 .. list-table::
    :header-rows: 1
@@ -408,6 +412,78 @@ starts once the far end reports it.
      - applied when enabled in CONTROL
      - core reset
 
+Protocol model checking
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tap handoff is checked with two Murphi models, run by ``make model``
+with Rumur on four threads. A run fails on any error, on a cover that is
+never reached and on a verifier that runs longer than five minutes.
+
+The message model (``model/handoff_messages.m``) exchanges single words
+between the block and the far end through a one-word channel. The far end
+keeps a sequence of words only when ``tap_last`` comes with its ninth word,
+applies its newest whole message from the next header on and reports it in
+that header. The model starts at the release of a core reset with the far end
+in any state, including a half-received message, and allows one more core
+reset later. It covers sends, re-sends, cuts with both kinds of closing word,
+profile changes, the seven-version window with the WINDOW_FULL re-send, the
+start-up sequence and the issue rule for history entries.
+
+The pipeline model (``model/handoff_pipeline.m``) steps the handoff
+controller one ``clk`` cycle at a time from the ADAPTING state. It contains
+the issue pipeline, the send buffer and holding register, ``tap_ready``
+stalls, the header register, the frame rank, the port B load of the pending
+set and the swap at the delayed frame flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Checks
+   * - Messages
+     - the far end keeps no corrupt message, applies only sets the block
+       stored under that version and receives versions in issue order, a new
+       version never overwrites the applied one, headers report only versions
+       in the window, the far end can always reach the newest version and the
+       block can always reach ADAPTING
+   * - Pipeline
+     - an offered word is never withdrawn, the first tap word follows the
+       issuing header at h + 4 (h + 6 after a cut) with ``tap_ready`` high,
+       port A never writes the address that port B reads, the swapped-in set
+       equals the far end's set for the frame
+
+The models are bounded. The message model allows two profiles, seven profile
+changes and two history entries. The pipeline model allows two headers, two
+frame starts, two stall cycles and one history entry, and it has no core
+reset, no invalid profile code and no UNKNOWN_VERSION case. The averages are
+represented by one tag per issued version, so quantization is not checked.
+
+Rules found by the models
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The following rules are required by the models in addition to the sections
+above.
+
+- A header issues no version in STARTING. A cut message could otherwise
+  complete a message that a core reset left half received at the far end,
+  which would then keep a corrupt set. Every set is zero in STARTING, so no
+  set is lost.
+- When a version is issued with the number of the active set, that set is
+  marked stale, and the next frame start loads the pending set even though
+  the numbers are equal. The same applies to a pending set between its load
+  and the swap.
+- Port B reads tap j of the pending set in cycle s + 1 + j, where s is the
+  cycle in which the frame's first sample is accepted. A header accepted at
+  or after s can move the applied version past the frame's version, so the
+  window alone does not keep port A off the version that is being loaded.
+- A message of N is taken as being sent from the issuing header on. A
+  re-send request in that time starts no message, and no message starts
+  before the send buffer holds N.
+- The cut takes effect when N is registered. The holding register takes b_8
+  at a refill only while the buffer still holds the message in flight, so a
+  second issue during a pending cut leaves it unchanged.
+- The window is counted from the version field of the accepting header.
+
 Resets
 ------
 
@@ -422,14 +498,17 @@ Each reset must be held low for at least 160 ns, which is eight ``reg_clk``
 cycles and 22 ``clk`` cycles. That covers one round trip of the register
 handshake (about 105 ns) and the release synchronizers of both domains.
 
-A core reset alone clears every ``clk`` register except the register-port
-read-data hold register, which has no reset. The SRAM contents are kept but
+A core reset alone clears every ``clk`` register except data registers that
+are always written before they are read: the lane products, the accumulator
+outputs and the register-port read-data hold register. The SRAM contents are kept but
 are never read before they are written again. The register domain keeps its
 state. An access whose completion had not reached ``reg_clk`` is served once
 after the core reset ends, on the reset state. An access whose ``reg_ack``
 was already set is not served again.
 
-A register reset alone clears the register domain. The ``clk`` side then
+A register reset alone clears the register domain, except the held write
+flag, address and data, which have no reset so that the ``clk`` side never
+serves a mix of old and cleared bits. The ``clk`` side then
 sees the request fall and ends its part of the access. A write that the core
 had served before the reset stays written. Configuration and status
 registers are in the ``clk`` domain and keep their values.
@@ -501,8 +580,9 @@ four cycles, and the loop holds a two-stage multiply by b_1, one add and the
 fold. The terms of b_2 to b_8 are summed ahead of the loop, in full
 precision.
 
-A profile-changing header accepted at cycle h gives its first re-sent tap
-word at h + 4, and at h + 6 after a cut (section on the tap handoff).
+A profile-changing header accepted at cycle h gives the first tap word of the
+new set at h + 4, and at h + 6 after a cut (section on the tap handoff). The
+limit is 8 cycles.
 
 Memories
 --------
@@ -530,9 +610,13 @@ Memories
 The read data of every macro goes straight into a flip-flop, because the
 slow-corner clock-to-output of 5.1 to 5.4 ns leaves about 0.9 ns for the
 wire. ``A_DLY`` and ``B_DLY`` are tied high as the datasheet requires, and
-the BIST inputs are tied inactive. Port A never writes the address that port
-B reads in the same cycle, because the far end can report a version only
-after its whole message, which is sent after the version has been written.
+the BIST inputs are tied inactive. The two-port macro has no collision logic.
+Port A never writes the address that port B reads in the same cycle, because
+port B reads tap j of a frame's version in cycle s + 1 + j (s is the cycle in
+which the frame's first sample is accepted), ahead of any port A write of tap
+j of a version issued at s or later. The window alone does not guarantee it,
+because a header accepted at or after s can move the applied version past the
+frame's version.
 
 Capture
 -------

@@ -1,0 +1,300 @@
+Coleraine-RXEQ testbench
+========================
+
+The testbench ``rxeq_tb`` closes the loop around ``rxeq`` with a model of
+the far-end transmitter and checks every port against the Coleraine-RXEQ
+specification and the Coleraine-RXEQ interface specification. It is built by
+Verilator with ``--binary --timing`` and runs once for each entry of its
+plusargs list. A run passes when it ends with ``BENCH PASS``. The first failed
+check prints ``BENCH FAIL`` with the test name, the reason and the cycle, and
+ends the run.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/rxeq_tb_pkg.sv``
+     - the arithmetic of the specification (fold, quantization, precoder),
+       the random generator, the far-end log and the block-side state that
+       every part of the bench shares
+   * - ``tb/rxeq_far_end.sv``
+     - far-end transmitter, channel, header sender and tap message receiver
+   * - ``tb/rxeq_monitor.sv``
+     - checks of the sample, header, decision and tap message ports, and the
+       replica and capture model
+   * - ``tb/rxeq_reg_master.sv``
+     - four-phase register master with its handshake checks
+   * - ``tb/rxeq_tb.sv``
+     - clocks, resets, the block, and the tests
+
+The clocks run at ``+period_ns`` (default 7.272 ns) and 20 ns. The phase of
+``reg_clk`` is taken from ``+seed``, so runs with different seeds meet the
+crossings at different points. Reset edges are placed at least 1 ns away from
+the edges of both clocks, and the bench follows each reset through a
+two-stage synchronizer of its own to know the cycles in which the block may
+not transfer. The checks are armed three ``clk`` cycles into the first reset,
+so nothing is judged before the reset has acted. All randomness comes from an
+xorshift generator in the package seeded by ``+seed``, which gives the same
+stream in every simulator.
+
+Far end
+~~~~~~~
+
+The far end draws QAM symbols for the profile of each frame and precodes them
+with the set that it applies::
+
+    x(k) = wrap_m(a(k) * 2^8 - floor(p(k) / 2^13))
+
+It keeps only whole nine-word messages, those whose ``tap_last`` comes on the
+ninth word, and at each frame start applies the newest whole message it has.
+Its state (set, version, precoder history, channel memory) is kept across
+resets of the block. Frames are 32 to 64 symbols unless a test sets other
+lengths.
+
+A frame's plan (profile, version, set and header delivery) is fixed when its
+first symbol is generated, eight symbols ahead of the sample driver, because
+the channel has a precursor. The header reports the plan. It is delivered in
+one of these ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Delivery
+     - Header timing
+   * - background
+     - with the second sample of the frame's last symbol, no gap
+   * - exact lead
+     - the sample stream pauses 16 cycles, the header is accepted in cycle h
+       and the frame's first sample in cycle h + L, L = 1 to 20
+   * - same cycle
+     - with the previous frame's first sample, so it applies to this frame
+       only
+   * - after
+     - one or three cycles after the previous frame's first sample
+   * - none
+     - the frame keeps the previous frame's profile and version
+
+Tests can also inject headers outside the plan, for example to change the
+profile in the middle of a frame, to send an invalid code or to report an
+unknown version.
+
+The channel is T/2 spaced. Sample n is the sum of ``x(j)`` times the gain at
+offset ``n - 2j - 1`` half symbols, for offsets -3 to 7, then Gaussian noise
+is added, the value is rounded to Q7.5 and saturated to 12 bits. The main
+cursor sits on the second sample of each symbol. The closed-loop channel is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset (half symbols)
+     - -2
+     - -1
+     - 0
+     - 1
+     - 2
+     - 4
+     - 6
+   * - Gain
+     - 0.08 + 0.02j
+     - 0.5
+     - 1.0
+     - 0.5
+     - 0.25 - 0.1j
+     - -0.1 + 0.05j
+     - 0.05
+
+The noise is 0.02 grid units per component. The boundary test raises the
+precursor to 0.2 + 0.05j. With this channel the loop converges in about 800
+symbols when it starts in QPSK with MU_FFE = MU_FB = 2, continues in 16-QAM at
+the reset step, and is held at MU_FFE = MU_FB = 8 for the profiles above 64-QAM.
+
+Block-side model
+~~~~~~~~~~~~~~~~
+
+The monitor keeps what the block must hold, from the ports alone: the
+pairing of samples into symbols since the core reset, the header register,
+the frame rank, the range that applies to each decision, the handoff state,
+the versions issued since the reset and the words sent for each, the
+replica's active set and the capture triggers. Decision d is the decision for
+the symbol that the block accepted as symbol d - 4, which the far-end log maps
+to the symbol that was sent.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - no transfer on ``smp_ready``, ``hdr_ready``, ``dec_valid``,
+       ``tap_valid`` while the core is in reset or in the two cycles of its
+       release, ``hdr_ready`` high otherwise
+     - Resets, Frame header
+   * - ``reg_ack`` low while the register domain is in reset, rises only on a
+       request, stays high while ``reg_req`` is high, ``reg_rdata`` stable
+       while ``reg_ack`` is high
+     - Register port
+   * - decision and tap words held unchanged until accepted
+     - streaming handshake
+   * - decision of symbol k leaves no earlier than 5 cycles after its second
+       sample, one decision for every accepted symbol, in order
+     - Decisions
+   * - ``dec_sof`` exactly on the decision of y(k0 + 4)
+     - Frames, Decisions
+   * - ``dec_sym`` and ``dec_soft`` inside the range that applies to the
+       decision, ``dec_sym`` equal to ``floor(dec_soft / 2^9)``
+     - Slicer
+   * - ``dec_sym`` equal to the transmitted symbol index, once the test has
+       declared the loop converged
+     - Precoder replica, Frames
+   * - header of a frame applies when accepted before its first sample, a
+       header in the same cycle or later applies to the next frame
+     - Frames, Frame header
+   * - version word format, profile code valid, tap words quantized to
+       2^(10 - b) for the profile of the message (or 32767)
+     - Messages, Quantization
+   * - no message before the second header after a core reset, the start-up
+       set issued as R + 1 and all zero, every set issued before adaptation
+       all zero
+     - Start-up after a core reset
+   * - new versions numbered N + 1, only on a profile change, the start-up or
+       (while adapting) with N confirmed, quantized for the header's profile
+     - Versions
+   * - version word at h + 3 and first tap word at h + 4 when nothing is in
+       flight, first tap word by h + 6 after a cut and by h + 8 always, with
+       ``tap_ready`` high
+     - Issue timing, Sending, re-sending and cuts
+   * - a cut message is closed within the next words, its closing word is zero
+       unless it is the ninth, and the new version follows
+     - Sending, re-sending and cuts
+   * - every word of a version equal in every message of that version
+     - Versions
+   * - a re-send of N only after a header reporting another version while no
+       message of N is in flight, and within 10 cycles
+     - Sending, re-sending and cuts
+   * - a profile change with seven versions unconfirmed issues nothing and is
+       counted in WINDOW_FULL_COUNT
+     - Versions
+   * - capture words: y folds to the decision's soft value, x equals the
+       replica run on the block's own decisions, frames and sets, and equals
+       the far end's x where the test requires it
+     - Capture, Precoder replica
+   * - register reset values, unused addresses, read-only fields, W1C flags,
+       write-clear counter, CONTROL and CAPTURE_ADDR fields
+     - Register port
+   * - STATUS fields that are stable when read: state, N, range profile,
+       active version
+     - Register port
+   * - cycles per decision in steady state equal ``SYMBOL_CYCLES``
+     - Samples
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - What it does
+   * - ``+test=workload``
+     - Closed loop from reset to convergence and through 64-QAM, 32-QAM,
+       16-QAM and 8-QAM frames with ``smp_valid`` and ``dec_ready`` held
+       high. Checks every decision, one capture around a frame start, and the
+       rate. Prints ``FIGURE symbol_cycles``, ``FIGURE mac_units`` and
+       ``FIGURE resend_cycles``.
+   * - ``+test=vectors``
+     - Replays the reference model's open-loop vectors with no gaps, compares
+       every decision word bit for bit, then reads FFE_TAP0 to FFE_TAP19 and
+       FB_TAP1 to FB_TAP8.
+   * - ``+test=vectors +gaps +seed=5``
+     - The same with random gaps on ``smp_valid``, stalls on ``dec_ready`` and
+       a toggling ``tap_ready``. The results must not change.
+   * - ``+test=profiles +seed=1``
+     - After convergence, two frames in each profile from 8-QAM to 1024-QAM
+       and back, each header at an exact lead cycling from 1 to 20 cycles,
+       then a header in the cycle of a frame's first sample and headers one
+       and three cycles after it. Every profile must have at least 32 checked
+       decisions and every lead must have occurred.
+   * - ``+test=messages +seed=2``
+     - A set for profile 10 is issued and cut at each of its nine words by a
+       second profile change, with ``tap_ready`` high and then toggling. A
+       message closed on its ninth word must carry the old b_8, which is
+       checked by requantizing the old set for the new profile. Then the far
+       end stops applying, the version window fills, and WINDOW_FULL_COUNT is
+       read, cleared, and swept against a write.
+   * - ``+test=resets +seed=3``
+     - Both resets at their minimum of 160 ns from the start, then each alone
+       and both together in traffic, with a header held through the core
+       reset and a register request in the first cycle after the register
+       reset. Then a core reset falls in each of 24 ``clk`` cycles of a read
+       and of a write, and a register reset in each of 8 ``reg_clk`` cycles.
+   * - ``+test=startup +seed=4``
+     - Core reset while the far end applies version 0 after a wrap, then
+       while it applies version 5. The block must wait for the second header,
+       issue the zero set as R + 1, hold its taps and history, and adapt when
+       the far end reports the start-up version (first round) or a later zero
+       set issued by a profile change while starting (second round).
+   * - ``+test=boundary +seed=6``
+     - A precursor channel, then one frame start that changes both the
+       profile and the set. The decisions and the capture's x are compared
+       with the far end over the 16 symbols around the boundary.
+   * - ``+test=registers +seed=7``
+     - Reset value of every address, writes to every read-only and unused
+       address, CONTROL and CAPTURE_ADDR fields, each flag set, kept by a
+       write of zero and cleared by its own bit, a sweep of an INVALID_PROFILE
+       event across a clearing write, capture freeze and re-arm, and
+       HISTORY_COUNT against the number of adapting symbols.
+   * - ``+test=stalls +seed=8``
+     - The closed loop with 30 % sample gaps, 40 % decision stalls and a
+       toggling ``tap_ready``, with exact and background headers and a
+       capture check.
+
+Every run also ends by draining the block and checking that every accepted
+symbol gave exactly one decision. A run fails when fewer checks than its
+minimum (6,000 to 20,000) have executed.
+
+Resets across register accesses
+-------------------------------
+
+For a core reset that falls during an access, the expected result follows
+from the time of ``reg_ack`` against the reset's falling edge. An access
+acknowledged before the fall was served on the old state, so a read returns
+the old value and a written CONTROL is cleared by the reset. An access
+acknowledged more than two ``reg_clk`` cycles after the fall was served on the
+reset state, so a read returns the reset value and a write survives. Within
+those two cycles either result is accepted. The next read, of a register that
+holds another value, must return that register's own value. For a register
+reset, an access acknowledged before the reset must have taken effect, one
+ended by the reset may or may not have, and the first access after the reset
+must return its own register's value.
+
+Limits of the testbench
+-----------------------
+
+The following rules are not checked, or only in part:
+
+- The LMS update within 12 cycles of a symbol's last sample is internal. It
+  shows only through the vectors runs, whose taps and decisions match the
+  model only with an adaptation delay of exactly three symbols.
+- The set-wins rule of FLAGS and the count-wins rule of WINDOW_FULL_COUNT
+  cannot be seen at the ports, because the cycle in which the core serves a
+  write is not visible. The sweeps check that no event is lost, that one
+  event counts once and that the outcome changes once across the sweep, but
+  a clear that wins in its own cycle followed by a set in the next cycle
+  would pass.
+- The capture freezes 127 or 128 words after its trigger word. The bench
+  accepts either, finds the alignment from the soft values and then keeps it
+  for the rest of the run.
+- Verilator simulates two states, so the check that ``tap_data`` is never
+  unknown while valid only acts in a four-state simulator. The zero start-up
+  set is checked instead.
+- ``valid never depends on ready`` is not checked.
+- The saturation of WINDOW_FULL_COUNT at 65,535 and of the history at 256
+  entries is not reached, and the 40-cycle bound on recomputing the averages
+  is internal.
+- Scan and ``test_mode`` are held at zero.
