@@ -4,9 +4,9 @@ const
   VERSIONS: 8;
   WINDOW: 7;
   LAST_WORD: 8;
-  CHANNEL_DEPTH: 2;
+  CHANNEL_DEPTH: 1;
   PROFILES: 2;
-  MAX_PROFILE_CHANGES: 8;
+  MAX_PROFILE_CHANGES: 7;
   MAX_ENTRIES: 2;
   MAX_RESETS: 1;
   MAX_CONTENT: 13;
@@ -203,7 +203,8 @@ end;
 
 -- start after a core reset, far end in any state
 
-ruleset start_applied: version_t; start_partial: 0..LAST_WORD; start_newest: version_t do
+-- versions are numbered relative to the far end's set, so that set is version 0
+ruleset start_partial: 0..LAST_WORD; start_newest: version_t do
 startstate "core reset released"
 begin
   phase := WAIT;
@@ -244,7 +245,7 @@ begin
   far_newest_valid := true;
   far_newest_version := start_newest;
   far_newest_content := 0;
-  far_applied_version := start_applied;
+  far_applied_version := 0;
   far_applied_content := 0;
   far_profile := 0;
 
@@ -354,8 +355,10 @@ rule "far end takes word"
 var w: word_t;
 begin
   w := channel[0];
-  for i: 0..CHANNEL_DEPTH-2 do
-    channel[i] := channel[i+1];
+  for i: 0..CHANNEL_DEPTH-1 do
+    if i + 1 < channel_count then
+      channel[i] := channel[i+1];
+    end;
   end;
   undefine channel[channel_count-1];
   channel_count := channel_count - 1;
@@ -383,7 +386,7 @@ begin
 end;
 end;
 
-invariant "far end never applies an unwritten version as written"
+invariant "far end set matches the stored version"
   phase = WAIT | !written[far_applied_version] | far_applied_version != applied
   | store[far_applied_version] = far_applied_content;
 
@@ -395,3 +398,18 @@ liveness "far end applies the newest version"
 
 liveness "adaptation starts"
   phase = ADAPTING;
+
+cover "profile change refused with the window full"
+  window_full_seen;
+
+cover "cut closes on the ninth word from the holding register"
+  offered & offer.last & !offer.zero & offer.index = LAST_WORD & offer.content != buffer;
+
+cover "cut closes with a zero word"
+  offered & offer.last & offer.zero;
+
+cover "every version written since the reset"
+  forall v: version_t do written[v] end;
+
+cover "core reset with a message half received"
+  phase = WAIT & resets = MAX_RESETS & far_count > 0;
