@@ -191,6 +191,7 @@ module rxeq (
   logic [2:0] range_q;
   logic range_changed;
   logic [2:0] newest_version;
+  logic version_issued;
 
   rxeq_header u_header (
     .clk(clk),
@@ -297,6 +298,7 @@ module rxeq (
     .frame_version(frame_version),
     .hdr_version(hdr_version),
     .newest_version(newest_version),
+    .version_issued(version_issued),
     .version_written(version_written),
     .store_read_enable(store_read_enable),
     .store_read_address(store_read_address),
@@ -374,9 +376,10 @@ module rxeq (
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .hdr_accept(hdr_accept),
-    .hdr_version(hdr_ver),
-    .hdr_profile(hdr_profile),
+    .hdr_ver(hdr_ver),
     .hdr_profile_change(hdr_profile_change),
+    .hdr_profile(hdr_profile),
+    .hdr_version(hdr_version),
     .avg_i(avg_i),
     .avg_q(avg_q),
     .avg_update(avg_update),
@@ -391,6 +394,7 @@ module rxeq (
     .newest_version(newest_version),
     .state(state),
     .adapting(adapting),
+    .version_issued(version_issued),
     .window_full_event(window_full_event),
     .message_in_flight(message_in_flight),
     .resend_strobe(resend_strobe),

@@ -88,6 +88,36 @@ module rxeq_ffe_coef
 
   assign head_offset = sample_count - pending_mark[0];
 
+  // The line entry offset is decoded a cycle ahead from the next counts, so
+  // the wide sample select starts from flops.
+  logic [2:0]         next_sample_count;
+  logic [2:0]         next_head_mark;
+  logic [2:0]         next_head_offset;
+  logic [OFFSETS-1:0] offset_select;
+
+  always_comb begin
+    next_sample_count = sample_count + 3'(sample_accept);
+    next_head_mark = pending_mark[0];
+    if (pending_pop) begin
+      next_head_mark = pending_mark[1];
+    end
+    if (symbol_complete && (pending_count == 2'd0 || (pending_count == 2'd1 && pending_pop))) begin
+      next_head_mark = sample_count + 3'd1;
+    end
+    next_head_offset = next_sample_count - next_head_mark;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset_select <= OFFSETS'(1);
+    end
+    else begin
+      for (int offset = 0; offset < OFFSETS; offset++) begin
+        offset_select[offset] <= (next_head_offset == 3'(offset));
+      end
+    end
+  end
+
   // update phases
   // The error arrives in phase 0, so group 0 is stepped from operands read
   // in the cycle before and the later groups follow one a cycle. The phase
@@ -158,6 +188,8 @@ module rxeq_ffe_coef
   assign read_mu = (read_group == 2'd0) ? mu_ffe : control_mu;
 
   // operand read: samples of the group, sum and difference, shifted step
+  // Each group's samples are selected by the registered offset first, so
+  // the error strobe only picks the group in the last stage.
   // The step of a sign-negated term differs from the negated step when the
   // right shift drops nonzero bits, so that flag is kept with each step.
   logic [SLOTS-1:0][STEP_BITS-1:0] step_sum;
@@ -171,42 +203,48 @@ module rxeq_ffe_coef
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      logic [SAMPLE_BITS-1:0] sample_i;
-      logic [SAMPLE_BITS-1:0] sample_q;
-      logic [SUM_BITS-1:0]    sum;
-      logic [SUM_BITS-1:0]    difference;
-      logic [STEP_BITS-1:0]   wide_sum;
-      logic [STEP_BITS-1:0]   wide_difference;
-      logic [SUM_BITS-1:0]    dropped_mask;
-      sample_i = '0;
-      sample_q = '0;
+      logic [GROUPS-1:0][SAMPLE_BITS-1:0] group_i;
+      logic [GROUPS-1:0][SAMPLE_BITS-1:0] group_q;
+      logic [SAMPLE_BITS-1:0]             sample_i;
+      logic [SAMPLE_BITS-1:0]             sample_q;
+      logic [SUM_BITS-1:0]                sum;
+      logic [SUM_BITS-1:0]                difference;
+      logic [STEP_BITS-1:0]               wide_sum;
+      logic [STEP_BITS-1:0]               wide_difference;
+      logic [STEP_BITS-1:0]               dropped_mask;
+      group_i = '0;
+      group_q = '0;
       for (int group = 0; group < GROUPS; group++) begin
         for (int offset = 0; offset < OFFSETS; offset++) begin
-          if (group_tap(group, slot) >= 0 && read_group == 2'(group) && head_offset == 3'(offset)) begin
-            sample_i = line_i[group_tap(group, slot) + offset];
-            sample_q = line_q[group_tap(group, slot) + offset];
+          if (group_tap(group, slot) >= 0 && offset_select[offset]) begin
+            group_i[group] = group_i[group] | line_i[group_tap(group, slot) + offset];
+            group_q[group] = group_q[group] | line_q[group_tap(group, slot) + offset];
           end
         end
       end
 
-      sum = SUM_BITS'(signed'(sample_i)) + SUM_BITS'(signed'(sample_q));
-      difference = SUM_BITS'(signed'(sample_i)) - SUM_BITS'(signed'(sample_q));
-      wide_sum = STEP_BITS'(signed'(sum));
-      wide_difference = STEP_BITS'(signed'(difference));
-      dropped_mask = ~(SUM_BITS'('1) << (read_mu - 4'd8));
-
-      if (read_mu <= 4'd8) begin
-        next_step_sum[slot] = wide_sum << (4'd8 - read_mu);
-        next_step_difference[slot] = wide_difference << (4'd8 - read_mu);
-        next_remainder_sum[slot] = 1'b0;
-        next_remainder_difference[slot] = 1'b0;
+      if (err_valid) begin
+        sample_i = group_i[1];
+        sample_q = group_q[1];
+      end
+      else if (update_phase == 2'd1) begin
+        sample_i = group_i[2];
+        sample_q = group_q[2];
       end
       else begin
-        next_step_sum[slot] = STEP_BITS'(signed'(wide_sum) >>> (read_mu - 4'd8));
-        next_step_difference[slot] = STEP_BITS'(signed'(wide_difference) >>> (read_mu - 4'd8));
-        next_remainder_sum[slot] = |(sum & dropped_mask);
-        next_remainder_difference[slot] = |(difference & dropped_mask);
+        sample_i = group_i[0];
+        sample_q = group_q[0];
       end
+
+      sum = SUM_BITS'(signed'(sample_i)) + SUM_BITS'(signed'(sample_q));
+      difference = SUM_BITS'(signed'(sample_i)) - SUM_BITS'(signed'(sample_q));
+      wide_sum = {sum, 8'd0};
+      wide_difference = {difference, 8'd0};
+      dropped_mask = ~(STEP_BITS'('1) << read_mu);
+      next_step_sum[slot] = STEP_BITS'(signed'(wide_sum) >>> read_mu);
+      next_step_difference[slot] = STEP_BITS'(signed'(wide_difference) >>> read_mu);
+      next_remainder_sum[slot] = |(wide_sum & dropped_mask);
+      next_remainder_difference[slot] = |(wide_difference & dropped_mask);
     end
   end
 

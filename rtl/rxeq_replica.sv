@@ -21,6 +21,7 @@ module rxeq_replica
   input  logic [2:0]   frame_version,
   input  logic [2:0]   hdr_version,
   input  logic [2:0]   newest_version,
+  input  logic         version_issued,
   input  logic [7:0]   version_written,
 
   // version store port B
@@ -71,8 +72,7 @@ module rxeq_replica
   logic        load_start;
   logic        active_stale;
   logic        pending_stale;
-  logic [2:0]  newest_seen;
-  logic        version_issued;
+
   logic        loading;
   logic [2:0]  load_tap;
   logic [2:0]  load_version;
@@ -87,7 +87,6 @@ module rxeq_replica
   always_comb begin
     load_needed = !active_valid || (frame_version != active_version) || active_stale;
     load_start = frame_start && version_written[hdr_version] && (!active_valid || (hdr_version != active_version) || active_stale);
-    version_issued = newest_version != newest_seen;
     store_read_enable = loading;
     store_read_address = {2'b00, load_version, load_tap};
   end
@@ -194,11 +193,9 @@ module rxeq_replica
   // a version number issued again makes the set that carries it stale
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      newest_seen <= '0;
       active_stale <= 1'b0;
       pending_stale <= 1'b0;
     end else begin
-      newest_seen <= newest_version;
       if (load_start) begin
         pending_stale <= 1'b0;
       end else if (version_issued && newest_version == load_version) begin

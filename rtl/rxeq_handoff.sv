@@ -1,0 +1,319 @@
+module rxeq_handoff
+  import rxeq_pkg::FB_TAPS;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+
+  // headers
+  input  logic                     hdr_accept,
+  input  logic [2:0]               hdr_ver,
+  input  logic                     hdr_profile_change,
+  input  logic [3:0]               hdr_profile,
+  input  logic [2:0]               hdr_version,
+
+  // averages
+  input  logic [FB_TAPS-1:0][15:0] avg_i,
+  input  logic [FB_TAPS-1:0][15:0] avg_q,
+  input  logic                     avg_update,
+
+  // tap messages
+  output logic                     tap_valid,
+  input  logic                     tap_ready,
+  output logic                     tap_last,
+  output logic [31:0]              tap_data,
+
+  // version store port A
+  output logic                     store_write_enable,
+  output logic [7:0]               store_write_address,
+  output logic [31:0]              store_write_data,
+
+  // status
+  output logic [7:0]               version_written,
+  output logic [2:0]               newest_version,
+  output logic [1:0]               state,
+  output logic                     adapting,
+  output logic                     version_issued,
+  output logic                     window_full_event,
+  output logic                     message_in_flight,
+  (* keep *) output logic          resend_strobe,
+  (* keep *) output logic          unconfirmed_predecessor
+);
+
+  localparam logic [1:0] WAIT = 2'd0;
+  localparam logic [1:0] STARTING = 2'd1;
+  localparam logic [1:0] ADAPTING = 2'd2;
+
+  // issue decision, in the cycle of the header or of the entry
+  logic header_seen;
+  logic entry_pending;
+  logic version_match;
+  logic window_full;
+  logic adapting_now;
+  logic confirmed_now;
+  logic startup_issue;
+  logic profile_issue;
+  logic history_issue;
+  logic issue;
+  logic issue_delayed;
+  logic refill_due;
+  logic resend_request;
+  logic send_busy;
+  logic start_pending;
+
+  // The window is counted from the version field of the header itself.
+  assign adapting = (state == ADAPTING);
+  assign version_match = (hdr_ver == newest_version);
+  assign window_full = (hdr_ver == newest_version + 3'd1);
+  assign adapting_now = adapting | ((state == STARTING) & hdr_accept & version_match);
+  assign confirmed_now = hdr_accept ? version_match : (hdr_version == newest_version);
+
+  assign startup_issue = hdr_accept & (state == WAIT) & header_seen;
+  assign profile_issue = hdr_profile_change & adapting_now & ~window_full;
+  assign history_issue = (entry_pending | avg_update) & confirmed_now & adapting_now;
+  assign issue = startup_issue | profile_issue | history_issue;
+
+  // A message of N counts as being sent from the issuing header on, so a
+  // re-send in that time starts nothing.
+  assign resend_request = hdr_accept & (state != WAIT) & ~version_match;
+  assign send_busy = issue_delayed | refill_due | start_pending | resend_strobe | tap_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= WAIT;
+      header_seen <= 1'b0;
+      newest_version <= '0;
+      entry_pending <= 1'b0;
+      issue_delayed <= 1'b0;
+      refill_due <= 1'b0;
+      window_full_event <= 1'b0;
+      resend_strobe <= 1'b0;
+    end else begin
+      if (hdr_accept) begin
+        header_seen <= 1'b1;
+      end
+      if (startup_issue) begin
+        state <= STARTING;
+      end else if ((state == STARTING) & hdr_accept & version_match) begin
+        state <= ADAPTING;
+      end
+      if (startup_issue) begin
+        newest_version <= hdr_ver + 3'd1;
+      end else if (issue) begin
+        newest_version <= newest_version + 3'd1;
+      end
+      entry_pending <= ~issue & (entry_pending | avg_update);
+      issue_delayed <= issue;
+      refill_due <= issue_delayed;
+      window_full_event <= hdr_profile_change & adapting_now & window_full;
+      resend_strobe <= resend_request & ~issue & ~send_busy;
+    end
+  end
+
+  assign version_issued = issue_delayed;
+
+  // unconfirmed_predecessor has no load yet. It is kept, like
+  // resend_strobe, so that a metal change can use both.
+  logic [2:0] unconfirmed_count;
+
+  assign unconfirmed_count = newest_version - hdr_version;
+  assign unconfirmed_predecessor = (unconfirmed_count >= 3'd2);
+
+  // quantization for the header register's profile
+  logic [3:0]  round_shift;
+  logic [16:0] round_half;
+  logic [16:0] round_mask;
+
+  always_comb begin
+    round_shift = 4'd10 - hdr_profile;
+    round_mask = 17'h1ffff << round_shift;
+    round_half = (~round_mask >> 1) + 17'd1;
+    if (round_shift == 4'd0) begin
+      round_half = '0;
+    end
+  end
+
+  function automatic logic [15:0] quantize(logic [15:0] average, logic [16:0] half, logic [16:0] mask);
+    logic [16:0] rounded;
+    rounded = (17'($signed(average)) + half) & mask;
+    if (rounded[16:15] == 2'b01) begin
+      return 16'h7fff;
+    end
+    return rounded[15:0];
+  endfunction
+
+  // Back-to-back issues refill once: the refill at h + 2 of the first one
+  // already takes the newest N, and a second refill of the same N could
+  // differ from the words in flight if the averages moved in between.
+  logic buffer_current;
+  logic refill;
+
+  assign refill = refill_due & ~buffer_current;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_current <= 1'b0;
+    end else if (issue) begin
+      buffer_current <= 1'b0;
+    end else if (refill) begin
+      buffer_current <= 1'b1;
+    end
+  end
+
+  // send buffer: version word fields and the eight tap words
+  logic                     buffer_clock;
+  logic [3:0]               buffer_profile;
+  logic [2:0]               buffer_version;
+  logic [FB_TAPS-1:0][15:0] buffer_i;
+  logic [FB_TAPS-1:0][15:0] buffer_q;
+
+  rxeq_clock_gate u_buffer_gate (
+    .clk(clk),
+    .enable(refill),
+    .scan_en(scan_en),
+    .gated_clk(buffer_clock)
+  );
+
+  always_ff @(posedge buffer_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_profile <= '0;
+      buffer_version <= '0;
+      buffer_i <= '0;
+      buffer_q <= '0;
+    end else begin
+      buffer_profile <= hdr_profile;
+      buffer_version <= newest_version;
+      for (int tap = 0; tap < FB_TAPS; tap++) begin
+        buffer_i[tap] <= quantize(avg_i[tap], round_half, round_mask);
+        buffer_q[tap] <= quantize(avg_q[tap], round_half, round_mask);
+      end
+    end
+  end
+
+  // port A writes the eight tap words after each refill
+  logic       write_active;
+  logic [2:0] write_tap;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_active <= 1'b0;
+      write_tap <= '0;
+      version_written <= '0;
+    end else begin
+      if (refill) begin
+        write_active <= 1'b1;
+        write_tap <= '0;
+      end else if (write_active) begin
+        write_active <= (write_tap != 3'(FB_TAPS - 1));
+        write_tap <= write_tap + 3'd1;
+      end
+      if (write_active & (write_tap == 3'(FB_TAPS - 1))) begin
+        version_written[buffer_version] <= 1'b1;
+      end
+    end
+  end
+
+  assign store_write_enable = write_active;
+  assign store_write_address = {2'b00, buffer_version, write_tap};
+  assign store_write_data = {buffer_i[write_tap], buffer_q[write_tap]};
+
+  // message sender
+  logic [3:0]  word_index;
+  logic        cut_pending;
+  logic        closing_due;
+  logic        buffer_in_flight;
+  logic        holding_clock;
+  logic [31:0] holding;
+  logic        advance;
+  logic        message_start;
+  logic        next_valid;
+  logic        next_last;
+  logic [3:0]  next_index;
+  logic [31:0] next_data;
+  logic [31:0] ninth_word;
+
+  // The cut takes effect when N is registered: the word on the port then is
+  // the word in progress, and the next word loaded closes the old message.
+  assign closing_due = tap_valid & ~tap_last & (cut_pending | issue_delayed);
+  assign advance = ~tap_valid | tap_ready;
+  assign ninth_word = buffer_in_flight ? {buffer_i[FB_TAPS-1], buffer_q[FB_TAPS-1]} : holding;
+
+  always_comb begin
+    next_valid = 1'b0;
+    next_last = 1'b0;
+    next_index = word_index + 4'd1;
+    next_data = '0;
+    message_start = 1'b0;
+    if (tap_valid & ~tap_last) begin
+      next_valid = 1'b1;
+      next_last = closing_due | (word_index == 4'(FB_TAPS - 1));
+      if (~closing_due) begin
+        next_data = {buffer_i[word_index[2:0]], buffer_q[word_index[2:0]]};
+      end else if (word_index == 4'(FB_TAPS - 1)) begin
+        next_data = ninth_word;
+      end
+    end else if (refill | (start_pending & buffer_current)) begin
+      next_valid = 1'b1;
+      next_index = '0;
+      message_start = advance;
+      if (refill) begin
+        next_data = {20'd0, hdr_profile, 5'd0, newest_version};
+      end else begin
+        next_data = {20'd0, buffer_profile, 5'd0, buffer_version};
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_valid <= 1'b0;
+      tap_last <= 1'b0;
+      tap_data <= '0;
+      word_index <= '0;
+    end else if (advance) begin
+      tap_valid <= next_valid;
+      tap_last <= next_last;
+      if (next_valid) begin
+        tap_data <= next_data;
+        word_index <= next_index;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_pending <= 1'b0;
+      start_pending <= 1'b0;
+      buffer_in_flight <= 1'b0;
+    end else begin
+      cut_pending <= closing_due & ~tap_ready;
+      start_pending <= (start_pending | resend_strobe | refill) & ~message_start;
+      if (message_start) begin
+        buffer_in_flight <= 1'b1;
+      end else if (refill) begin
+        buffer_in_flight <= 1'b0;
+      end
+    end
+  end
+
+  // The holding register keeps the old b_8 only for a ninth closing word
+  // that is still to be offered when the buffer is refilled. A later refill
+  // during the same cut leaves it alone.
+  rxeq_clock_gate u_holding_gate (
+    .clk(clk),
+    .enable(refill & buffer_in_flight & closing_due & (word_index == 4'(FB_TAPS - 1))),
+    .scan_en(scan_en),
+    .gated_clk(holding_clock)
+  );
+
+  always_ff @(posedge holding_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      holding <= '0;
+    end else begin
+      holding <= {buffer_i[FB_TAPS-1], buffer_q[FB_TAPS-1]};
+    end
+  end
+
+  assign message_in_flight = tap_valid;
+
+endmodule
