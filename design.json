@@ -12,6 +12,7 @@
     "rtl/rxeq_ffe.sv",
     "rtl/rxeq_ffe_coef.sv",
     "rtl/rxeq_slicer.sv",
+    "rtl/rxeq_complex_multiply.sv",
     "rtl/rxeq_replica.sv",
     "rtl/rxeq_fb_estimator.sv",
     "rtl/rxeq_history.sv",
@@ -24,20 +25,46 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.272, "target_ns": 7.272},
-    {"port": "reg_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 7.272,
+      "target_ns": 7.272
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rxeq_tb",
-    "files": ["tb/rxeq_tb.sv"],
+    "files": [
+      "tb/rxeq_tb_pkg.sv",
+      "tb/rxeq_reg_master.sv",
+      "tb/rxeq_far_end.sv",
+      "tb/rxeq_monitor.sv",
+      "tb/rxeq_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rxeq_model.py",
@@ -47,7 +74,18 @@
     "RM_IHPSG13_1P_256x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/rxeq.sdc"]},
-  "goal": {"figure": "symbol_rate_mbaud", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/rxeq.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "symbol_rate_mbaud",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

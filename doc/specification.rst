@@ -232,10 +232,11 @@ Let W(k) be the working set after the update of symbol k, with W(k) equal to
 the reset set for k < 0. Symbol k uses the tap values of W(k - 3), both for
 the FFE (C(k)) and for the error filter (B'(k)). ``LMS_DELAY`` is 3 for every
 setting of ``MAC_UNITS``, with any gaps in the sample stream and any stalls at
-the decision port. The implementation keeps the top 16 bits of W in a ring of
-three snapshots, written after each symbol's update in symbol order. Symbol k
-reads the snapshot of symbol k - 3, and its own update overwrites that
-snapshot only after its last pass. A single committed copy taken at a
+the decision port. The FFE keeps the top 16 bits of W in a ring of three
+snapshots, written after each symbol's update in symbol order. Symbol k reads
+the snapshot of symbol k - 3, and its own update overwrites that snapshot only
+after its last pass. The estimator reads its set later in the symbol, after
+the update of symbol k - 1 has started, so two snapshots serve there. A single committed copy taken at a
 symbol's first pass does not give a fixed delay: at three units a symbol's
 first pass starts while some taps already hold the next symbol's update.
 
@@ -533,8 +534,10 @@ Clocking
      - ``clk`` and ``reg_clk`` 40 ns, each chain on one clock
 
 Clock gates are ``sg13g2_slgcp_1`` cells in ``rxeq_clock_gate``, with the
-scan enable on the test input. The history, the capture, the handoff send
-buffer and the configuration registers are gated.
+scan enable on the test input. Wide banks that are written rarely are gated:
+the history sums and averages, the capture, the handoff send buffer, the
+configuration and read-data registers, the replica's sets and operands, and
+the estimator's taps and snapshots.
 
 The only crossings are in the register port. The request, write flag,
 address and write data are registered in ``reg_clk`` at the pins and held by

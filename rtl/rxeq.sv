@@ -287,6 +287,7 @@ module rxeq (
   rxeq_replica u_replica (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .slc_valid(slc_valid),
     .slc_sof(slc_sof),
     .v_i(v_i),
@@ -324,6 +325,7 @@ module rxeq (
   rxeq_fb_estimator u_fb_estimator (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .slc_adapt(slc_adapt),
     .y_i(y_i),
     .y_q(y_q),

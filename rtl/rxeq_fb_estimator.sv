@@ -3,6 +3,7 @@ module rxeq_fb_estimator
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // equalizer output and precoder output
   input  logic         slc_adapt,
@@ -44,45 +45,16 @@ module rxeq_fb_estimator
     end
   end
 
-  // working estimate and snapshot ring
-  logic [7:0][23:0]      work_i;
-  logic [7:0][23:0]      work_q;
-  logic [2:0][7:0][15:0] ring_i;
-  logic [2:0][7:0][15:0] ring_q;
-
-  // symbol slot in the ring, k mod 3 while x(k) is the newest
-  logic [1:0] symbol_slot;
-  logic [1:0] loop_slot;
-  logic [1:0] sum_slot;
-  logic [1:0] window_slot;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      symbol_slot <= '0;
-    end else if (x_valid) begin
-      symbol_slot <= (symbol_slot == 2'd2) ? 2'd0 : symbol_slot + 2'd1;
-    end
-  end
-
-  // a window follows x(k): its first slot multiplies b'_1 x(k) for symbol
-  // k+1 from the snapshot of k-2, the other seven build the b'_2 to b'_8 sum
-  // of symbol k+2 from the snapshot of k-1
-  always_comb begin
-    case (symbol_slot)
-      2'd0: begin
-        loop_slot = 2'd1;
-        sum_slot = 2'd2;
-      end
-      2'd1: begin
-        loop_slot = 2'd2;
-        sum_slot = 2'd0;
-      end
-      default: begin
-        loop_slot = 2'd0;
-        sum_slot = 2'd1;
-      end
-    endcase
-  end
+  // working estimate and the two newest snapshots of each tap
+  // the ring of three in the symbol schedule reduces to two here: every
+  // window reads its taps after the previous symbol's writes and before its
+  // own, so W(k-1) is always the newest copy and W(k-2) the one before it
+  logic [7:0][23:0] work_i;
+  logic [7:0][23:0] work_q;
+  logic [7:0][15:0] newest_i;
+  logic [7:0][15:0] newest_q;
+  logic [7:0][15:0] previous_i;
+  logic [7:0][15:0] previous_q;
 
   logic phase_0;
   logic phase_1;
@@ -95,195 +67,173 @@ module rxeq_fb_estimator
       phase_1 <= 1'b0;
       phase_2 <= 1'b0;
       phase_3 <= 1'b0;
-      window_slot <= '0;
     end else begin
       phase_0 <= x_valid;
       phase_1 <= phase_0;
       phase_2 <= phase_1;
       phase_3 <= phase_2;
-      if (x_valid) begin
-        window_slot <= sum_slot;
-      end
     end
   end
 
   // multiplier operands
-  // every operand is registered one cycle ahead, x(k) included, so the
-  // window runs one cycle after x_valid. q(k+1) is still ready when x(k+1)
-  // arrives four cycles later.
-  logic [15:0] coef_a_i;
-  logic [15:0] coef_a_q;
-  logic [15:0] coef_b_i;
-  logic [15:0] coef_b_q;
-  logic [13:0] data_a_i;
-  logic [13:0] data_a_q;
-  logic [13:0] data_b_i;
-  logic [13:0] data_b_q;
+  // a window follows x(k): its first slot multiplies b'_1 x(k) for symbol
+  // k+1 from W(k-2), the other seven build the b'_2 to b'_8 sum of symbol
+  // k+2 from W(k-1). every operand is registered one cycle ahead, so the
+  // window runs one cycle after x_valid.
+  logic [15:0] select_a_i;
+  logic [15:0] select_a_q;
+  logic [15:0] select_b_i;
+  logic [15:0] select_b_q;
+  logic [13:0] select_a_data_i;
+  logic [13:0] select_a_data_q;
+  logic [13:0] select_b_data_i;
+  logic [13:0] select_b_data_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      coef_a_i <= '0;
-      coef_a_q <= '0;
-      coef_b_i <= '0;
-      coef_b_q <= '0;
-      data_a_i <= '0;
-      data_a_q <= '0;
-      data_b_i <= '0;
-      data_b_q <= '0;
-    end else if (x_valid) begin
-      coef_a_i <= ring_i[loop_slot][0];
-      coef_a_q <= ring_q[loop_slot][0];
-      coef_b_i <= ring_i[sum_slot][1];
-      coef_b_q <= ring_q[sum_slot][1];
-      data_a_i <= x_i[13:0];
-      data_a_q <= x_q[13:0];
-      data_b_i <= x_i[13:0];
-      data_b_q <= x_q[13:0];
+  always_comb begin
+    select_a_i = newest_i[6];
+    select_a_q = newest_q[6];
+    select_b_i = newest_i[7];
+    select_b_q = newest_q[7];
+    select_a_data_i = hist_i[4][13:0];
+    select_a_data_q = hist_q[4][13:0];
+    select_b_data_i = hist_i[5][13:0];
+    select_b_data_q = hist_q[5][13:0];
+    if (x_valid) begin
+      select_a_i = previous_i[0];
+      select_a_q = previous_q[0];
+      select_b_i = newest_i[1];
+      select_b_q = newest_q[1];
+      select_a_data_i = x_i[13:0];
+      select_a_data_q = x_q[13:0];
+      select_b_data_i = x_i[13:0];
+      select_b_data_q = x_q[13:0];
     end else if (phase_0) begin
-      coef_a_i <= ring_i[window_slot][2];
-      coef_a_q <= ring_q[window_slot][2];
-      coef_b_i <= ring_i[window_slot][3];
-      coef_b_q <= ring_q[window_slot][3];
-      data_a_i <= hist_i[0][13:0];
-      data_a_q <= hist_q[0][13:0];
-      data_b_i <= hist_i[1][13:0];
-      data_b_q <= hist_q[1][13:0];
+      select_a_i = newest_i[2];
+      select_a_q = newest_q[2];
+      select_b_i = newest_i[3];
+      select_b_q = newest_q[3];
+      select_a_data_i = hist_i[0][13:0];
+      select_a_data_q = hist_q[0][13:0];
+      select_b_data_i = hist_i[1][13:0];
+      select_b_data_q = hist_q[1][13:0];
     end else if (phase_1) begin
-      coef_a_i <= ring_i[window_slot][4];
-      coef_a_q <= ring_q[window_slot][4];
-      coef_b_i <= ring_i[window_slot][5];
-      coef_b_q <= ring_q[window_slot][5];
-      data_a_i <= hist_i[2][13:0];
-      data_a_q <= hist_q[2][13:0];
-      data_b_i <= hist_i[3][13:0];
-      data_b_q <= hist_q[3][13:0];
-    end else if (phase_2) begin
-      coef_a_i <= ring_i[window_slot][6];
-      coef_a_q <= ring_q[window_slot][6];
-      coef_b_i <= ring_i[window_slot][7];
-      coef_b_q <= ring_q[window_slot][7];
-      data_a_i <= hist_i[4][13:0];
-      data_a_q <= hist_q[4][13:0];
-      data_b_i <= hist_i[5][13:0];
-      data_b_q <= hist_q[5][13:0];
+      select_a_i = newest_i[4];
+      select_a_q = newest_q[4];
+      select_b_i = newest_i[5];
+      select_b_q = newest_q[5];
+      select_a_data_i = hist_i[2][13:0];
+      select_a_data_q = hist_q[2][13:0];
+      select_b_data_i = hist_i[3][13:0];
+      select_b_data_q = hist_q[3][13:0];
     end
   end
 
-  // first product stage, split at bit 7 of the data
-  logic signed [15:0] mult_a_coef_i;
-  logic signed [15:0] mult_a_coef_q;
-  logic signed [15:0] mult_b_coef_i;
-  logic signed [15:0] mult_b_coef_q;
-  logic signed [6:0]  mult_a_high_i;
-  logic signed [6:0]  mult_a_high_q;
-  logic signed [6:0]  mult_b_high_i;
-  logic signed [6:0]  mult_b_high_q;
-  logic signed [7:0]  mult_a_low_i;
-  logic signed [7:0]  mult_a_low_q;
-  logic signed [7:0]  mult_b_low_i;
-  logic signed [7:0]  mult_b_low_q;
-  logic signed [3:0][22:0] part_a_high;
-  logic signed [3:0][23:0] part_a_low;
-  logic signed [3:0][22:0] part_b_high;
-  logic signed [3:0][23:0] part_b_low;
-  logic signed [3:0][22:0] stage1_a_high;
-  logic signed [3:0][23:0] stage1_a_low;
-  logic signed [3:0][22:0] stage1_b_high;
-  logic signed [3:0][23:0] stage1_b_low;
+  logic        operand_enable;
+  logic        operand_clk;
+  logic [15:0] coef_a_i;
+  logic [16:0] coef_a_sum;
+  logic [16:0] coef_a_difference;
+  logic [15:0] coef_b_i;
+  logic [16:0] coef_b_sum;
+  logic [16:0] coef_b_difference;
+  logic [13:0] data_a_i;
+  logic [13:0] data_a_q;
+  logic [14:0] data_a_sum;
+  logic [13:0] data_b_i;
+  logic [13:0] data_b_q;
+  logic [14:0] data_b_sum;
 
-  // products are ordered ii, qq, iq, qi
-  always_comb begin
-    mult_a_coef_i = coef_a_i;
-    mult_a_coef_q = coef_a_q;
-    mult_b_coef_i = coef_b_i;
-    mult_b_coef_q = coef_b_q;
-    mult_a_high_i = data_a_i[13:7];
-    mult_a_high_q = data_a_q[13:7];
-    mult_b_high_i = data_b_i[13:7];
-    mult_b_high_q = data_b_q[13:7];
-    mult_a_low_i = {1'b0, data_a_i[6:0]};
-    mult_a_low_q = {1'b0, data_a_q[6:0]};
-    mult_b_low_i = {1'b0, data_b_i[6:0]};
-    mult_b_low_q = {1'b0, data_b_q[6:0]};
-    part_a_high[0] = mult_a_coef_i * mult_a_high_i;
-    part_a_high[1] = mult_a_coef_q * mult_a_high_q;
-    part_a_high[2] = mult_a_coef_i * mult_a_high_q;
-    part_a_high[3] = mult_a_coef_q * mult_a_high_i;
-    part_a_low[0] = mult_a_coef_i * mult_a_low_i;
-    part_a_low[1] = mult_a_coef_q * mult_a_low_q;
-    part_a_low[2] = mult_a_coef_i * mult_a_low_q;
-    part_a_low[3] = mult_a_coef_q * mult_a_low_i;
-    part_b_high[0] = mult_b_coef_i * mult_b_high_i;
-    part_b_high[1] = mult_b_coef_q * mult_b_high_q;
-    part_b_high[2] = mult_b_coef_i * mult_b_high_q;
-    part_b_high[3] = mult_b_coef_q * mult_b_high_i;
-    part_b_low[0] = mult_b_coef_i * mult_b_low_i;
-    part_b_low[1] = mult_b_coef_q * mult_b_low_q;
-    part_b_low[2] = mult_b_coef_i * mult_b_low_q;
-    part_b_low[3] = mult_b_coef_q * mult_b_low_i;
+  assign operand_enable = x_valid || phase_0 || phase_1 || phase_2;
+
+  rxeq_clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(operand_enable),
+    .scan_en(scan_en),
+    .gated_clk(operand_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_a_i <= '0;
+      coef_a_sum <= '0;
+      coef_a_difference <= '0;
+      coef_b_i <= '0;
+      coef_b_sum <= '0;
+      coef_b_difference <= '0;
+      data_a_i <= '0;
+      data_a_q <= '0;
+      data_a_sum <= '0;
+      data_b_i <= '0;
+      data_b_q <= '0;
+      data_b_sum <= '0;
+    end else begin
+      coef_a_i <= select_a_i;
+      coef_a_sum <= 17'(signed'(select_a_i)) + 17'(signed'(select_a_q));
+      coef_a_difference <= 17'(signed'(select_a_q)) - 17'(signed'(select_a_i));
+      coef_b_i <= select_b_i;
+      coef_b_sum <= 17'(signed'(select_b_i)) + 17'(signed'(select_b_q));
+      coef_b_difference <= 17'(signed'(select_b_q)) - 17'(signed'(select_b_i));
+      data_a_i <= select_a_data_i;
+      data_a_q <= select_a_data_q;
+      data_a_sum <= 15'(signed'(select_a_data_i)) + 15'(signed'(select_a_data_q));
+      data_b_i <= select_b_data_i;
+      data_b_q <= select_b_data_q;
+      data_b_sum <= 15'(signed'(select_b_data_i)) + 15'(signed'(select_b_data_q));
+    end
   end
+
+  // two complex products a cycle
+  logic signed [30:0] stage2_a_i;
+  logic signed [30:0] stage2_a_q;
+  logic signed [30:0] stage2_b_i;
+  logic signed [30:0] stage2_b_q;
+
+  rxeq_complex_multiply #(
+    .WIDTH(31)
+  ) u_multiply_a (
+    .clk(clk),
+    .rst_n(rst_n),
+    .coef_i(coef_a_i),
+    .coef_sum(coef_a_sum),
+    .coef_difference(coef_a_difference),
+    .data_i(data_a_i),
+    .data_q(data_a_q),
+    .data_sum(data_a_sum),
+    .product_i(stage2_a_i),
+    .product_q(stage2_a_q)
+  );
+
+  rxeq_complex_multiply #(
+    .WIDTH(31)
+  ) u_multiply_b (
+    .clk(clk),
+    .rst_n(rst_n),
+    .coef_i(coef_b_i),
+    .coef_sum(coef_b_sum),
+    .coef_difference(coef_b_difference),
+    .data_i(data_b_i),
+    .data_q(data_b_q),
+    .data_sum(data_b_sum),
+    .product_i(stage2_b_i),
+    .product_q(stage2_b_q)
+  );
 
   logic stage1_valid;
   logic stage1_first;
+  logic stage2_valid;
+  logic stage2_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
       stage1_first <= 1'b0;
-      stage1_a_high <= '0;
-      stage1_a_low <= '0;
-      stage1_b_high <= '0;
-      stage1_b_low <= '0;
+      stage2_valid <= 1'b0;
+      stage2_first <= 1'b0;
     end else begin
       stage1_valid <= phase_0 || phase_1 || phase_2 || phase_3;
       stage1_first <= phase_0;
-      stage1_a_high <= part_a_high;
-      stage1_a_low <= part_a_low;
-      stage1_b_high <= part_b_high;
-      stage1_b_low <= part_b_low;
-    end
-  end
-
-  // second product stage, complex products in full
-  logic signed [3:0][30:0] term_a;
-  logic signed [3:0][30:0] term_b;
-  logic signed [30:0] product_a_i;
-  logic signed [30:0] product_a_q;
-  logic signed [30:0] product_b_i;
-  logic signed [30:0] product_b_q;
-  logic signed [30:0] stage2_a_i;
-  logic signed [30:0] stage2_a_q;
-  logic signed [30:0] stage2_b_i;
-  logic signed [30:0] stage2_b_q;
-  logic stage2_valid;
-  logic stage2_first;
-
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      term_a[n] = {{1{stage1_a_high[n][22]}}, stage1_a_high[n], 7'd0} + {{7{stage1_a_low[n][23]}}, stage1_a_low[n]};
-      term_b[n] = {{1{stage1_b_high[n][22]}}, stage1_b_high[n], 7'd0} + {{7{stage1_b_low[n][23]}}, stage1_b_low[n]};
-    end
-    product_a_i = term_a[0] - term_a[1];
-    product_a_q = term_a[2] + term_a[3];
-    product_b_i = term_b[0] - term_b[1];
-    product_b_q = term_b[2] + term_b[3];
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage2_valid <= 1'b0;
-      stage2_first <= 1'b0;
-      stage2_a_i <= '0;
-      stage2_a_q <= '0;
-      stage2_b_i <= '0;
-      stage2_b_q <= '0;
-    end else begin
       stage2_valid <= stage1_valid;
       stage2_first <= stage1_first;
-      stage2_a_i <= product_a_i;
-      stage2_a_q <= product_a_q;
-      stage2_b_i <= product_b_i;
-      stage2_b_q <= product_b_q;
     end
   end
 
@@ -310,20 +260,43 @@ module rxeq_fb_estimator
     save_carry_q = {((partial_q[32:0] & 33'(stage2_a_q)) | (partial_q[32:0] & 33'(stage2_b_q)) | (33'(stage2_a_q) & 33'(stage2_b_q))), 1'b0};
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic sum_clk;
+  logic filter_clk;
+
+  rxeq_clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(stage2_valid),
+    .scan_en(scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  rxeq_clock_gate u_filter_gate (
+    .clk(clk),
+    .enable(stage2_first),
+    .scan_en(scan_en),
+    .gated_clk(filter_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_i <= '0;
       partial_q <= '0;
-      filter_i <= '0;
-      filter_q <= '0;
     end else if (stage2_first) begin
-      filter_i <= 21'(loop_sum_i >>> 13);
-      filter_q <= 21'(loop_sum_q >>> 13);
       partial_i <= 34'(stage2_b_i);
       partial_q <= 34'(stage2_b_q);
-    end else if (stage2_valid) begin
+    end else begin
       partial_i <= save_sum_i + save_carry_i;
       partial_q <= save_sum_q + save_carry_q;
+    end
+  end
+
+  always_ff @(posedge filter_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filter_i <= '0;
+      filter_q <= '0;
+    end else begin
+      filter_i <= 21'(loop_sum_i >>> 13);
+      filter_q <= 21'(loop_sum_q >>> 13);
     end
   end
 
@@ -341,8 +314,9 @@ module rxeq_fb_estimator
   end
 
   logic       update_apply;
+  logic       update_entry;
   logic [3:0] update_mu;
-  logic [1:0] update_slot;
+  logic [5:0] adapt_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -351,8 +325,8 @@ module rxeq_fb_estimator
       err_sign_i <= 1'b0;
       err_sign_q <= 1'b0;
       update_apply <= 1'b0;
+      update_entry <= 1'b0;
       update_mu <= '0;
-      update_slot <= '0;
     end else begin
       err_valid <= x_valid;
       if (x_valid) begin
@@ -360,8 +334,8 @@ module rxeq_fb_estimator
         err_sign_i <= negative_i;
         err_sign_q <= negative_q;
         update_apply <= slc_adapt && adapt_fb_enable;
+        update_entry <= slc_adapt && adapt_count == 6'(HISTORY_PERIOD - 1);
         update_mu <= mu_fb;
-        update_slot <= symbol_slot;
       end
     end
   end
@@ -392,39 +366,37 @@ module rxeq_fb_estimator
     end
   endfunction
 
-  logic [2:0][2:0]  lane_tap;
-  logic [2:0][22:0] lane_step_i;
-  logic [2:0][22:0] lane_step_q;
+  // g conj(X) with g = sr + j si, each negation as an inversion and a carry in
+  logic [2:0][20:0] lane_step_i;
+  logic [2:0][20:0] lane_step_q;
 
   always_comb begin
-    logic signed [16:0] data_i;
-    logic signed [16:0] data_q;
-    logic signed [17:0] real_part;
-    logic signed [17:0] imag_part;
+    logic [15:0] data_i;
+    logic [15:0] data_q;
+    logic [15:0] real_part;
+    logic [15:0] imag_part;
     for (int lane = 0; lane < 3; lane++) begin
-      lane_tap[lane] = 3'(lane);
+      data_i = 16'(signed'(hist_i[lane][13:0]));
+      data_q = 16'(signed'(hist_q[lane][13:0]));
       if (update_phase_1) begin
-        lane_tap[lane] = 3'(lane + 3);
-      end else if (update_phase_2) begin
-        lane_tap[lane] = 3'(lane + 6);
+        data_i = 16'(signed'(hist_i[lane + 3][13:0]));
+        data_q = 16'(signed'(hist_q[lane + 3][13:0]));
+      end else if (update_phase_2 && lane != 2) begin
+        data_i = 16'(signed'(hist_i[(lane + 6) % 8][13:0]));
+        data_q = 16'(signed'(hist_q[(lane + 6) % 8][13:0]));
       end
-      data_i = 17'(signed'(hist_i[lane_tap[lane]]));
-      data_q = 17'(signed'(hist_q[lane_tap[lane]]));
-      // g conj(X) with g = sr + j si
-      real_part = 18'(err_sign_i ? -data_i : data_i) + 18'(err_sign_q ? -data_q : data_q);
-      imag_part = 18'(err_sign_q ? -data_i : data_i) - 18'(err_sign_i ? -data_q : data_q);
-      lane_step_i[lane] = (23'(real_part) <<< 5) >>> update_mu;
-      lane_step_q[lane] = (23'(imag_part) <<< 5) >>> update_mu;
+      real_part = (data_i ^ {16{err_sign_i}}) + (data_q ^ {16{err_sign_q}}) + 16'(err_sign_i) + 16'(err_sign_q);
+      imag_part = (data_i ^ {16{err_sign_q}}) + (data_q ^ {16{!err_sign_i}}) + 16'(err_sign_q) + 16'(!err_sign_i);
+      lane_step_i[lane] = signed'({real_part, 5'd0}) >>> update_mu;
+      lane_step_q[lane] = signed'({imag_part, 5'd0}) >>> update_mu;
     end
   end
 
   logic             step_phase_0;
   logic             step_phase_1;
   logic             step_phase_2;
-  logic [2:0]       step_valid;
-  logic [2:0][2:0]  step_tap;
-  logic [2:0][22:0] step_i;
-  logic [2:0][22:0] step_q;
+  logic [2:0][20:0] step_i;
+  logic [2:0][20:0] step_q;
   logic [2:0][23:0] step_next_i;
   logic [2:0][23:0] step_next_q;
 
@@ -445,51 +417,118 @@ module rxeq_fb_estimator
   end
 
   always_comb begin
+    logic [23:0] old_i;
+    logic [23:0] old_q;
     logic signed [24:0] sum_i;
     logic signed [24:0] sum_q;
     for (int lane = 0; lane < 3; lane++) begin
-      step_tap[lane] = 3'(lane);
-      step_valid[lane] = step_phase_0;
+      old_i = work_i[lane];
+      old_q = work_q[lane];
       if (step_phase_1) begin
-        step_tap[lane] = 3'(lane + 3);
-        step_valid[lane] = 1'b1;
-      end else if (step_phase_2) begin
-        step_tap[lane] = 3'(lane + 6);
-        step_valid[lane] = (lane != 2);
+        old_i = work_i[lane + 3];
+        old_q = work_q[lane + 3];
+      end else if (step_phase_2 && lane != 2) begin
+        old_i = work_i[(lane + 6) % 8];
+        old_q = work_q[(lane + 6) % 8];
       end
-      sum_i = 25'(signed'(work_i[step_tap[lane]])) + 25'(signed'(step_i[lane]));
-      sum_q = 25'(signed'(work_q[step_tap[lane]])) + 25'(signed'(step_q[lane]));
-      step_next_i[lane] = update_apply ? saturate(sum_i) : work_i[step_tap[lane]];
-      step_next_q[lane] = update_apply ? saturate(sum_q) : work_q[step_tap[lane]];
+      sum_i = 25'(signed'(old_i)) + 25'(signed'(step_i[lane]));
+      sum_q = 25'(signed'(old_q)) + 25'(signed'(step_q[lane]));
+      step_next_i[lane] = update_apply ? saturate(sum_i) : old_i;
+      step_next_q[lane] = update_apply ? saturate(sum_q) : old_q;
     end
   end
 
-  // the snapshot is written even when the update is held, because a later
-  // symbol reads it as W(k)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      work_i <= '0;
-      work_q <= '0;
-      ring_i <= '0;
-      ring_q <= '0;
-    end else begin
-      for (int lane = 0; lane < 3; lane++) begin
-        if (step_valid[lane]) begin
-          work_i[step_tap[lane]] <= step_next_i[lane];
-          work_q[step_tap[lane]] <= step_next_q[lane];
-          ring_i[update_slot][step_tap[lane]] <= step_next_i[lane][23:8];
-          ring_q[update_slot][step_tap[lane]] <= step_next_q[lane][23:8];
+  // taps 0-2, 3-5 and 6-7 are written in one cycle each, from lanes 0-2.
+  // the snapshots shift even when the update is held, because a later
+  // symbol reads them as W(k)
+  logic [2:0] group_clk;
+  logic [2:0] group_moved;
+
+  rxeq_clock_gate u_group_gate_0 (
+    .clk(clk),
+    .enable(step_phase_0),
+    .scan_en(scan_en),
+    .gated_clk(group_clk[0])
+  );
+
+  rxeq_clock_gate u_group_gate_1 (
+    .clk(clk),
+    .enable(step_phase_1),
+    .scan_en(scan_en),
+    .gated_clk(group_clk[1])
+  );
+
+  rxeq_clock_gate u_group_gate_2 (
+    .clk(clk),
+    .enable(step_phase_2),
+    .scan_en(scan_en),
+    .gated_clk(group_clk[2])
+  );
+
+  for (genvar group = 0; group < 3; group++) begin : g_group
+    localparam int FIRST = 3 * group;
+    localparam int COUNT = (group == 2) ? 2 : 3;
+
+    logic [COUNT - 1:0][23:0] group_work_i;
+    logic [COUNT - 1:0][23:0] group_work_q;
+    logic [COUNT - 1:0][15:0] group_newest_i;
+    logic [COUNT - 1:0][15:0] group_newest_q;
+    logic [COUNT - 1:0][15:0] group_previous_i;
+    logic [COUNT - 1:0][15:0] group_previous_q;
+
+    always_ff @(posedge group_clk[group] or negedge rst_n) begin
+      if (!rst_n) begin
+        group_work_i <= '0;
+        group_work_q <= '0;
+        group_newest_i <= '0;
+        group_newest_q <= '0;
+        group_previous_i <= '0;
+        group_previous_q <= '0;
+      end else begin
+        for (int lane = 0; lane < COUNT; lane++) begin
+          group_work_i[lane] <= step_next_i[lane];
+          group_work_q[lane] <= step_next_q[lane];
+          group_newest_i[lane] <= step_next_i[lane][23:8];
+          group_newest_q[lane] <= step_next_q[lane][23:8];
         end
+        group_previous_i <= group_newest_i;
+        group_previous_q <= group_newest_q;
       end
     end
+
+    assign work_i[FIRST +: COUNT] = group_work_i;
+    assign work_q[FIRST +: COUNT] = group_work_q;
+    assign newest_i[FIRST +: COUNT] = group_newest_i;
+    assign newest_q[FIRST +: COUNT] = group_newest_q;
+    assign previous_i[FIRST +: COUNT] = group_previous_i;
+    assign previous_q[FIRST +: COUNT] = group_previous_q;
   end
 
   // history entry every 64th adapting symbol
-  logic [5:0] adapt_count;
+  // a tap group that the next symbol has already written holds the entry in
+  // its previous copy, which happens for the late taps at short spacings
   logic [1:0] entry_wait;
   logic       entry_active;
   logic [2:0] entry_tap;
-  logic [1:0] entry_slot;
+  logic       entry_moved;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_moved <= '0;
+    end else begin
+      if (step_phase_0) begin
+        group_moved[0] <= !update_entry;
+      end
+      if (step_phase_1) begin
+        group_moved[1] <= !update_entry;
+      end
+      if (step_phase_2) begin
+        group_moved[2] <= !update_entry;
+      end
+    end
+  end
+
+  assign entry_moved = group_moved[32'(entry_tap) / 3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -497,7 +536,6 @@ module rxeq_fb_estimator
       entry_wait <= '0;
       entry_active <= 1'b0;
       entry_tap <= '0;
-      entry_slot <= '0;
       hist_valid <= 1'b0;
       hist_tap <= '0;
       hist_data <= '0;
@@ -507,7 +545,6 @@ module rxeq_fb_estimator
         adapt_count <= adapt_count + 6'd1;
         if (adapt_count == 6'(HISTORY_PERIOD - 1)) begin
           entry_wait[0] <= 1'b1;
-          entry_slot <= symbol_slot;
         end
       end
       if (entry_wait[1]) begin
@@ -520,7 +557,11 @@ module rxeq_fb_estimator
       hist_valid <= entry_active;
       if (entry_active) begin
         hist_tap <= entry_tap;
-        hist_data <= {ring_i[entry_slot][entry_tap], ring_q[entry_slot][entry_tap]};
+        if (entry_moved) begin
+          hist_data <= {previous_i[entry_tap], previous_q[entry_tap]};
+        end else begin
+          hist_data <= {newest_i[entry_tap], newest_q[entry_tap]};
+        end
       end
     end
   end

@@ -46,6 +46,22 @@ module rxeq_ffe_coef
     return FFE_TAPS - 1 - (group * SLOTS + slot);
   endfunction
 
+  function automatic int slot_groups(input int slot);
+    int count;
+    count = 0;
+    for (int group = 0; group < GROUPS; group++) begin
+      if (group_tap(group, slot) >= 0) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // position of a group's accumulators after some turns of the working set
+  function automatic int held_group(input int group, input int slot, input int turns);
+    return (group - turns + 2 * GROUPS) % slot_groups(slot);
+  endfunction
+
   // symbols waiting for their error
   // A symbol's mark is the sample count after its second sample, so the
   // line entry of tap i is i plus the samples accepted since then.
@@ -88,12 +104,13 @@ module rxeq_ffe_coef
 
   assign head_offset = sample_count - pending_mark[0];
 
-  // The line entry offset is decoded a cycle ahead from the next counts, so
-  // the wide sample select starts from flops.
-  logic [2:0]         next_sample_count;
-  logic [2:0]         next_head_mark;
-  logic [2:0]         next_head_offset;
-  logic [OFFSETS-1:0] offset_select;
+  // The line select of each group is decoded a cycle ahead from the next
+  // counts and the next phase, so the wide sample select starts from flops
+  // with a third of the load each. Group 1 is read only with the error.
+  logic [2:0]                     next_sample_count;
+  logic [2:0]                     next_head_mark;
+  logic [2:0]                     next_head_offset;
+  logic [GROUPS-1:0][OFFSETS-1:0] line_select;
 
   always_comb begin
     next_sample_count = sample_count + 3'(sample_accept);
@@ -109,11 +126,15 @@ module rxeq_ffe_coef
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      offset_select <= OFFSETS'(1);
+      line_select <= '0;
+      line_select[0][0] <= 1'b1;
+      line_select[1][0] <= 1'b1;
     end
     else begin
       for (int offset = 0; offset < OFFSETS; offset++) begin
-        offset_select[offset] <= (next_head_offset == 3'(offset));
+        line_select[0][offset] <= (next_head_offset == 3'(offset)) && !err_valid;
+        line_select[1][offset] <= (next_head_offset == 3'(offset));
+        line_select[2][offset] <= (next_head_offset == 3'(offset)) && err_valid;
       end
     end
   end
@@ -188,8 +209,6 @@ module rxeq_ffe_coef
   assign read_mu = (read_group == 2'd0) ? mu_ffe : control_mu;
 
   // operand read: samples of the group, sum and difference, shifted step
-  // Each group's samples are selected by the registered offset first, so
-  // the error strobe only picks the group in the last stage.
   // The step of a sign-negated term differs from the negated step when the
   // right shift drops nonzero bits, so that flag is kept with each step.
   logic [SLOTS-1:0][STEP_BITS-1:0] step_sum;
@@ -216,7 +235,7 @@ module rxeq_ffe_coef
       group_q = '0;
       for (int group = 0; group < GROUPS; group++) begin
         for (int offset = 0; offset < OFFSETS; offset++) begin
-          if (group_tap(group, slot) >= 0 && offset_select[offset]) begin
+          if (group_tap(group, slot) >= 0 && line_select[group][offset]) begin
             group_i[group] = group_i[group] | line_i[group_tap(group, slot) + offset];
             group_q[group] = group_q[group] | line_q[group_tap(group, slot) + offset];
           end
@@ -227,13 +246,9 @@ module rxeq_ffe_coef
         sample_i = group_i[1];
         sample_q = group_q[1];
       end
-      else if (update_phase == 2'd1) begin
-        sample_i = group_i[2];
-        sample_q = group_q[2];
-      end
       else begin
-        sample_i = group_i[0];
-        sample_q = group_q[0];
+        sample_i = group_i[0] | group_i[2];
+        sample_q = group_q[0] | group_q[2];
       end
 
       sum = SUM_BITS'(signed'(sample_i)) + SUM_BITS'(signed'(sample_q));
@@ -318,39 +333,41 @@ module rxeq_ffe_coef
     for (int slot = 0; slot < SLOTS; slot++) begin
       logic [COEF_ACC_BITS-1:0] current_i;
       logic [COEF_ACC_BITS-1:0] current_q;
-      logic                     agree;
       logic [STEP_BITS-1:0]     step_i;
       logic [STEP_BITS-1:0]     step_q;
       logic                     carry_i;
       logic                     carry_q;
       logic [COEF_ACC_BITS:0]   total_i;
       logic [COEF_ACC_BITS:0]   total_q;
-      current_i = '0;
-      current_q = '0;
-      for (int group = 0; group < GROUPS; group++) begin
-        if (group_tap(group, slot) >= 0 && step_group == 2'(group)) begin
-          current_i = working_i[group_tap(group, slot)];
-          current_q = working_q[group_tap(group, slot)];
-        end
-      end
+      current_i = working_i[group_tap(0, slot)];
+      current_q = working_q[group_tap(0, slot)];
 
-      agree = (sign_i == sign_q);
-      if (sign_i) begin
-        step_i = agree ? step_sum[slot] : step_difference[slot];
-        carry_i = agree ? remainder_sum[slot] : remainder_difference[slot];
-      end
-      else begin
-        step_i = ~(agree ? step_sum[slot] : step_difference[slot]);
-        carry_i = 1'b1;
-      end
-      if (sign_q) begin
-        step_q = agree ? step_difference[slot] : step_sum[slot];
-        carry_q = agree ? remainder_difference[slot] : remainder_sum[slot];
-      end
-      else begin
-        step_q = ~(agree ? step_difference[slot] : step_sum[slot]);
-        carry_q = 1'b1;
-      end
+      case ({sign_i, sign_q})
+        2'b00: begin
+          step_i = ~step_sum[slot];
+          carry_i = 1'b1;
+          step_q = ~step_difference[slot];
+          carry_q = 1'b1;
+        end
+        2'b01: begin
+          step_i = ~step_difference[slot];
+          carry_i = 1'b1;
+          step_q = step_sum[slot];
+          carry_q = remainder_sum[slot];
+        end
+        2'b10: begin
+          step_i = step_difference[slot];
+          carry_i = remainder_difference[slot];
+          step_q = ~step_sum[slot];
+          carry_q = 1'b1;
+        end
+        default: begin
+          step_i = step_sum[slot];
+          carry_i = remainder_sum[slot];
+          step_q = step_difference[slot];
+          carry_q = remainder_difference[slot];
+        end
+      endcase
 
       total_i = prefix_add({current_i[COEF_ACC_BITS-1], current_i}, (COEF_ACC_BITS + 1)'(signed'(step_i)), carry_i);
       total_q = prefix_add({current_q[COEF_ACC_BITS-1], current_q}, (COEF_ACC_BITS + 1)'(signed'(step_q)), carry_q);
@@ -360,6 +377,10 @@ module rxeq_ffe_coef
   end
 
   // working set and snapshot ring
+  // The working set turns by one group in every update cycle, so the group
+  // being stepped always sits in the taps of group 0 and the adders need no
+  // select. After the last group it is back in tap order. The last slot has
+  // no tap in group 2 and turns over groups 0 and 1 only.
   // Every symbol writes its snapshot, also when its update is held.
   logic [RING-1:0][FFE_TAPS-1:0][COEF_BITS-1:0] ring_i;
   logic [RING-1:0][FFE_TAPS-1:0][COEF_BITS-1:0] ring_q;
@@ -369,6 +390,23 @@ module rxeq_ffe_coef
       working_i <= '0;
       working_q <= '0;
       working_i[REF_TAP] <= REFERENCE_VALUE;
+    end
+    else if (step_valid) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (step_group < 2'(slot_groups(slot))) begin
+          for (int group = 0; group < slot_groups(slot) - 1; group++) begin
+            working_i[group_tap(group, slot)] <= working_i[group_tap(group + 1, slot)];
+            working_q[group_tap(group, slot)] <= working_q[group_tap(group + 1, slot)];
+          end
+          working_i[group_tap(slot_groups(slot) - 1, slot)] <= updated_i[slot];
+          working_q[group_tap(slot_groups(slot) - 1, slot)] <= updated_q[slot];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       ring_i <= '0;
       ring_q <= '0;
       for (int entry = 0; entry < RING; entry++) begin
@@ -379,8 +417,6 @@ module rxeq_ffe_coef
       for (int group = 0; group < GROUPS; group++) begin
         for (int slot = 0; slot < SLOTS; slot++) begin
           if (group_tap(group, slot) >= 0 && step_group == 2'(group)) begin
-            working_i[group_tap(group, slot)] <= updated_i[slot];
-            working_q[group_tap(group, slot)] <= updated_q[slot];
             for (int entry = 0; entry < RING; entry++) begin
               if (write_slot[entry]) begin
                 ring_i[entry][group_tap(group, slot)] <= updated_i[slot][COEF_ACC_BITS-1 -: COEF_BITS];
@@ -405,12 +441,19 @@ module rxeq_ffe_coef
     end
   end
 
-  // register read of the working taps
+  // register read of the working taps, through the turns done so far
   always_comb begin
     ffe_tap_data = '0;
-    for (int tap = 0; tap < FFE_TAPS; tap++) begin
-      if (ffe_tap_index == 5'(tap)) begin
-        ffe_tap_data = {working_i[tap][COEF_ACC_BITS-1 -: COEF_BITS], working_q[tap][COEF_ACC_BITS-1 -: COEF_BITS]};
+    for (int group = 0; group < GROUPS; group++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (group_tap(group, slot) >= 0 && ffe_tap_index == 5'(group_tap(group, slot))) begin
+          for (int turns = 0; turns < GROUPS; turns++) begin
+            if (update_phase == 2'(turns)) begin
+              ffe_tap_data = {working_i[group_tap(held_group(group, slot, turns), slot)][COEF_ACC_BITS-1 -: COEF_BITS],
+                              working_q[group_tap(held_group(group, slot, turns), slot)][COEF_ACC_BITS-1 -: COEF_BITS]};
+            end
+          end
+        end
       end
     end
   end

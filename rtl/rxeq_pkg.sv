@@ -1,7 +1,7 @@
 package rxeq_pkg;
 
   // datapath sizes
-  localparam int MAC_UNITS = 4;
+  localparam int MAC_UNITS = 3;
   localparam int FFE_TAPS = 20;
   localparam int FB_TAPS = 8;
   localparam int SYMBOL_CYCLES = (FFE_TAPS + MAC_UNITS - 1) / MAC_UNITS;

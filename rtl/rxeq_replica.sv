@@ -3,6 +3,7 @@ module rxeq_replica
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // decisions
   input  logic         slc_valid,
@@ -156,15 +157,52 @@ module rxeq_replica
   // active and pending sets
   assign swap_now = slc_valid && slc_sof && pending_loaded;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the eight reads of a load come in tap order in consecutive cycles, so the
+  // pending set shifts them in and holds tap j at position j after the last
+  logic pending_clk;
+  logic active_clk;
+
+  rxeq_clock_gate u_pending_gate (
+    .clk(clk),
+    .enable(store_data_valid),
+    .scan_en(scan_en),
+    .gated_clk(pending_clk)
+  );
+
+  rxeq_clock_gate u_active_gate (
+    .clk(clk),
+    .enable(swap_now),
+    .scan_en(scan_en),
+    .gated_clk(active_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_i <= '0;
       pending_q <= '0;
       pending_version <= '0;
-      pending_loaded <= 1'b0;
+    end else begin
+      pending_i <= {store_data[31:16], pending_i[7:1]};
+      pending_q <= {store_data[15:0], pending_q[7:1]};
+      pending_version <= load_version;
+    end
+  end
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
+    if (!rst_n) begin
       active_i <= '0;
       active_q <= '0;
       active_version <= '0;
+    end else begin
+      active_i <= pending_i;
+      active_q <= pending_q;
+      active_version <= pending_version;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_loaded <= 1'b0;
       active_valid <= 1'b0;
       set_swapped <= 1'b0;
     end else begin
@@ -176,15 +214,7 @@ module rxeq_replica
       end else if (swap_now) begin
         pending_loaded <= 1'b0;
       end
-      if (store_data_valid) begin
-        pending_i[store_data_tap] <= store_data[31:16];
-        pending_q[store_data_tap] <= store_data[15:0];
-        pending_version <= load_version;
-      end
       if (swap_now) begin
-        active_i <= pending_i;
-        active_q <= pending_q;
-        active_version <= pending_version;
         active_valid <= 1'b1;
       end
     end
@@ -249,187 +279,175 @@ module rxeq_replica
   end
 
   // multiplier operands
-  logic [15:0] coef_a_i;
-  logic [15:0] coef_a_q;
-  logic [15:0] coef_b_i;
-  logic [15:0] coef_b_q;
-  logic [13:0] older_a_i;
-  logic [13:0] older_a_q;
-  logic [13:0] older_b_i;
-  logic [13:0] older_b_q;
-  logic [13:0] data_a_i;
-  logic [13:0] data_a_q;
-  logic [13:0] data_b_i;
-  logic [13:0] data_b_q;
+  logic [13:0] next_x_i;
+  logic [13:0] next_x_q;
+  logic [15:0] select_a_i;
+  logic [15:0] select_a_q;
+  logic [15:0] select_b_i;
+  logic [15:0] select_b_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      coef_a_i <= '0;
-      coef_a_q <= '0;
-      coef_b_i <= '0;
-      coef_b_q <= '0;
-      older_a_i <= '0;
-      older_a_q <= '0;
-      older_b_i <= '0;
-      older_b_q <= '0;
-    end else if (slc_valid) begin
-      coef_a_i <= loop_pending ? pending_i[0] : active_i[0];
-      coef_a_q <= loop_pending ? pending_q[0] : active_q[0];
-      coef_b_i <= sum_pending ? pending_i[1] : active_i[1];
-      coef_b_q <= sum_pending ? pending_q[1] : active_q[1];
+  always_comb begin
+    select_a_i = sum_set_i[6];
+    select_a_q = sum_set_q[6];
+    select_b_i = sum_set_i[7];
+    select_b_q = sum_set_q[7];
+    if (slc_valid) begin
+      select_a_i = loop_pending ? pending_i[0] : active_i[0];
+      select_a_q = loop_pending ? pending_q[0] : active_q[0];
+      select_b_i = sum_pending ? pending_i[1] : active_i[1];
+      select_b_q = sum_pending ? pending_q[1] : active_q[1];
     end else if (x_valid) begin
-      coef_a_i <= sum_set_i[2];
-      coef_a_q <= sum_set_q[2];
-      coef_b_i <= sum_set_i[3];
-      coef_b_q <= sum_set_q[3];
-      older_a_i <= line_i[1];
-      older_a_q <= line_q[1];
-      older_b_i <= line_i[2];
-      older_b_q <= line_q[2];
+      select_a_i = sum_set_i[2];
+      select_a_q = sum_set_q[2];
+      select_b_i = sum_set_i[3];
+      select_b_q = sum_set_q[3];
     end else if (phase_1) begin
-      coef_a_i <= sum_set_i[4];
-      coef_a_q <= sum_set_q[4];
-      coef_b_i <= sum_set_i[5];
-      coef_b_q <= sum_set_q[5];
-      older_a_i <= line_i[3];
-      older_a_q <= line_q[3];
-      older_b_i <= line_i[4];
-      older_b_q <= line_q[4];
-    end else if (phase_2) begin
-      coef_a_i <= sum_set_i[6];
-      coef_a_q <= sum_set_q[6];
-      coef_b_i <= sum_set_i[7];
-      coef_b_q <= sum_set_q[7];
-      older_a_i <= line_i[5];
-      older_a_q <= line_q[5];
-      older_b_i <= line_i[6];
-      older_b_q <= line_q[6];
+      select_a_i = sum_set_i[4];
+      select_a_q = sum_set_q[4];
+      select_b_i = sum_set_i[5];
+      select_b_q = sum_set_q[5];
     end
   end
 
-  always_comb begin
-    data_a_i = x_valid ? line_i[0] : older_a_i;
-    data_a_q = x_valid ? line_q[0] : older_a_q;
-    data_b_i = x_valid ? line_i[0] : older_b_i;
-    data_b_q = x_valid ? line_q[0] : older_b_q;
+  logic        operand_enable;
+  logic        operand_clk;
+  logic [15:0] coef_a_i;
+  logic [16:0] coef_a_sum;
+  logic [16:0] coef_a_difference;
+  logic [15:0] coef_b_i;
+  logic [16:0] coef_b_sum;
+  logic [16:0] coef_b_difference;
+  logic [1:0][13:0] select_data_i;
+  logic [1:0][13:0] select_data_q;
+  logic [13:0] data_a_i;
+  logic [13:0] data_a_q;
+  logic [14:0] data_a_sum;
+  logic [13:0] data_b_i;
+  logic [13:0] data_b_q;
+  logic [14:0] data_b_sum;
+
+  assign operand_enable = slc_valid || x_valid || phase_1 || phase_2;
+
+  rxeq_clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(operand_enable),
+    .scan_en(scan_en),
+    .gated_clk(operand_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_a_i <= '0;
+      coef_a_sum <= '0;
+      coef_a_difference <= '0;
+      coef_b_i <= '0;
+      coef_b_sum <= '0;
+      coef_b_difference <= '0;
+    end else begin
+      coef_a_i <= select_a_i;
+      coef_a_sum <= 17'(signed'(select_a_i)) + 17'(signed'(select_a_q));
+      coef_a_difference <= 17'(signed'(select_a_q)) - 17'(signed'(select_a_i));
+      coef_b_i <= select_b_i;
+      coef_b_sum <= 17'(signed'(select_b_i)) + 17'(signed'(select_b_q));
+      coef_b_difference <= 17'(signed'(select_b_q)) - 17'(signed'(select_b_i));
+    end
   end
 
-  // first product stage, split at bit 7 of the data and kept modulo 2^27
-  logic signed [15:0] mult_a_coef_i;
-  logic signed [15:0] mult_a_coef_q;
-  logic signed [15:0] mult_b_coef_i;
-  logic signed [15:0] mult_b_coef_q;
-  logic signed [6:0]  mult_a_high_i;
-  logic signed [6:0]  mult_a_high_q;
-  logic signed [6:0]  mult_b_high_i;
-  logic signed [6:0]  mult_b_high_q;
-  logic signed [7:0]  mult_a_low_i;
-  logic signed [7:0]  mult_a_low_q;
-  logic signed [7:0]  mult_b_low_i;
-  logic signed [7:0]  mult_b_low_q;
-  logic signed [3:0][19:0] part_a_high;
-  logic signed [3:0][23:0] part_a_low;
-  logic signed [3:0][19:0] part_b_high;
-  logic signed [3:0][23:0] part_b_low;
-  logic signed [3:0][19:0] stage1_a_high;
-  logic signed [3:0][23:0] stage1_a_low;
-  logic signed [3:0][19:0] stage1_b_high;
-  logic signed [3:0][23:0] stage1_b_low;
-
-  // products are ordered ii, qq, iq, qi
+  // the newest x is taken as it enters the line, so no select sits between
+  // the operand registers and the multipliers
   always_comb begin
-    mult_a_coef_i = coef_a_i;
-    mult_a_coef_q = coef_a_q;
-    mult_b_coef_i = coef_b_i;
-    mult_b_coef_q = coef_b_q;
-    mult_a_high_i = data_a_i[13:7];
-    mult_a_high_q = data_a_q[13:7];
-    mult_b_high_i = data_b_i[13:7];
-    mult_b_high_q = data_b_q[13:7];
-    mult_a_low_i = {1'b0, data_a_i[6:0]};
-    mult_a_low_q = {1'b0, data_a_q[6:0]};
-    mult_b_low_i = {1'b0, data_b_i[6:0]};
-    mult_b_low_q = {1'b0, data_b_q[6:0]};
-    part_a_high[0] = mult_a_coef_i * mult_a_high_i;
-    part_a_high[1] = mult_a_coef_q * mult_a_high_q;
-    part_a_high[2] = mult_a_coef_i * mult_a_high_q;
-    part_a_high[3] = mult_a_coef_q * mult_a_high_i;
-    part_a_low[0] = mult_a_coef_i * mult_a_low_i;
-    part_a_low[1] = mult_a_coef_q * mult_a_low_q;
-    part_a_low[2] = mult_a_coef_i * mult_a_low_q;
-    part_a_low[3] = mult_a_coef_q * mult_a_low_i;
-    part_b_high[0] = mult_b_coef_i * mult_b_high_i;
-    part_b_high[1] = mult_b_coef_q * mult_b_high_q;
-    part_b_high[2] = mult_b_coef_i * mult_b_high_q;
-    part_b_high[3] = mult_b_coef_q * mult_b_high_i;
-    part_b_low[0] = mult_b_coef_i * mult_b_low_i;
-    part_b_low[1] = mult_b_coef_q * mult_b_low_q;
-    part_b_low[2] = mult_b_coef_i * mult_b_low_q;
-    part_b_low[3] = mult_b_coef_q * mult_b_low_i;
+    select_data_i[0] = line_i[5];
+    select_data_q[0] = line_q[5];
+    select_data_i[1] = line_i[6];
+    select_data_q[1] = line_q[6];
+    if (slc_valid) begin
+      select_data_i[0] = next_x_i;
+      select_data_q[0] = next_x_q;
+      select_data_i[1] = next_x_i;
+      select_data_q[1] = next_x_q;
+    end else if (x_valid) begin
+      select_data_i[0] = line_i[1];
+      select_data_q[0] = line_q[1];
+      select_data_i[1] = line_i[2];
+      select_data_q[1] = line_q[2];
+    end else if (phase_1) begin
+      select_data_i[0] = line_i[3];
+      select_data_q[0] = line_q[3];
+      select_data_i[1] = line_i[4];
+      select_data_q[1] = line_q[4];
+    end
   end
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_a_i <= '0;
+      data_a_q <= '0;
+      data_a_sum <= '0;
+      data_b_i <= '0;
+      data_b_q <= '0;
+      data_b_sum <= '0;
+    end else begin
+      data_a_i <= select_data_i[0];
+      data_a_q <= select_data_q[0];
+      data_a_sum <= 15'(signed'(select_data_i[0])) + 15'(signed'(select_data_q[0]));
+      data_b_i <= select_data_i[1];
+      data_b_q <= select_data_q[1];
+      data_b_sum <= 15'(signed'(select_data_i[1])) + 15'(signed'(select_data_q[1]));
+    end
+  end
+
+  // complex products modulo 2^27, which is all the wrapped output depends on
+  logic signed [26:0] stage2_a_i;
+  logic signed [26:0] stage2_a_q;
+  logic signed [26:0] stage2_b_i;
+  logic signed [26:0] stage2_b_q;
+
+  rxeq_complex_multiply #(
+    .WIDTH(27)
+  ) u_multiply_a (
+    .clk(clk),
+    .rst_n(rst_n),
+    .coef_i(coef_a_i),
+    .coef_sum(coef_a_sum),
+    .coef_difference(coef_a_difference),
+    .data_i(data_a_i),
+    .data_q(data_a_q),
+    .data_sum(data_a_sum),
+    .product_i(stage2_a_i),
+    .product_q(stage2_a_q)
+  );
+
+  rxeq_complex_multiply #(
+    .WIDTH(27)
+  ) u_multiply_b (
+    .clk(clk),
+    .rst_n(rst_n),
+    .coef_i(coef_b_i),
+    .coef_sum(coef_b_sum),
+    .coef_difference(coef_b_difference),
+    .data_i(data_b_i),
+    .data_q(data_b_q),
+    .data_sum(data_b_sum),
+    .product_i(stage2_b_i),
+    .product_q(stage2_b_q)
+  );
 
   logic stage1_valid;
   logic stage1_first;
+  logic stage2_valid;
+  logic stage2_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
       stage1_first <= 1'b0;
-      stage1_a_high <= '0;
-      stage1_a_low <= '0;
-      stage1_b_high <= '0;
-      stage1_b_low <= '0;
+      stage2_valid <= 1'b0;
+      stage2_first <= 1'b0;
     end else begin
       stage1_valid <= x_valid || phase_1 || phase_2 || phase_3;
       stage1_first <= x_valid;
-      stage1_a_high <= part_a_high;
-      stage1_a_low <= part_a_low;
-      stage1_b_high <= part_b_high;
-      stage1_b_low <= part_b_low;
-    end
-  end
-
-  // second product stage, complex products modulo 2^27, which is all the
-  // wrapped output depends on
-  logic signed [3:0][26:0] term_a;
-  logic signed [3:0][26:0] term_b;
-  logic signed [26:0] product_a_i;
-  logic signed [26:0] product_a_q;
-  logic signed [26:0] product_b_i;
-  logic signed [26:0] product_b_q;
-  logic signed [26:0] stage2_a_i;
-  logic signed [26:0] stage2_a_q;
-  logic signed [26:0] stage2_b_i;
-  logic signed [26:0] stage2_b_q;
-  logic stage2_valid;
-  logic stage2_first;
-
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      term_a[n] = {stage1_a_high[n], 7'd0} + {{3{stage1_a_low[n][23]}}, stage1_a_low[n]};
-      term_b[n] = {stage1_b_high[n], 7'd0} + {{3{stage1_b_low[n][23]}}, stage1_b_low[n]};
-    end
-    product_a_i = term_a[0] - term_a[1];
-    product_a_q = term_a[2] + term_a[3];
-    product_b_i = term_b[0] - term_b[1];
-    product_b_q = term_b[2] + term_b[3];
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage2_valid <= 1'b0;
-      stage2_first <= 1'b0;
-      stage2_a_i <= '0;
-      stage2_a_q <= '0;
-      stage2_b_i <= '0;
-      stage2_b_q <= '0;
-    end else begin
       stage2_valid <= stage1_valid;
       stage2_first <= stage1_first;
-      stage2_a_i <= product_a_i;
-      stage2_a_q <= product_a_q;
-      stage2_b_i <= product_b_i;
-      stage2_b_q <= product_b_q;
     end
   end
 
@@ -451,43 +469,76 @@ module rxeq_replica
     save_carry_q = {((partial_q[25:0] & stage2_a_q[25:0]) | (partial_q[25:0] & stage2_b_q[25:0]) | (stage2_a_q[25:0] & stage2_b_q[25:0])), 1'b0};
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic sum_clk;
+  logic loop_clk;
+
+  rxeq_clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(stage2_valid),
+    .scan_en(scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  rxeq_clock_gate u_loop_gate (
+    .clk(clk),
+    .enable(stage2_first),
+    .scan_en(scan_en),
+    .gated_clk(loop_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_i <= '0;
       partial_q <= '0;
-      loop_i <= '0;
-      loop_q <= '0;
     end else if (stage2_first) begin
-      loop_i <= 14'((partial_i + stage2_a_i) >> 13);
-      loop_q <= 14'((partial_q + stage2_a_q) >> 13);
       partial_i <= stage2_b_i;
       partial_q <= stage2_b_q;
-    end else if (stage2_valid) begin
+    end else begin
       partial_i <= save_sum_i + save_carry_i;
       partial_q <= save_sum_q + save_carry_q;
     end
   end
 
-  // precoder output
-  logic [13:0] next_x_i;
-  logic [13:0] next_x_q;
+  always_ff @(posedge loop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_i <= '0;
+      loop_q <= '0;
+    end else begin
+      loop_i <= 14'((partial_i + stage2_a_i) >> 13);
+      loop_q <= 14'((partial_q + stage2_a_q) >> 13);
+    end
+  end
 
+  // precoder output
   always_comb begin
     next_x_i = wrap({v_i[5:0], 8'h00} - loop_i, range_i);
     next_x_q = wrap({v_q[5:0], 8'h00} - loop_q, range_q);
   end
 
+  logic line_clk;
+
+  rxeq_clock_gate u_line_gate (
+    .clk(clk),
+    .enable(slc_valid),
+    .scan_en(scan_en),
+    .gated_clk(line_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       x_valid <= 1'b0;
+    end else begin
+      x_valid <= slc_valid;
+    end
+  end
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
+    if (!rst_n) begin
       line_i <= '0;
       line_q <= '0;
     end else begin
-      x_valid <= slc_valid;
-      if (slc_valid) begin
-        line_i <= {line_i[7:0], next_x_i};
-        line_q <= {line_q[7:0], next_x_q};
-      end
+      line_i <= {line_i[7:0], next_x_i};
+      line_q <= {line_q[7:0], next_x_q};
     end
   end
 
