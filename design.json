@@ -63,7 +63,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=vectors",
+      "+test=vectors +gaps +seed=3",
+      "+test=profiles +seed=1",
+      "+test=messages +seed=2",
+      "+test=resets +seed=4",
+      "+test=startup +seed=5",
+      "+test=boundary +seed=6",
+      "+test=registers +seed=7",
+      "+test=stalls +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

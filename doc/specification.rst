@@ -493,7 +493,9 @@ is asserted asynchronously and released through a two-stage synchronizer in
 its own domain. ``test_mode`` bypasses both synchronizers. While a domain is
 in reset, including the two cycles of the release, no port of that domain
 accepts or offers a transfer: ``smp_ready``, ``hdr_ready``, ``dec_valid`` and
-``tap_valid`` are low, and ``reg_ack`` is low.
+``tap_valid`` are low, and ``reg_ack`` is low. The core's ports come out of
+reset at the third rising edge of ``clk`` after ``rst_n`` rises: ``hdr_ready``
+is high from that edge on, and the other ports follow their handshakes.
 
 Each reset must be held low for at least 160 ns, which is eight ``reg_clk``
 cycles and 22 ``clk`` cycles. That covers one round trip of the register

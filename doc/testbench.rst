@@ -36,8 +36,13 @@ The clocks run at ``+period_ns`` (default 7.272 ns) and 20 ns. The phase of
 crossings at different points. Reset edges are placed at least 1 ns away from
 the edges of both clocks, and the bench follows each reset through a
 two-stage synchronizer of its own to know the cycles in which the block may
-not transfer. The checks are armed three ``clk`` cycles into the first reset,
-so nothing is judged before the reset has acted. All randomness comes from an
+not transfer. Both resets are held high for the first four ``reg_clk``
+cycles, so that the block's synchronizers leave their initial state and the
+first reset gives them a falling edge. The checks are armed three ``clk``
+cycles into that reset, so nothing is judged before the reset has acted.
+Test sequences wait on falling clock edges and drive the ports only through
+the clocked processes of the far end and the register master, which keeps
+the runs independent of the order in which the simulator resumes processes. All randomness comes from an
 xorshift generator in the package seeded by ``+seed``, which gives the same
 stream in every simulator.
 

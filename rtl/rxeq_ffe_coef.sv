@@ -104,13 +104,12 @@ module rxeq_ffe_coef
 
   assign head_offset = sample_count - pending_mark[0];
 
-  // The line select of each group is decoded a cycle ahead from the next
-  // counts and the next phase, so the wide sample select starts from flops
-  // with a third of the load each. Group 1 is read only with the error.
-  logic [2:0]                     next_sample_count;
-  logic [2:0]                     next_head_mark;
-  logic [2:0]                     next_head_offset;
-  logic [GROUPS-1:0][OFFSETS-1:0] line_select;
+  // The line entry offset is decoded a cycle ahead from the next counts, so
+  // the wide sample select starts from flops.
+  logic [2:0]         next_sample_count;
+  logic [2:0]         next_head_mark;
+  logic [2:0]         next_head_offset;
+  logic [OFFSETS-1:0] offset_select;
 
   always_comb begin
     next_sample_count = sample_count + 3'(sample_accept);
@@ -126,15 +125,11 @@ module rxeq_ffe_coef
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      line_select <= '0;
-      line_select[0][0] <= 1'b1;
-      line_select[1][0] <= 1'b1;
+      offset_select <= OFFSETS'(1);
     end
     else begin
       for (int offset = 0; offset < OFFSETS; offset++) begin
-        line_select[0][offset] <= (next_head_offset == 3'(offset)) && !err_valid;
-        line_select[1][offset] <= (next_head_offset == 3'(offset));
-        line_select[2][offset] <= (next_head_offset == 3'(offset)) && err_valid;
+        offset_select[offset] <= (next_head_offset == 3'(offset));
       end
     end
   end
@@ -209,6 +204,8 @@ module rxeq_ffe_coef
   assign read_mu = (read_group == 2'd0) ? mu_ffe : control_mu;
 
   // operand read: samples of the group, sum and difference, shifted step
+  // Each group's samples are selected by the registered offset first, so
+  // the error strobe only picks the group in the last stage.
   // The step of a sign-negated term differs from the negated step when the
   // right shift drops nonzero bits, so that flag is kept with each step.
   logic [SLOTS-1:0][STEP_BITS-1:0] step_sum;
@@ -235,7 +232,7 @@ module rxeq_ffe_coef
       group_q = '0;
       for (int group = 0; group < GROUPS; group++) begin
         for (int offset = 0; offset < OFFSETS; offset++) begin
-          if (group_tap(group, slot) >= 0 && line_select[group][offset]) begin
+          if (group_tap(group, slot) >= 0 && offset_select[offset]) begin
             group_i[group] = group_i[group] | line_i[group_tap(group, slot) + offset];
             group_q[group] = group_q[group] | line_q[group_tap(group, slot) + offset];
           end
@@ -246,9 +243,13 @@ module rxeq_ffe_coef
         sample_i = group_i[1];
         sample_q = group_q[1];
       end
+      else if (update_phase == 2'd1) begin
+        sample_i = group_i[2];
+        sample_q = group_q[2];
+      end
       else begin
-        sample_i = group_i[0] | group_i[2];
-        sample_q = group_q[0] | group_q[2];
+        sample_i = group_i[0];
+        sample_q = group_q[0];
       end
 
       sum = SUM_BITS'(signed'(sample_i)) + SUM_BITS'(signed'(sample_q));
@@ -369,10 +370,18 @@ module rxeq_ffe_coef
         end
       endcase
 
+      // a held update adds zero, which keeps the adder output off a select
+      if (!step_enable) begin
+        step_i = '0;
+        carry_i = 1'b0;
+        step_q = '0;
+        carry_q = 1'b0;
+      end
+
       total_i = prefix_add({current_i[COEF_ACC_BITS-1], current_i}, (COEF_ACC_BITS + 1)'(signed'(step_i)), carry_i);
       total_q = prefix_add({current_q[COEF_ACC_BITS-1], current_q}, (COEF_ACC_BITS + 1)'(signed'(step_q)), carry_q);
-      updated_i[slot] = step_enable ? saturate(total_i) : current_i;
-      updated_q[slot] = step_enable ? saturate(total_q) : current_q;
+      updated_i[slot] = saturate(total_i);
+      updated_q[slot] = saturate(total_q);
     end
   end
 
