@@ -65,11 +65,11 @@
     "plusargs": [
       "+test=workload",
       "+test=vectors",
-      "+test=vectors +gaps +seed=3",
+      "+test=vectors +gaps +seed=5",
       "+test=profiles +seed=1",
       "+test=messages +seed=2",
-      "+test=resets +seed=4",
-      "+test=startup +seed=5",
+      "+test=resets +seed=3",
+      "+test=startup +seed=4",
       "+test=boundary +seed=6",
       "+test=registers +seed=7",
       "+test=stalls +seed=8"

@@ -1,0 +1,42 @@
+Coleraine-RXEQ runs
+===================
+
+Each row is one run of the flow that decided something. Slack is at the slow
+corner with 5% OCV and the specification's uncertainty, with ideal clocks
+before the clock tree. Overflow and DRC count are given once a run reaches
+global and detailed routing. Area is the standard-cell area of the placed
+design without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - cells-1
+     - 3cf962f
+     - synthesis at 3, 4 and 5 units
+     -
+     -
+     -
+     -
+     -
+     - see cell_counts.csv
+     - `Cell count and MAC_UNITS <cell_count.rst>`_
+   * - place-1
+     - 3cf962f
+     - detailed placement, 4 units
+     - -2.856
+     - -10176
+     - -0.710
+     -
+     -
+     - 1,876,837
+     - `First placement <place_1.rst>`_
