@@ -574,11 +574,16 @@ after t.
      - replica x(k)
    * - t+6
      - error e(k) and its signs
-   * - t+7 to t+9
+   * - t+7
+     - error signs registered, first FFE group read from the line
+   * - t+8 to t+10
      - updates, seven FFE taps and three feedback taps a cycle
 
-The LMS update is complete in the working set at t+9, three cycles inside
-the limit of 12 cycles from the symbol's last sample.
+The LMS update is complete in the working sets at the end of t+10 (FFE) and
+t+11 (feedback estimate), inside the limit of 12 cycles from the symbol's
+last sample. The FFE update cannot move later: at four cycles a symbol, the
+first pass of symbol k + 3 reads the snapshot of symbol k in the cycle after
+its first group has been written.
 
 The replica's recursion closes once per symbol. At five units a symbol lasts
 four cycles, and the loop holds a two-stage multiply by b_1, one add and the

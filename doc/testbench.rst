@@ -197,6 +197,28 @@ Checks
      - Register port
    * - cycles per decision in steady state equal ``SYMBOL_CYCLES``
      - Samples
+   * - with ``dec_ready`` held low, exactly 8 symbols accepted and not
+       taken, no sample accepted while the FIFO is full, ``dec_valid`` high
+     - Samples, Decisions
+   * - an FFE tap read during adaptation equals the model's tap after the
+       update of a symbol that can have been updating or updated while the
+       read was served (below)
+     - Adaptation delay, Register port
+   * - ``hdr_ready`` high from the third ``clk`` edge after ``rst_n`` rises,
+       from the first with ``test_mode`` high, and ``reg_ack`` for a request
+       held through a register reset earlier with ``test_mode`` high than
+       in every release without it
+     - Resets
+   * - CONTROL reads its reset value after a core reset that follows a
+       write of every field bit inverted
+     - Resets, Register port
+   * - a header in WAIT that reports N's reset value with a new profile
+       issues nothing, a header that confirms the start-up version and
+       changes the profile issues N + 1 for the new profile at once
+     - Versions, Start-up after a core reset
+   * - HISTORY_COUNT reads 256, and a set issued after 256 entries of a held
+       estimate equals that estimate exactly at profile 10
+     - Tap history, Quantization
 
 Runs
 ----
@@ -214,11 +236,14 @@ Runs
        ``FIGURE resend_cycles``.
    * - ``+test=vectors``
      - Replays the reference model's open-loop vectors with no gaps, compares
-       every decision word bit for bit, then reads FFE_TAP0 to FFE_TAP19 and
-       FB_TAP1 to FB_TAP8.
+       every decision word bit for bit, reads FFE_TAP0 to FFE_TAP19 in turn
+       while the block adapts, then reads FFE_TAP0 to FFE_TAP19 and FB_TAP1
+       to FB_TAP8.
    * - ``+test=vectors +gaps +seed=5``
      - The same with random gaps on ``smp_valid``, stalls on ``dec_ready`` and
-       a toggling ``tap_ready``. The results must not change.
+       a toggling ``tap_ready``, and with ``dec_ready`` held low for 140
+       cycles six times, which fills the decision FIFO. The results must not
+       change.
    * - ``+test=profiles +seed=1``
      - After convergence, two frames in each profile from 8-QAM to 1024-QAM
        and back, each header at an exact lead cycling from 1 to 20 cycles,
@@ -238,12 +263,17 @@ Runs
        reset and a register request in the first cycle after the register
        reset. Then a core reset falls in each of 24 ``clk`` cycles of a read
        and of a write, and a register reset in each of 8 ``reg_clk`` cycles.
+       CONTROL is written with every field bit inverted and a core reset
+       follows. Last, the release of each domain is timed three or four
+       times with ``test_mode`` low and then high.
    * - ``+test=startup +seed=4``
      - Core reset while the far end applies version 0 after a wrap, then
        while it applies version 5. The block must wait for the second header,
        issue the zero set as R + 1, hold its taps and history, and adapt when
-       the far end reports the start-up version (first round) or a later zero
-       set issued by a profile change while starting (second round).
+       the far end reports the start-up version. In the first round the
+       first header after the reset reports version 0 with profile 6, and
+       the header that reports the start-up version also changes the profile
+       from 4 to 2. In the second round the profile changes while starting.
    * - ``+test=boundary +seed=6``
      - A precursor channel, then one frame start that changes both the
        profile and the set. The decisions and the capture's x are compared
@@ -257,11 +287,35 @@ Runs
    * - ``+test=stalls +seed=8``
      - The closed loop with 30 % sample gaps, 40 % decision stalls and a
        toggling ``tap_ready``, with exact and background headers and a
-       capture check.
+       capture check. After convergence ``dec_ready`` is held low for 160
+       cycles twice, and every decision of the full FIFO is checked.
+   * - ``+test=history +seed=9``
+     - Converges, moves to 1024-QAM with 120- to 128-symbol frames, then
+       clears ADAPT_FB and reads FB_TAP1 to FB_TAP8. After 258 entries'
+       worth of adapting symbols (16,512), HISTORY_COUNT must read 256 and
+       the next version issued must carry exactly the estimate that was
+       read. This is about 130,000 cycles.
+
+The runs take about 5 s together, of which the history run takes 1.7 s.
 
 Every run also ends by draining the block and checking that every accepted
 symbol gave exactly one decision. A run fails when fewer checks than its
 minimum (6,000 to 20,000) have executed.
+
+Tap reads during adaptation
+---------------------------
+
+The working FFE taps turn over during the three update cycles of every
+symbol, so a register read can be served in any phase of an update. The
+vectors runs read each FFE tap in turn while the block adapts and compare the
+value with the model's trajectory, the working taps after every symbol's
+update (``vectors_tap_trace.hex``, written by ``model/make_tap_trace.py`` from
+the vectors scenario). A read requested in cycle c is accepted when it equals
+the trajectory at some symbol from the newest symbol whose second sample was
+accepted more than 12 cycles before c, to the newest symbol accepted when
+the read returns. Before the first symbol the reset set applies. The runs
+must make at least 200 such reads, at least 20 of them across a change of
+the tap.
 
 Resets across register accesses
 -------------------------------
@@ -299,7 +353,13 @@ The following rules are not checked, or only in part:
   unknown while valid only acts in a four-state simulator. The zero start-up
   set is checked instead.
 - ``valid never depends on ready`` is not checked.
-- The saturation of WINDOW_FULL_COUNT at 65,535 and of the history at 256
-  entries is not reached, and the 40-cycle bound on recomputing the averages
-  is internal.
-- Scan and ``test_mode`` are held at zero.
+- The saturation of WINDOW_FULL_COUNT at 65,535 is not reached, and the
+  40-cycle bound on recomputing the averages is internal. The history is
+  filled only in the history run, with one held estimate, so a wrong
+  subtraction shows only as a set that differs from that estimate.
+- Scan is held at zero. ``test_mode`` is raised only while the resets run
+  times the release of each domain, with no traffic.
+- A register that is loaded in every cycle from a register that the core
+  reset clears returns to its reset value at the first ``clk`` edge of the
+  reset. A lost reset of such a register cannot be seen at the ports, because
+  every reset is at least 22 ``clk`` cycles long.

@@ -40,8 +40,10 @@ module rxeq_ffe_coef
   localparam logic [COEF_ACC_BITS:0] POSITIVE_LIMIT = {2'b00, {(COEF_ACC_BITS - 1){1'b1}}};
   localparam logic [COEF_ACC_BITS:0] NEGATIVE_LIMIT = {2'b11, {(COEF_ACC_BITS - 1){1'b0}}};
 
-  // Groups are updated oldest taps first, because the first pass of symbol
-  // k + 3 can read its snapshot in the cycle after the last group is written.
+  // Groups are updated oldest taps first. At four-cycle symbols the first
+  // pass of symbol k + 3 is loaded in the cycle after group 0 of symbol k is
+  // written and every later pass follows the next group by one cycle, so no
+  // group can be written any later.
   function automatic int group_tap(input int group, input int slot);
     return FFE_TAPS - 1 - (group * SLOTS + slot);
   endfunction
@@ -135,13 +137,16 @@ module rxeq_ffe_coef
   end
 
   // update phases
-  // The error arrives in phase 0, so group 0 is stepped from operands read
-  // in the cycle before and the later groups follow one a cycle. The phase
-  // alone selects the stepped group, to keep the error off that wide select.
-  logic [1:0] update_phase;
-  logic       step_valid;
-  logic [1:0] step_group;
-  logic [1:0] read_group;
+  // A group takes three stages: sample read, signed step, sum and write.
+  // Group 0 is read in the cycle before the error arrives and the later
+  // groups follow one a cycle, so the write of group 0 follows the error by
+  // one cycle.
+  logic [1:0]      update_phase;
+  logic            step_valid;
+  logic [1:0]      step_group;
+  logic [1:0]      read_group;
+  logic            write_valid;
+  logic [1:0]      write_group;
   logic [RING-1:0] write_slot;
   logic [RING-1:0] read_slot;
 
@@ -163,6 +168,8 @@ module rxeq_ffe_coef
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_phase <= 2'd0;
+      write_valid <= 1'b0;
+      write_group <= 2'd0;
       write_slot <= RING'(1);
       read_slot <= RING'(1);
     end
@@ -176,7 +183,9 @@ module rxeq_ffe_coef
       else begin
         update_phase <= 2'd0;
       end
-      if (update_phase == 2'd2) begin
+      write_valid <= step_valid;
+      write_group <= step_group;
+      if (write_valid && write_group == 2'd2) begin
         write_slot <= {write_slot[RING-2:0], write_slot[RING-1]};
       end
       if (symbol_complete) begin
@@ -185,7 +194,7 @@ module rxeq_ffe_coef
     end
   end
 
-  // control fields, taken together with the operands of group 0
+  // control fields, taken together with the samples of group 0
   logic [3:0] control_mu;
   logic       control_enable;
   logic [3:0] read_mu;
@@ -203,31 +212,18 @@ module rxeq_ffe_coef
 
   assign read_mu = (read_group == 2'd0) ? mu_ffe : control_mu;
 
-  // operand read: samples of the group, sum and difference, shifted step
+  // sample read
   // Each group's samples are selected by the registered offset first, so
   // the error strobe only picks the group in the last stage.
-  // The step of a sign-negated term differs from the negated step when the
-  // right shift drops nonzero bits, so that flag is kept with each step.
-  logic [SLOTS-1:0][STEP_BITS-1:0] step_sum;
-  logic [SLOTS-1:0][STEP_BITS-1:0] step_difference;
-  logic [SLOTS-1:0]                remainder_sum;
-  logic [SLOTS-1:0]                remainder_difference;
-  logic [SLOTS-1:0][STEP_BITS-1:0] next_step_sum;
-  logic [SLOTS-1:0][STEP_BITS-1:0] next_step_difference;
-  logic [SLOTS-1:0]                next_remainder_sum;
-  logic [SLOTS-1:0]                next_remainder_difference;
+  logic [SLOTS-1:0][SAMPLE_BITS-1:0] sample_i;
+  logic [SLOTS-1:0][SAMPLE_BITS-1:0] sample_q;
+  logic [SLOTS-1:0][SAMPLE_BITS-1:0] next_sample_i;
+  logic [SLOTS-1:0][SAMPLE_BITS-1:0] next_sample_q;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       logic [GROUPS-1:0][SAMPLE_BITS-1:0] group_i;
       logic [GROUPS-1:0][SAMPLE_BITS-1:0] group_q;
-      logic [SAMPLE_BITS-1:0]             sample_i;
-      logic [SAMPLE_BITS-1:0]             sample_q;
-      logic [SUM_BITS-1:0]                sum;
-      logic [SUM_BITS-1:0]                difference;
-      logic [STEP_BITS-1:0]               wide_sum;
-      logic [STEP_BITS-1:0]               wide_difference;
-      logic [STEP_BITS-1:0]               dropped_mask;
       group_i = '0;
       group_q = '0;
       for (int group = 0; group < GROUPS; group++) begin
@@ -240,35 +236,86 @@ module rxeq_ffe_coef
       end
 
       if (err_valid) begin
-        sample_i = group_i[1];
-        sample_q = group_q[1];
+        next_sample_i[slot] = group_i[1];
+        next_sample_q[slot] = group_q[1];
       end
       else if (update_phase == 2'd1) begin
-        sample_i = group_i[2];
-        sample_q = group_q[2];
+        next_sample_i[slot] = group_i[2];
+        next_sample_q[slot] = group_q[2];
       end
       else begin
-        sample_i = group_i[0];
-        sample_q = group_q[0];
+        next_sample_i[slot] = group_i[0];
+        next_sample_q[slot] = group_q[0];
       end
-
-      sum = SUM_BITS'(signed'(sample_i)) + SUM_BITS'(signed'(sample_q));
-      difference = SUM_BITS'(signed'(sample_i)) - SUM_BITS'(signed'(sample_q));
-      wide_sum = {sum, 8'd0};
-      wide_difference = {difference, 8'd0};
-      dropped_mask = ~(STEP_BITS'('1) << read_mu);
-      next_step_sum[slot] = STEP_BITS'(signed'(wide_sum) >>> read_mu);
-      next_step_difference[slot] = STEP_BITS'(signed'(wide_difference) >>> read_mu);
-      next_remainder_sum[slot] = |(wide_sum & dropped_mask);
-      next_remainder_difference[slot] = |(wide_difference & dropped_mask);
     end
   end
 
+  // The shift is decoded ahead from the mu field, into one-hot selects for
+  // steps of four and of one and the mask of the bits that it drops. Every
+  // select drives all fourteen shifters, and a decode after the flops would
+  // add a second buffer tree to that path.
+  logic [3:0]           sample_coarse_shift;
+  logic [3:0]           sample_fine_shift;
+  logic [SUM_BITS-1:0]  sample_dropped;
+  logic [STEP_BITS-1:0] read_dropped;
+
+  assign read_dropped = ~(STEP_BITS'('1) << read_mu);
+
   always_ff @(posedge clk) begin
-    step_sum <= next_step_sum;
-    step_difference <= next_step_difference;
-    remainder_sum <= next_remainder_sum;
-    remainder_difference <= next_remainder_difference;
+    sample_i <= next_sample_i;
+    sample_q <= next_sample_q;
+    for (int shift = 0; shift < 4; shift++) begin
+      sample_coarse_shift[shift] <= (read_mu[3:2] == 2'(shift));
+      sample_fine_shift[shift] <= (read_mu[1:0] == 2'(shift));
+    end
+    sample_dropped <= SUM_BITS'(read_dropped >> 8);
+  end
+
+  // sum and difference
+  // Both use a Kogge-Stone carry tree with every level kept as a net, so
+  // that mapping cannot fold it back into a ripple chain. The difference
+  // adds the inverted Q sample with a carry in.
+  localparam int SUM_LEVELS = $clog2(SUM_BITS);
+
+  logic [1:0][SLOTS-1:0][SUM_BITS-1:0]                                  term_half_sum;
+  (* keep *) logic [1:0][SLOTS-1:0][SUM_LEVELS:0][SUM_BITS-1:0]         term_generate;
+  (* keep *) logic [1:0][SLOTS-1:0][SUM_LEVELS:0][SUM_BITS-1:0]         term_propagate;
+  logic [1:0][SLOTS-1:0][SUM_BITS-1:0]                                  term;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        logic [SUM_BITS-1:0] first;
+        logic [SUM_BITS-1:0] second;
+        logic                carry_in;
+        first = SUM_BITS'(signed'(sample_i[slot]));
+        second = SUM_BITS'(signed'(sample_q[slot]));
+        carry_in = 1'b0;
+        if (kind == 1) begin
+          second = ~second;
+          carry_in = 1'b1;
+        end
+        term_half_sum[kind][slot] = first ^ second;
+        term_generate[kind][slot][0] = first & second;
+        term_propagate[kind][slot][0] = term_half_sum[kind][slot];
+        term_generate[kind][slot][0][0] = term_generate[kind][slot][0][0] | (term_half_sum[kind][slot][0] & carry_in);
+        for (int level = 1; level <= SUM_LEVELS; level++) begin
+          for (int position = 0; position < SUM_BITS; position++) begin
+            if (position >= (1 << (level - 1))) begin
+              term_generate[kind][slot][level][position] = term_generate[kind][slot][level - 1][position]
+                | (term_propagate[kind][slot][level - 1][position] & term_generate[kind][slot][level - 1][position - (1 << (level - 1))]);
+              term_propagate[kind][slot][level][position] = term_propagate[kind][slot][level - 1][position]
+                & term_propagate[kind][slot][level - 1][position - (1 << (level - 1))];
+            end
+            else begin
+              term_generate[kind][slot][level][position] = term_generate[kind][slot][level - 1][position];
+              term_propagate[kind][slot][level][position] = term_propagate[kind][slot][level - 1][position];
+            end
+          end
+        end
+        term[kind][slot] = term_half_sum[kind][slot] ^ {term_generate[kind][slot][SUM_LEVELS][SUM_BITS-2:0], carry_in};
+      end
+    end
   end
 
   // error signs, held for the later groups
@@ -296,97 +343,167 @@ module rxeq_ffe_coef
   assign sign_q = err_valid ? err_sign_q : symbol_sign_q;
   assign step_enable = err_valid ? (err_adapt & control_enable) : symbol_enable;
 
-  // working accumulators
-  logic [FFE_TAPS-1:0][COEF_ACC_BITS-1:0] working_i;
-  logic [FFE_TAPS-1:0][COEF_ACC_BITS-1:0] working_q;
-  logic [SLOTS-1:0][COEF_ACC_BITS-1:0]    updated_i;
-  logic [SLOTS-1:0][COEF_ACC_BITS-1:0]    updated_q;
+  // signed step
+  // A - shift(z) is A + ~step + 1 for z = +X and A + step + remainder for
+  // z = -X, where the remainder flags nonzero bits dropped by the right
+  // shift. With g = sign_i + j sign_q the real term takes X = sum when both
+  // signs agree and the imaginary term takes X = difference. The error
+  // signs only pick and invert the shifted terms, so they enter late.
+  logic [SLOTS-1:0][STEP_BITS-1:0] addend_i;
+  logic [SLOTS-1:0][STEP_BITS-1:0] addend_q;
+  logic [SLOTS-1:0]                carry_i;
+  logic [SLOTS-1:0]                carry_q;
+  logic [SLOTS-1:0][STEP_BITS-1:0] next_addend_i;
+  logic [SLOTS-1:0][STEP_BITS-1:0] next_addend_q;
+  logic [SLOTS-1:0]                next_carry_i;
+  logic [SLOTS-1:0]                next_carry_q;
 
-  // Kogge-Stone carry tree with a carry input, to keep the update in one cycle
-  function automatic logic [COEF_ACC_BITS:0] prefix_add(input logic [COEF_ACC_BITS:0] a, input logic [COEF_ACC_BITS:0] b, input logic carry_in);
-    logic [COEF_ACC_BITS:0] half_sum;
-    logic [COEF_ACC_BITS:0] carry_generate;
-    logic [COEF_ACC_BITS:0] carry_propagate;
-    half_sum = a ^ b;
-    carry_generate = a & b;
-    carry_propagate = half_sum;
-    carry_generate[0] = carry_generate[0] | (carry_propagate[0] & carry_in);
-    for (int distance = 1; distance <= COEF_ACC_BITS; distance = distance * 2) begin
-      for (int position = COEF_ACC_BITS; position >= distance; position--) begin
-        carry_generate[position] = carry_generate[position] | (carry_propagate[position] & carry_generate[position - distance]);
-        carry_propagate[position] = carry_propagate[position] & carry_propagate[position - distance];
-      end
-    end
-    return half_sum ^ {carry_generate[COEF_ACC_BITS-1:0], carry_in};
-  endfunction
-
-  function automatic logic [COEF_ACC_BITS-1:0] saturate(input logic [COEF_ACC_BITS:0] total);
-    if (total[COEF_ACC_BITS] != total[COEF_ACC_BITS-1]) begin
-      return total[COEF_ACC_BITS] ? NEGATIVE_LIMIT[COEF_ACC_BITS-1:0] : POSITIVE_LIMIT[COEF_ACC_BITS-1:0];
-    end
-    return total[COEF_ACC_BITS-1:0];
-  endfunction
-
-  // A - shift(z) is A + ~step + 1 for z = +X and A + step + remainder for z = -X.
-  // With g = sign_i + j sign_q the real term takes X = sum when both signs
-  // agree and the imaginary term takes X = difference.
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      logic [COEF_ACC_BITS-1:0] current_i;
-      logic [COEF_ACC_BITS-1:0] current_q;
-      logic [STEP_BITS-1:0]     step_i;
-      logic [STEP_BITS-1:0]     step_q;
-      logic                     carry_i;
-      logic                     carry_q;
-      logic [COEF_ACC_BITS:0]   total_i;
-      logic [COEF_ACC_BITS:0]   total_q;
-      current_i = working_i[group_tap(0, slot)];
-      current_q = working_q[group_tap(0, slot)];
+      logic [SUM_BITS-1:0]  sum;
+      logic [SUM_BITS-1:0]  difference;
+      logic [STEP_BITS-1:0] wide_sum;
+      logic [STEP_BITS-1:0] wide_difference;
+      logic [STEP_BITS-1:0] coarse_sum;
+      logic [STEP_BITS-1:0] coarse_difference;
+      logic [STEP_BITS-1:0] step_sum;
+      logic [STEP_BITS-1:0] step_difference;
+      logic                 remainder_sum;
+      logic                 remainder_difference;
+      sum = term[0][slot];
+      difference = term[1][slot];
+      wide_sum = {sum, 8'd0};
+      wide_difference = {difference, 8'd0};
+      coarse_sum = '0;
+      coarse_difference = '0;
+      for (int shift = 0; shift < 4; shift++) begin
+        if (sample_coarse_shift[shift]) begin
+          coarse_sum = coarse_sum | STEP_BITS'(signed'(wide_sum) >>> (4 * shift));
+          coarse_difference = coarse_difference | STEP_BITS'(signed'(wide_difference) >>> (4 * shift));
+        end
+      end
+      step_sum = '0;
+      step_difference = '0;
+      for (int shift = 0; shift < 4; shift++) begin
+        if (sample_fine_shift[shift]) begin
+          step_sum = step_sum | STEP_BITS'(signed'(coarse_sum) >>> shift);
+          step_difference = step_difference | STEP_BITS'(signed'(coarse_difference) >>> shift);
+        end
+      end
+      remainder_sum = |(sum & sample_dropped);
+      remainder_difference = |(difference & sample_dropped);
 
       case ({sign_i, sign_q})
         2'b00: begin
-          step_i = ~step_sum[slot];
-          carry_i = 1'b1;
-          step_q = ~step_difference[slot];
-          carry_q = 1'b1;
+          next_addend_i[slot] = ~step_sum;
+          next_carry_i[slot] = 1'b1;
+          next_addend_q[slot] = ~step_difference;
+          next_carry_q[slot] = 1'b1;
         end
         2'b01: begin
-          step_i = ~step_difference[slot];
-          carry_i = 1'b1;
-          step_q = step_sum[slot];
-          carry_q = remainder_sum[slot];
+          next_addend_i[slot] = ~step_difference;
+          next_carry_i[slot] = 1'b1;
+          next_addend_q[slot] = step_sum;
+          next_carry_q[slot] = remainder_sum;
         end
         2'b10: begin
-          step_i = step_difference[slot];
-          carry_i = remainder_difference[slot];
-          step_q = ~step_sum[slot];
-          carry_q = 1'b1;
+          next_addend_i[slot] = step_difference;
+          next_carry_i[slot] = remainder_difference;
+          next_addend_q[slot] = ~step_sum;
+          next_carry_q[slot] = 1'b1;
         end
         default: begin
-          step_i = step_sum[slot];
-          carry_i = remainder_sum[slot];
-          step_q = step_difference[slot];
-          carry_q = remainder_difference[slot];
+          next_addend_i[slot] = step_sum;
+          next_carry_i[slot] = remainder_sum;
+          next_addend_q[slot] = step_difference;
+          next_carry_q[slot] = remainder_difference;
         end
       endcase
 
       // a held update adds zero, which keeps the adder output off a select
       if (!step_enable) begin
-        step_i = '0;
-        carry_i = 1'b0;
-        step_q = '0;
-        carry_q = 1'b0;
+        next_addend_i[slot] = '0;
+        next_carry_i[slot] = 1'b0;
+        next_addend_q[slot] = '0;
+        next_carry_q[slot] = 1'b0;
       end
+    end
+  end
 
-      total_i = prefix_add({current_i[COEF_ACC_BITS-1], current_i}, (COEF_ACC_BITS + 1)'(signed'(step_i)), carry_i);
-      total_q = prefix_add({current_q[COEF_ACC_BITS-1], current_q}, (COEF_ACC_BITS + 1)'(signed'(step_q)), carry_q);
-      updated_i[slot] = saturate(total_i);
-      updated_q[slot] = saturate(total_q);
+  always_ff @(posedge clk) begin
+    addend_i <= next_addend_i;
+    addend_q <= next_addend_q;
+    carry_i <= next_carry_i;
+    carry_q <= next_carry_q;
+  end
+
+  // working accumulators
+  // The carry tree is Kogge-Stone, and every level is kept as a net so that
+  // mapping cannot fold it back into a ripple chain.
+  localparam int TOTAL_BITS = COEF_ACC_BITS + 1;
+  localparam int PREFIX_LEVELS = $clog2(TOTAL_BITS);
+
+  logic [FFE_TAPS-1:0][COEF_ACC_BITS-1:0] working_i;
+  logic [FFE_TAPS-1:0][COEF_ACC_BITS-1:0] working_q;
+  logic [SLOTS-1:0][COEF_ACC_BITS-1:0]    updated_i;
+  logic [SLOTS-1:0][COEF_ACC_BITS-1:0]    updated_q;
+
+  logic [1:0][SLOTS-1:0][TOTAL_BITS-1:0]                    half_sum;
+  (* keep *) logic [1:0][SLOTS-1:0][PREFIX_LEVELS:0][TOTAL_BITS-1:0] carry_generate;
+  (* keep *) logic [1:0][SLOTS-1:0][PREFIX_LEVELS:0][TOTAL_BITS-1:0] carry_propagate;
+  logic [1:0][SLOTS-1:0][TOTAL_BITS-1:0]                    total;
+
+  function automatic logic [COEF_ACC_BITS-1:0] saturate(input logic [COEF_ACC_BITS:0] value);
+    if (value[COEF_ACC_BITS] != value[COEF_ACC_BITS-1]) begin
+      return value[COEF_ACC_BITS] ? NEGATIVE_LIMIT[COEF_ACC_BITS-1:0] : POSITIVE_LIMIT[COEF_ACC_BITS-1:0];
+    end
+    return value[COEF_ACC_BITS-1:0];
+  endfunction
+
+  // component 0 is I, component 1 is Q
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int component = 0; component < 2; component++) begin
+        logic [COEF_ACC_BITS-1:0] current;
+        logic [TOTAL_BITS-1:0]    operand;
+        logic                     carry_in;
+        if (component == 0) begin
+          current = working_i[group_tap(0, slot)];
+          operand = TOTAL_BITS'(signed'(addend_i[slot]));
+          carry_in = carry_i[slot];
+        end
+        else begin
+          current = working_q[group_tap(0, slot)];
+          operand = TOTAL_BITS'(signed'(addend_q[slot]));
+          carry_in = carry_q[slot];
+        end
+        half_sum[component][slot] = {current[COEF_ACC_BITS-1], current} ^ operand;
+        carry_generate[component][slot][0] = {current[COEF_ACC_BITS-1], current} & operand;
+        carry_propagate[component][slot][0] = half_sum[component][slot];
+        carry_generate[component][slot][0][0] = carry_generate[component][slot][0][0] | (half_sum[component][slot][0] & carry_in);
+        for (int level = 1; level <= PREFIX_LEVELS; level++) begin
+          for (int position = 0; position < TOTAL_BITS; position++) begin
+            if (position >= (1 << (level - 1))) begin
+              carry_generate[component][slot][level][position] = carry_generate[component][slot][level - 1][position]
+                | (carry_propagate[component][slot][level - 1][position] & carry_generate[component][slot][level - 1][position - (1 << (level - 1))]);
+              carry_propagate[component][slot][level][position] = carry_propagate[component][slot][level - 1][position]
+                & carry_propagate[component][slot][level - 1][position - (1 << (level - 1))];
+            end
+            else begin
+              carry_generate[component][slot][level][position] = carry_generate[component][slot][level - 1][position];
+              carry_propagate[component][slot][level][position] = carry_propagate[component][slot][level - 1][position];
+            end
+          end
+        end
+        total[component][slot] = half_sum[component][slot] ^ {carry_generate[component][slot][PREFIX_LEVELS][TOTAL_BITS-2:0], carry_in};
+      end
+      updated_i[slot] = saturate(total[0][slot]);
+      updated_q[slot] = saturate(total[1][slot]);
     end
   end
 
   // working set and snapshot ring
-  // The working set turns by one group in every update cycle, so the group
+  // The working set turns by one group in every write cycle, so the group
   // being stepped always sits in the taps of group 0 and the adders need no
   // select. After the last group it is back in tap order. The last slot has
   // no tap in group 2 and turns over groups 0 and 1 only.
@@ -400,9 +517,9 @@ module rxeq_ffe_coef
       working_q <= '0;
       working_i[REF_TAP] <= REFERENCE_VALUE;
     end
-    else if (step_valid) begin
+    else if (write_valid) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (step_group < 2'(slot_groups(slot))) begin
+        if (write_group < 2'(slot_groups(slot))) begin
           for (int group = 0; group < slot_groups(slot) - 1; group++) begin
             working_i[group_tap(group, slot)] <= working_i[group_tap(group + 1, slot)];
             working_q[group_tap(group, slot)] <= working_q[group_tap(group + 1, slot)];
@@ -422,10 +539,10 @@ module rxeq_ffe_coef
         ring_i[entry][REF_TAP] <= REFERENCE_VALUE[COEF_ACC_BITS-1 -: COEF_BITS];
       end
     end
-    else if (step_valid) begin
+    else if (write_valid) begin
       for (int group = 0; group < GROUPS; group++) begin
         for (int slot = 0; slot < SLOTS; slot++) begin
-          if (group_tap(group, slot) >= 0 && step_group == 2'(group)) begin
+          if (group_tap(group, slot) >= 0 && write_group == 2'(group)) begin
             for (int entry = 0; entry < RING; entry++) begin
               if (write_slot[entry]) begin
                 ring_i[entry][group_tap(group, slot)] <= updated_i[slot][COEF_ACC_BITS-1 -: COEF_BITS];
@@ -457,7 +574,7 @@ module rxeq_ffe_coef
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (group_tap(group, slot) >= 0 && ffe_tap_index == 5'(group_tap(group, slot))) begin
           for (int turns = 0; turns < GROUPS; turns++) begin
-            if (update_phase == 2'(turns)) begin
+            if (write_group == 2'(turns)) begin
               ffe_tap_data = {working_i[group_tap(held_group(group, slot, turns), slot)][COEF_ACC_BITS-1 -: COEF_BITS],
                               working_q[group_tap(held_group(group, slot, turns), slot)][COEF_ACC_BITS-1 -: COEF_BITS]};
             end
@@ -499,6 +616,6 @@ module rxeq_ffe_coef
   error_for_pending_symbol: assert property (@(posedge clk) disable iff (!rst_n) err_valid |-> pending_count != 2'd0 && update_phase == 2'd0);
   pending_within_depth: assert property (@(posedge clk) disable iff (!rst_n) symbol_complete |-> pending_count != 2'd2 || pending_pop);
   samples_within_line: assert property (@(posedge clk) disable iff (!rst_n) pending_count != 2'd0 |-> head_offset < 3'(OFFSETS));
-  update_within_limit: assert property (@(posedge clk) disable iff (!rst_n) update_phase == 2'd2 |-> 4'(cycle_count - update_stamp) <= 4'd12);
+  update_within_limit: assert property (@(posedge clk) disable iff (!rst_n) write_valid && write_group == 2'd2 |-> 4'(cycle_count - update_stamp) <= 4'd12);
 
 endmodule
