@@ -4,6 +4,7 @@
     "rtl/rxeq_pkg.sv",
     "rtl/rxeq_sync.sv",
     "rtl/rxeq_clock_gate.sv",
+    "rtl/rxeq_prefix_adder.sv",
     "rtl/rxeq_sram_sp256x32.sv",
     "rtl/rxeq_sram_dp256x32.sv",
     "rtl/rxeq_sram_sp256x64.sv",
@@ -72,7 +73,8 @@
       "+test=startup +seed=4",
       "+test=boundary +seed=6",
       "+test=registers +seed=7",
-      "+test=stalls +seed=8"
+      "+test=stalls +seed=8",
+      "+test=history +seed=9"
     ]
   },
   "spec": "doc/specification.rst",
