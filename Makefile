@@ -19,18 +19,24 @@ coverage:
 # reference model and vectors
 vectors:
 	python3 model/make_vectors.py
+	python3 model/make_tap_trace.py
 
 model-test:
 	python3 model/test_model.py
+	python3 model/make_tap_trace.py --check
 
 include model/model.mk
 include flow/flow.mk
 
 # continuous integration
-ci: ci-signoff ci-place
+ci: ci-signoff model-test ci-place ci-early
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j $(JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(JOBS)
+
+# constraints of the placed design, before routing
+ci-early: ci-place
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_3_scan_stitch.odb --out build/signoff/early -j $(JOBS)
 
 clean:
 	rm -rf build/flow build/signoff build/model

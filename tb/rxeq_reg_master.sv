@@ -24,6 +24,7 @@ module rxeq_reg_master
   int aborted = 0;
   int ack_timeout = 200;
   realtime ack_time = 0;
+  bit hold_through_reset = 0;
 
   // the access that a task asks for; the port itself is driven from the clocked block below, because a task
   // resumed by a clock edge may already see the block's outputs of that edge in Verilator
@@ -82,7 +83,7 @@ module rxeq_reg_master
       end
       WAIT_ACK: begin
         wait_cycles++;
-        if (!reg_rst_n) begin
+        if (!reg_rst_n && !hold_through_reset) begin
           reg_req <= 0;
           aborted++;
           result_ok = 0;

@@ -17,6 +17,7 @@ module rxeq_tb;
   logic reg_clk = 0;
   logic rst_n = 1;
   logic reg_rst_n = 1;
+  logic test_mode = 0;
 
   // ports
   logic        smp_valid, smp_ready, smp_sof;
@@ -42,6 +43,7 @@ module rxeq_tb;
   wire  reg_up = reg_sync2;
 
   int dec_stall_percent = 0;
+  bit dec_hold = 0;
 
   rxeq dut (
     .clk(clk), .rst_n(rst_n), .reg_clk(reg_clk), .reg_rst_n(reg_rst_n),
@@ -52,7 +54,7 @@ module rxeq_tb;
     .tap_valid(tap_valid), .tap_ready(tap_ready), .tap_last(tap_last), .tap_data(tap_data),
     .reg_req(reg_req), .reg_we(reg_we), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
     .reg_ack(reg_ack), .reg_rdata(reg_rdata),
-    .test_mode(1'b0), .scan_en(1'b0), .scan_in(9'd0), .scan_out(scan_out)
+    .test_mode(test_mode), .scan_en(1'b0), .scan_in(9'd0), .scan_out(scan_out)
   );
 
   rxeq_far_end far_end (
@@ -91,17 +93,18 @@ module rxeq_tb;
     forever #(reg_period_ns * 0.5 * 1ns) reg_clk = ~reg_clk;
   end
 
+  // test_mode bypasses both synchronizers, so a domain is up from the first edge after its reset rises
   always @(posedge clk or negedge rst_n)
     if (!rst_n) {core_sync2, core_sync1} <= 2'b00;
-    else {core_sync2, core_sync1} <= {core_sync1, 1'b1};
+    else {core_sync2, core_sync1} <= test_mode ? 2'b11 : {core_sync1, 1'b1};
 
   always @(posedge reg_clk or negedge reg_rst_n)
     if (!reg_rst_n) {reg_sync2, reg_sync1} <= 2'b00;
-    else {reg_sync2, reg_sync1} <= {reg_sync1, 1'b1};
+    else {reg_sync2, reg_sync1} <= test_mode ? 2'b11 : {reg_sync1, 1'b1};
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    dec_ready <= dec_stall_percent == 0 || !chance(dec_stall_percent);
+    dec_ready <= !dec_hold && (dec_stall_percent == 0 || !chance(dec_stall_percent));
     if (cycle > cycle_limit) fail($sformatf("watchdog after %0d cycles", cycle_limit));
   end
 
@@ -239,6 +242,7 @@ module rxeq_tb;
 
   // capture: freeze, align by the soft values, compare x with the replica model and the far end
   int capture_after = -1;
+  int fifo_fills = 0;
 
   task automatic capture_check(int trigger, int earlier, int later, bit require_far, string what);
     logic [31:0] control;
@@ -341,6 +345,22 @@ module rxeq_tb;
       if (cycle - start > 4000) fail($sformatf("drain: %0d decisions for %0d symbols", decisions, dut_symbols));
     end
     `RXEQ_CHECK(decisions == dut_symbols, $sformatf("%0d decisions for %0d symbols", decisions, dut_symbols))
+  endtask
+
+  // dec_ready held low until the decision FIFO is full, then kept low while the sample port must hold off
+  task automatic fill_decision_fifo(int hold_cycles, string what);
+    int samples_full;
+    dec_hold = 1;
+    wait_cycles(hold_cycles);
+    `RXEQ_CHECK(dut_symbols - decisions == 8, $sformatf("%s: %0d symbols accepted and not taken with dec_ready low",
+                                                        what, dut_symbols - decisions))
+    samples_full = dut_samples;
+    wait_cycles(60);
+    `RXEQ_CHECK(dut_samples == samples_full && dut_samples % 2 == 0,
+                $sformatf("%s: %0d samples accepted with the decision FIFO full", what, dut_samples - samples_full))
+    `RXEQ_CHECK(dec_valid, $sformatf("%s: dec_valid low with the decision FIFO full", what))
+    dec_hold = 0;
+    fifo_fills++;
   endtask
 
   task automatic resume();
@@ -464,12 +484,54 @@ module rxeq_tb;
     finish(20000);
   endtask
 
+  // FFE taps read while the block adapts: a value must be the model's tap after the update of some symbol
+  // whose update can have been in progress or complete while the read was served
+  logic [32 * FFE_TAPS - 1:0] tap_trace [4096];
+  int trace_checks = 0;
+  int trace_turned = 0;
+
+  function automatic logic [31:0] trace_value(int k, int index);
+    if (k < 0) return index == REF_TAP ? 32'h2000_0000 : 0;
+    return tap_trace[k][32 * (FFE_TAPS - 1 - index) +: 32];
+  endfunction
+
+  task automatic trace_reads(int symbols);
+    logic [31:0] data;
+    longint requested;
+    int index, oldest, newest;
+    bit found;
+    index = 0;
+    while (dut_symbols < symbols - 8) begin
+      requested = cycle;
+      rd(REG_FFE_TAP0 + 8'(index), data);
+
+      // the oldest set still possible: every symbol done more than 12 cycles before the request has updated
+      oldest = -1;
+      for (int k = dut_symbols - 1; k >= 0; k--)
+        if (dut_second_cycle[k & LOG_MASK] + 12 < requested) begin
+          oldest = k;
+          break;
+        end
+      newest = dut_symbols - 1;
+      found = 0;
+      for (int k = oldest; k <= newest && !found; k++) found = data == trace_value(k, index);
+      `RXEQ_CHECK(found, $sformatf("FFE_TAP%0d reads %h, model gives %h to %h over symbols %0d to %0d",
+                                   index, data, trace_value(oldest, index), trace_value(newest, index),
+                                   oldest, newest))
+      trace_checks++;
+      if (trace_value(oldest, index) != trace_value(newest, index)) trace_turned++;
+      index = (index + 1) % FFE_TAPS;
+      wait_cycles(random_range(0, 6));
+    end
+  endtask
+
   // 2 and 3: open-loop vectors from the reference model
   task automatic test_vectors();
     string name, value;
     int fd, samples, frames, symbols;
     logic [31:0] control, data;
     logic [31:0] taps [28];
+    int fills;
     cycle_limit = 40000;
     samples = 0;
     frames = 0;
@@ -489,6 +551,7 @@ module rxeq_tb;
     far_end.load_replay("tests/cases/vectors_samples.hex", "tests/cases/vectors_headers.hex", samples, frames);
     $readmemh("tests/cases/vectors_expected.hex", monitor.vector_expected, 0, symbols - 1);
     $readmemh("tests/cases/vectors_taps.hex", taps);
+    $readmemh("tests/cases/vectors_tap_trace.hex", tap_trace, 0, symbols - 1);
     monitor.vector_mode = 1;
     monitor.vector_count = symbols;
     if (gaps) begin
@@ -501,7 +564,23 @@ module rxeq_tb;
     start_up();
     if (control != CONTROL_RESET) wr(REG_CONTROL, control);
     far_end.running = 1;
-    wait_decisions(symbols, 40000);
+    fork
+      wait_decisions(symbols, 40000);
+      trace_reads(symbols);
+      begin
+        // with gaps the decision FIFO is also filled, and every decision out of it compared
+        fills = 0;
+        while (gaps && fills < 6 && dut_symbols < symbols - 40) begin
+          wait_cycles(1500 + 7 * fills);
+          if (dut_symbols < symbols - 40) fill_decision_fifo(140, "vectors");
+          fills++;
+        end
+      end
+    join
+    if (gaps) `RXEQ_CHECK(fifo_fills >= 4, $sformatf("decision FIFO filled %0d times", fifo_fills))
+    `RXEQ_CHECK(trace_checks >= 200 && trace_turned >= 20,
+                $sformatf("%0d tap reads against the trajectory, %0d with the taps changing", trace_checks,
+                          trace_turned))
     wait_cycles(100);
     `RXEQ_CHECK(decisions == symbols && monitor.vector_checks == symbols,
                 $sformatf("%0d decisions for %0d vectors", decisions, symbols))
@@ -799,6 +878,82 @@ module rxeq_tb;
                                                   data, expected))
   endtask
 
+  // the first clk edge after rst_n rises at which hdr_ready is high: the third, or the first in test_mode
+  task automatic core_release_edge(output int edge_number);
+    edge_number = 0;
+    fork
+      reset_at(1, 0, 160.0);
+      begin
+        @(posedge rst_n);
+        `RXEQ_CHECK(!hdr_ready, "hdr_ready high as rst_n rises")
+        while (!hdr_ready && edge_number < 8) begin
+          @(posedge clk);
+          edge_number++;
+          #1;
+        end
+      end
+    join
+  endtask
+
+  // reg_clk edges from the rise of reg_rst_n to reg_ack, for a read requested through the reset
+  task automatic register_release_latency(output int edges);
+    logic [31:0] data;
+    bit ok;
+    edges = 0;
+    master.hold_through_reset = 1;
+    fork
+      reset_at(0, 1, 160.0);
+      begin
+        @(negedge reg_rst_n);
+        repeat (2) @(negedge reg_clk);
+        master.access(0, REG_CAPTURE_ADDR, 0, data, ok, 1);
+      end
+      begin
+        @(posedge reg_rst_n);
+        while (!reg_ack) begin
+          @(posedge reg_clk);
+          #1;
+          edges++;
+        end
+      end
+    join
+    master.hold_through_reset = 0;
+    `RXEQ_CHECK(ok && data == 32'h3a, $sformatf("read requested through a register reset returned %h", data))
+  endtask
+
+  // release timing of both domains without and with test_mode; the bench's own synchronizer models follow
+  int register_latency_shortest = 0;
+
+  task automatic release_timing(bit bypass);
+    int edge_number, latency, shortest, longest;
+    test_mode = bypass;
+    repeat (3) begin
+      core_release_edge(edge_number);
+      `RXEQ_CHECK(edge_number == (bypass ? 1 : 3),
+                  $sformatf("hdr_ready high at clk edge %0d after rst_n rose, test_mode %b", edge_number, bypass))
+      while (!core_up) @(negedge clk);
+    end
+    expect_reg(REG_CONTROL, CONTROL_RESET, '1, "CONTROL after a core reset in test_mode");
+
+    wr(REG_CAPTURE_ADDR, 32'h3a);
+    shortest = 1000;
+    longest = 0;
+    repeat (4) begin
+      register_release_latency(latency);
+      if (latency < shortest) shortest = latency;
+      if (latency > longest) longest = latency;
+      wait_cycles(random_range(1, 9));
+    end
+    if (bypass) begin
+      `RXEQ_CHECK(longest < register_latency_shortest,
+                  $sformatf("reg_ack %0d to %0d reg_clk edges after the reset in test_mode, %0d without it",
+                            shortest, longest, register_latency_shortest))
+    end else register_latency_shortest = shortest;
+    $display("release: test_mode %b, hdr_ready at clk edge %0d, reg_ack %0d to %0d reg_clk edges after reg_rst_n",
+             bypass, edge_number, shortest, longest);
+    test_mode = 0;
+  endtask
+
   task automatic test_resets();
     logic [31:0] control_value;
     cycle_limit = 90000;
@@ -870,12 +1025,22 @@ module rxeq_tb;
         access_with_register_reset(write, offset, control_value, 32'h0000_0a63, 32'h3a);
       end
     end
+
+    // every CONTROL bit away from its reset value, then a core reset
+    wr(REG_CONTROL, CONTROL_RESET ^ 32'h0000_0ff3);
+    expect_reg(REG_CONTROL, CONTROL_RESET ^ 32'h0000_0ff3, '1, "CONTROL inverted");
+    reset_at(1, 0, 160.0);
+    while (!core_up) @(negedge clk);
+    expect_reg(REG_CONTROL, CONTROL_RESET, '1, "CONTROL after a core reset");
+
+    release_timing(0);
+    release_timing(1);
     finish(8000);
   endtask
 
   // 7: start-up after a core reset with the far end on an old set
   task automatic test_startup();
-    int target, startup_version, switched;
+    int target, startup_version, switched, received, confirm_profile;
     logic [31:0] data;
     bit wrapped;
     cycle_limit = 90000;
@@ -900,8 +1065,21 @@ module rxeq_tb;
       `RXEQ_CHECK(far_end.version == target, $sformatf("far end moved on to version %0d", far_end.version))
 
       symbol_check_enable = 0;
+      if (round == 0) begin
+        far_end.apply_newest = 0;
+        far_end.next_profile = 4;
+      end
       reset_at(1, 0, 200.0);
       while (!core_up) @(negedge clk);
+
+      // in the first round the first header reports version 0, the reset value of N, with a new profile;
+      // it must issue nothing in WAIT
+      if (round == 0) begin
+        `RXEQ_CHECK(headers_since_reset == 0 && !hdr_valid, "header pending at the end of the core reset")
+        inject(6, 0);
+        `RXEQ_CHECK(headers_since_reset == 1 && header_version == 0 && header_profile == 6,
+                    "injected header was not the first after the reset")
+      end
 
       // waiting: no message, no adaptation
       wait_headers_since_reset(1);
@@ -914,6 +1092,7 @@ module rxeq_tb;
       // second header: the start-up set, numbered past the far end's report
       wait_headers_since_reset(2);
       startup_version = (header_version + 1) % 8;
+      received = far_end.whole_messages;
 
       // in the second round the profile changes while starting; no version is
       // issued then, so the start-up set stays the newest
@@ -933,10 +1112,31 @@ module rxeq_tb;
         expect_reg(REG_FFE_TAP0 + 8'(REF_TAP), 32'h2000_0000, '1, "reference tap while starting");
       end
 
+      // in the first round the header that reports the start-up set also changes the profile, and is treated
+      // as a header in ADAPTING: it issues the next version at once
+      if (round == 0) begin
+        while (!(far_end.whole_messages > received && far_end.newest_version == startup_version)) @(negedge clk);
+        `RXEQ_CHECK(header_profile == 4, $sformatf("header profile %0d while starting, expected 4", header_profile))
+        confirm_profile = 2;
+        far_end.next_profile = confirm_profile;
+        far_end.apply_newest = 1;
+      end
+
       wait_state(ST_ADAPTING);
       switched = header_version;
       `RXEQ_CHECK(switched == startup_version,
                   $sformatf("adaptation started on version %0d, start-up version %0d", switched, startup_version))
+      if (round == 0) begin
+        `RXEQ_CHECK(header_profile == confirm_profile && last_header_cycle == cycle - 1,
+                    "the header that started adaptation did not change the profile")
+        wait_cycles(9);
+        `RXEQ_CHECK(monitor.seen_newest == (startup_version + 1) % 8 && monitor.pending_issues == 0
+                    && monitor.message_profile == confirm_profile,
+                    $sformatf("header that started adaptation with profile %0d: newest version %0d, expected %0d",
+                              confirm_profile, monitor.seen_newest, (startup_version + 1) % 8))
+        expect_reg(REG_STATUS, 32'((startup_version + 1) % 8) << 8, 32'h0000_0700,
+                   "newest version after the header that started adaptation");
+      end
       wait_frames(1);
       wait_decisions(60);
       symbol_check_enable = 1;
@@ -1150,6 +1350,15 @@ module rxeq_tb;
     dec_stall_percent = 40;
     start_up();
     converge();
+
+    // decision FIFO filled and held full, at two phases of the symbol
+    for (int round = 0; round < 2; round++) begin
+      wait_decisions(40 + round * 3);
+      fill_decision_fifo(160, "stalls");
+      wait_decisions(30);
+    end
+    `RXEQ_CHECK(fifo_fills == 2, "decision FIFO not filled")
+
     foreach (order[s]) begin
       far_end.plan_frame(order[s], s % 2 == 0 ? HDR_BACKGROUND : HDR_EXACT, 1 + 3 * s);
       far_end.plan_frame(order[s], HDR_BACKGROUND);
@@ -1163,6 +1372,59 @@ module rxeq_tb;
     capture_check(trigger, 8, 8, 1, "stalls");
     drain();
     finish(8000);
+  endtask
+
+  // 11: a full history of one held estimate; the issued set must be that estimate exactly
+  task automatic test_history();
+    logic [31:0] held [8];
+    logic [31:0] data;
+    int frozen, previous, v;
+    longint start;
+    cycle_limit = 190000;
+    default_channel();
+    far_end.frame_min = 120;
+    far_end.frame_max = 128;
+    start_up();
+    converge();
+    wr(REG_CONTROL, 32'h0000_0883);
+    far_end.next_profile = 10;
+    wait_frames(3);
+    wait_decisions(100);
+
+    // hold b' where it is, and read it
+    wr(REG_CONTROL, 32'h0000_0881);
+    for (int j = 0; j < FB_TAPS; j++) rd(REG_FB_TAP1 + 8'(j), held[j]);
+    `RXEQ_CHECK(held[0] != 0, "feedback estimate b'_1 is zero after convergence")
+    frozen = monitor.adapting_symbols;
+
+    // 257 entries after the hold, so that the 256 in the history all hold b'
+    start = cycle;
+    while (monitor.adapting_symbols < frozen + 64 * 258) begin
+      @(negedge clk);
+      if (cycle - start > 150000) fail("adaptation stopped before the history was full");
+    end
+    rd(REG_HISTORY_COUNT, data);
+    `RXEQ_CHECK(data == 256, $sformatf("HISTORY_COUNT %0d with %0d entries taken", data,
+                                       monitor.adapting_symbols / 64))
+
+    // the next version issued: averages over 256 equal entries, not quantized at profile 10
+    wait_cycles(60);
+    previous = monitor.seen_newest;
+    start = cycle;
+    while (monitor.seen_newest == previous || monitor.message_active || !version_complete(monitor.seen_newest)) begin
+      @(negedge clk);
+      if (cycle - start > 8000) fail("no version issued after the history filled");
+    end
+    v = monitor.seen_newest;
+    `RXEQ_CHECK(header_profile == 10, $sformatf("header profile %0d, expected 10", header_profile))
+    for (int j = 1; j <= FB_TAPS; j++)
+      `RXEQ_CHECK(version_words[v][j] == held[j - 1],
+                  $sformatf("tap %0d of version %0d is %h, the mean of 256 entries of %h", j, v, version_words[v][j],
+                            held[j - 1]))
+    for (int j = 0; j < FB_TAPS; j++) expect_reg(REG_FB_TAP1 + 8'(j), held[j], '1, "held feedback estimate");
+    $display("history: version %0d issued from 256 entries of the held estimate, b'_1 %h", v, held[0]);
+    drain();
+    finish(20000);
   endtask
 
   initial begin
@@ -1182,6 +1444,7 @@ module rxeq_tb;
       "boundary": test_boundary();
       "registers": test_registers();
       "stalls": test_stalls();
+      "history": test_history();
       default: fail($sformatf("unknown test %s", test));
     endcase
   end
