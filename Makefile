@@ -2,7 +2,7 @@ SHELL := /bin/bash
 JOBS ?= 8
 SIGNOFF_CONFIG := signoff/rxeq.toml
 
-.PHONY: all bench mutants coverage ci ci-signoff model vectors model-test signoff clean
+.PHONY: all bench mutants coverage ci ci-signoff ci-early model vectors model-test picture signoff clean
 
 all: place
 
@@ -40,3 +40,7 @@ ci-early: ci-place
 
 clean:
 	rm -rf build/flow build/signoff build/model
+
+# the README's layout picture, from the placement report
+picture: place-report
+	convert build/flow/reports/place.png -resize 800x -colors 16 PNG8:doc/images/placement.png

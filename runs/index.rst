@@ -40,3 +40,24 @@ design without the macros.
      -
      - 1,876,837
      - `First placement <place_1.rst>`_
+   * - abc-delay
+     - 970d8f6
+     - detailed placement, 3 units, ABC delay script
+     - -2.333
+     - -799
+     - -0.703
+     -
+     -
+     -
+     - `ABC script <abc_script.rst>`_
+   * - place-2
+     - 046c9c4
+     - detailed placement, 3 units
+     - -1.392
+     - -74.8
+     - -0.708
+     -
+     -
+     - 1,618,211
+     - `Pipelined tap update <place_2.rst>`_
+

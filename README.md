@@ -11,7 +11,8 @@ ten SRAM macros.
 
 ![Placement of rxeq](doc/images/placement.png)
 
-The picture is the detailed placement of run place-1 (runs/index.rst): the
+The picture is the detailed placement of run place-2 (runs/index.rst), made
+by the flow's placement report and reduced to 16 colours by `make picture`: the
 version store (north-west), the capture SRAM (north-east) and the eight
 history SRAMs in two rows along the south edge.
 
@@ -24,14 +25,14 @@ named in each row.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 137.5 MHz (7.272 ns) | placed WNS -2.41 ns, not met | placement at 3 units, commit f0e81d5 |
+| Core clock, slow corner | 137.5 MHz (7.272 ns) | placed WNS -1.392 ns, TNS -74.8 ns, not met | run place-2, commit 046c9c4 |
 | MAC units, symbol rate | 3 to 5, at least 19.6 Mbaud | 3 units, 7 cycles a symbol, 19.6 Mbaud | bench run workload |
 | First re-sent tap word | within 8 cycles | 4 cycles | bench run workload |
 | LMS update | within 12 cycles of the last sample | t + 9 (FFE), t + 11 (feedback) by design; not observable at the ports | RTL assertion |
-| Cells | about 32,000 placed | 85,974 logic cells at synthesis | commit f0e81d5 |
-| Utilization | 56% at the floorplan | 55.96% | floorplan report |
-| Outline | 1.6:1 | 2437.44 x 1546.02 um die | floorplan report |
-| Spares | at least 3% of cell area, 100 um | 110 groups; distance not yet measured | spare report |
+| Cells | about 32,000 placed | 90,472 logic cells at synthesis, 109,474 placed | run place-2, commit 046c9c4 |
+| Utilization | 56% at the floorplan | 55.98% | run place-2 |
+| Outline | 1.6:1 | 2480.64 x 1572.48 um die | run place-2 |
+| Spares | at least 3% of cell area, 100 um | 216 groups, 58,395 um2 (3.6% of the placed cell area), no site over 90.4 um | run place-2 |
 | Static IR drop | within 3% per rail | not run | |
 | Routing, DRC, LVS | clean | not run | |
 
