@@ -343,6 +343,8 @@ module rxeq_fb_estimator
   // sign-error update, three taps a cycle
   // the step of a tap is registered before it is added to the accumulator,
   // so tap j of symbol k is written in cycle t+8 + (j-1)/3
+  // The phase registers hold while idle so that flat synthesis does not merge
+  // them with the equal registers of the FFE tap unit across the die.
   logic update_phase_1;
   logic update_phase_2;
 
@@ -351,8 +353,12 @@ module rxeq_fb_estimator
       update_phase_1 <= 1'b0;
       update_phase_2 <= 1'b0;
     end else begin
-      update_phase_1 <= err_valid;
-      update_phase_2 <= update_phase_1;
+      if (err_valid || update_phase_1) begin
+        update_phase_1 <= err_valid;
+      end
+      if (update_phase_1 || update_phase_2) begin
+        update_phase_2 <= update_phase_1;
+      end
     end
   end
 
@@ -408,9 +414,15 @@ module rxeq_fb_estimator
       step_i <= '0;
       step_q <= '0;
     end else begin
-      step_phase_0 <= err_valid;
-      step_phase_1 <= update_phase_1;
-      step_phase_2 <= update_phase_2;
+      if (err_valid || step_phase_0) begin
+        step_phase_0 <= err_valid;
+      end
+      if (update_phase_1 || step_phase_1) begin
+        step_phase_1 <= update_phase_1;
+      end
+      if (update_phase_2 || step_phase_2) begin
+        step_phase_2 <= update_phase_2;
+      end
       step_i <= lane_step_i;
       step_q <= lane_step_q;
     end

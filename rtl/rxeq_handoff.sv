@@ -120,27 +120,57 @@ module rxeq_handoff
   assign unconfirmed_predecessor = (unconfirmed_count >= 3'd2);
 
   // quantization for the header register's profile
+  // Round half up is done as ((average | low_ones) + 1) & round_mask, which
+  // equals (average + 2^(k-1)) & round_mask for k > 0. The operand then needs
+  // no adder input from the profile decode, only an OR, and the add is an
+  // incrementer on a prefix tree.
   logic [3:0]  round_shift;
-  logic [16:0] round_half;
   logic [16:0] round_mask;
+  logic [16:0] round_ones;
+  logic        round_up;
 
   always_comb begin
     round_shift = 4'd10 - hdr_profile;
     round_mask = 17'h1ffff << round_shift;
-    round_half = (~round_mask >> 1) + 17'd1;
-    if (round_shift == 4'd0) begin
-      round_half = '0;
-    end
+    round_ones = ~round_mask >> 1;
+    round_up = (round_shift != 4'd0);
   end
 
-  function automatic logic [15:0] quantize(logic [15:0] average, logic [16:0] half, logic [16:0] mask);
-    logic [16:0] rounded;
-    rounded = (17'($signed(average)) + half) & mask;
+  function automatic logic [15:0] saturate(logic [16:0] rounded);
     if (rounded[16:15] == 2'b01) begin
       return 16'h7fff;
     end
     return rounded[15:0];
   endfunction
+
+  logic [FB_TAPS-1:0][15:0] quantized_i;
+  logic [FB_TAPS-1:0][15:0] quantized_q;
+
+  for (genvar tap = 0; tap < FB_TAPS; tap++) begin : g_quantize
+    logic [16:0] rounded_i;
+    logic [16:0] rounded_q;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    rxeq_prefix_adder #(.WIDTH(17)) u_round_i (
+      .a(17'($signed(avg_i[tap])) | round_ones),
+      .b('0),
+      .carry_in(round_up),
+      .sum(rounded_i),
+      .carry_out()
+    );
+
+    rxeq_prefix_adder #(.WIDTH(17)) u_round_q (
+      .a(17'($signed(avg_q[tap])) | round_ones),
+      .b('0),
+      .carry_in(round_up),
+      .sum(rounded_q),
+      .carry_out()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    assign quantized_i[tap] = saturate(rounded_i & round_mask);
+    assign quantized_q[tap] = saturate(rounded_q & round_mask);
+  end
 
   // Back-to-back issues refill once: the refill at h + 2 of the first one
   // already takes the newest N, and a second refill of the same N could
@@ -184,8 +214,8 @@ module rxeq_handoff
       buffer_profile <= hdr_profile;
       buffer_version <= newest_version;
       for (int tap = 0; tap < FB_TAPS; tap++) begin
-        buffer_i[tap] <= quantize(avg_i[tap], round_half, round_mask);
-        buffer_q[tap] <= quantize(avg_q[tap], round_half, round_mask);
+        buffer_i[tap] <= quantized_i[tap];
+        buffer_q[tap] <= quantized_q[tap];
       end
     end
   end

@@ -151,13 +151,34 @@ module rxeq_history
       .gated_clk(sum_clock)
     );
 
+    logic [SUM_BITS-1:0] sum_next_i;
+    logic [SUM_BITS-1:0] sum_next_q;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    rxeq_prefix_adder #(.WIDTH(SUM_BITS)) u_sum_i (
+      .a(sum_i),
+      .b(addend_i),
+      .carry_in(subtract_strobe[tap]),
+      .sum(sum_next_i),
+      .carry_out()
+    );
+
+    rxeq_prefix_adder #(.WIDTH(SUM_BITS)) u_sum_q (
+      .a(sum_q),
+      .b(addend_q),
+      .carry_in(subtract_strobe[tap]),
+      .sum(sum_next_q),
+      .carry_out()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
     always_ff @(posedge sum_clock or negedge rst_n) begin
       if (!rst_n) begin
         sum_i <= '0;
         sum_q <= '0;
       end else begin
-        sum_i <= sum_i + addend_i + SUM_BITS'(subtract_strobe[tap]);
-        sum_q <= sum_q + addend_q + SUM_BITS'(subtract_strobe[tap]);
+        sum_i <= sum_next_i;
+        sum_q <= sum_next_q;
       end
     end
 
@@ -211,39 +232,104 @@ module rxeq_history
     end
   end
 
-  // multiply, three partial products
-  logic signed [SUM_BITS+5:0] partial_low;
-  logic signed [SUM_BITS+5:0] partial_middle;
-  logic signed [SUM_BITS+4:0] partial_high;
-  logic                       partial_valid;
-  logic                       partial_last;
+  // multiply as a carry-save tree
+  // Each row is the operand gated by one reciprocal bit. The row's sign bit
+  // is inverted and a constant row takes 2^(i+23) off for every row, so no
+  // row needs sign extension. The constant row also holds the rounding 2^15.
+  localparam int ROWS = RECIPROCAL_BITS + 1;
+
+  function automatic int rows_after(int rows, int layers);
+    int count;
+    count = rows;
+    for (int layer = 0; layer < layers; layer++) begin
+      count = 2 * (count / 3) + count % 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int layers_to_two(int rows);
+    int layers;
+    layers = 0;
+    while (rows_after(rows, layers) > 2) begin
+      layers++;
+    end
+    return layers;
+  endfunction
+
+  function automatic logic [PRODUCT_BITS-1:0] offset_row();
+    logic [PRODUCT_BITS-1:0] offset;
+    offset = PRODUCT_BITS'(1 << 15);
+    for (int row = 0; row < RECIPROCAL_BITS; row++) begin
+      offset = offset - (PRODUCT_BITS'(1) << (row + SUM_BITS - 1));
+    end
+    return offset;
+  endfunction
+
+  localparam int LAYERS = layers_to_two(ROWS);
+  localparam logic [PRODUCT_BITS-1:0] OFFSET = offset_row();
+
+  logic [LAYERS:0][ROWS-1:0][PRODUCT_BITS-1:0] tree;
+
+  always_comb begin
+    tree = '0;
+    for (int row = 0; row < RECIPROCAL_BITS; row++) begin
+      if (reciprocal[row]) begin
+        tree[0][row] = PRODUCT_BITS'({~operand[SUM_BITS-1], operand[SUM_BITS-2:0]}) << row;
+      end else begin
+        tree[0][row] = PRODUCT_BITS'(1) << (row + SUM_BITS - 1);
+      end
+    end
+    tree[0][ROWS-1] = OFFSET;
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      for (int group = 0; group < rows_after(ROWS, layer) / 3; group++) begin
+        tree[layer + 1][2 * group] = tree[layer][3 * group] ^ tree[layer][3 * group + 1] ^ tree[layer][3 * group + 2];
+        tree[layer + 1][2 * group + 1] = ((tree[layer][3 * group] & tree[layer][3 * group + 1])
+          | (tree[layer][3 * group] & tree[layer][3 * group + 2])
+          | (tree[layer][3 * group + 1] & tree[layer][3 * group + 2])) << 1;
+      end
+      for (int rest = 0; rest < rows_after(ROWS, layer) % 3; rest++) begin
+        tree[layer + 1][2 * (rows_after(ROWS, layer) / 3) + rest] = tree[layer][3 * (rows_after(ROWS, layer) / 3) + rest];
+      end
+    end
+  end
+
+  logic [PRODUCT_BITS-1:0] partial_sum;
+  logic [PRODUCT_BITS-1:0] partial_carry;
+  logic                    partial_valid;
+  logic                    partial_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      partial_low <= '0;
-      partial_middle <= '0;
-      partial_high <= '0;
+      partial_sum <= '0;
+      partial_carry <= '0;
       partial_valid <= 1'b0;
       partial_last <= 1'b0;
     end else begin
-      partial_low <= $signed(operand) * $signed({1'b0, reciprocal[5:0]});
-      partial_middle <= $signed(operand) * $signed({1'b0, reciprocal[11:6]});
-      partial_high <= $signed(operand) * $signed({1'b0, reciprocal[16:12]});
+      partial_sum <= tree[LAYERS][0];
+      partial_carry <= tree[LAYERS][1];
       partial_valid <= operand_valid & ~operand_last;
       partial_last <= operand_last;
     end
   end
 
   // final add, rounding and saturation
-  logic signed [PRODUCT_BITS-1:0] product;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [PRODUCT_BITS-1:0]  product;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [PRODUCT_BITS-17:0] scaled;
   logic [15:0]                     average;
 
+  /* verilator lint_off PINCONNECTEMPTY */
+  rxeq_prefix_adder #(.WIDTH(PRODUCT_BITS)) u_product (
+    .a(partial_sum),
+    .b(partial_carry),
+    .carry_in(1'b0),
+    .sum(product),
+    .carry_out()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
   always_comb begin
-    product = PRODUCT_BITS'(partial_low);
-    product = product + (PRODUCT_BITS'(partial_middle) <<< 6);
-    product = product + (PRODUCT_BITS'(partial_high) <<< 12);
-    product = product + PRODUCT_BITS'(1 << 15);
     scaled = product[PRODUCT_BITS-1:16];
     if (scaled > 25'sd32767) begin
       average = 16'h7fff;
