@@ -60,4 +60,14 @@ design without the macros.
      -
      - 1,618,211
      - `Pipelined tap update <place_2.rst>`_
+   * - place-3
+     - 601a120
+     - detailed placement, 3 units
+     - +0.040
+     - 0.0
+     - -0.715
+     -
+     -
+     - 1,627,871
+     - `Fast adders <place_3.rst>`_
 

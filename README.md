@@ -11,7 +11,7 @@ ten SRAM macros.
 
 ![Placement of rxeq](doc/images/placement.png)
 
-The picture is the detailed placement of run place-2 (runs/index.rst), made
+The picture is the detailed placement of run place-3 (runs/index.rst), made
 by the flow's placement report and reduced to 16 colours by `make picture`: the
 version store (north-west), the capture SRAM (north-east) and the eight
 history SRAMs in two rows along the south edge.
@@ -25,14 +25,14 @@ named in each row.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 137.5 MHz (7.272 ns) | placed WNS -1.392 ns, TNS -74.8 ns, not met | run place-2, commit 046c9c4 |
+| Core clock, slow corner | 137.5 MHz (7.272 ns) | placed setup met, worst slack +0.040 ns, ideal clocks; hold not yet repaired | run place-3, commit 601a120 |
 | MAC units, symbol rate | 3 to 5, at least 19.6 Mbaud | 3 units, 7 cycles a symbol, 19.6 Mbaud | bench run workload |
 | First re-sent tap word | within 8 cycles | 4 cycles | bench run workload |
 | LMS update | within 12 cycles of the last sample | t + 9 (FFE), t + 11 (feedback) by design; not observable at the ports | RTL assertion |
-| Cells | about 32,000 placed | 90,472 logic cells at synthesis, 109,474 placed | run place-2, commit 046c9c4 |
-| Utilization | 56% at the floorplan | 55.98% | run place-2 |
-| Outline | 1.6:1 | 2480.64 x 1572.48 um die | run place-2 |
-| Spares | at least 3% of cell area, 100 um | 216 groups, 58,395 um2 (3.6% of the placed cell area), no site over 90.4 um | run place-2 |
+| Cells | about 32,000 placed | 96,652 logic cells at synthesis, 113,154 placed; 3 times the plan, and 0.7% over the 96,000 that the cell limit allows | run place-3, commit 601a120 |
+| Utilization | 56% at the floorplan | 56.02% | run place-3 |
+| Outline | 1.6:1 | core 2456.16 x 1534.68 um (1.6004), die 2506.08 x 1587.60 um | run place-3 |
+| Spares | at least 3% of cell area, 100 um | 222 groups, 60,017 um2 (3.7% of the placed cell area), no site over 94.8 um | run place-3 |
 | Static IR drop | within 3% per rail | not run | |
 | Routing, DRC, LVS | clean | not run | |
 
