@@ -5,7 +5,8 @@ The first plan of the block was reviewed by engineers who had no part in it,
 working from the requirements and the plan alone. They worked concrete cases
 through it and recomputed its budgets. The plan was then fixed, and the
 specification carries each fix. A second review of the plan added the cases
-R2-1 to R2-6. Each row names the bench run or flow run that covers it. The
+R2-1 to R2-6, and the Murphi models of the tap handoff added M-1 and M-2.
+Each row names the bench run or flow run that covers it. The
 bench runs are described in the testbench plan.
 
 Figures that the review recomputed and found sound: a core of about 1,850 by
@@ -53,7 +54,7 @@ a cycle at three to five units, and the replica loop at five units.
      - medium
      - Entry count and division through a reciprocal table until 256 entries
        exist; entries are never read before they are written.
-     - bench run ``workload`` (sent sets against the mean of the entries)
+     - bench run ``history`` (256 equal entries, sent set against their mean)
    * - DR-5
      - After a core reset alone the block took version 0 as zeros, or re-sent
        from an SRAM that holds unknown data.
@@ -77,8 +78,8 @@ a cycle at three to five units, and the replica loop at five units.
      - medium
      - A ``reg_clk`` rank at the pins, and bounded crossings into ``clk``
        with a written reason.
-     - slow-corner timing from the register inputs; sign-off checks
-       ``constrained`` and ``sdc``
+     - slow-corner timing from the register inputs; the early sign-off's
+       ``constrained`` check passes on the placed design
    * - DR-8
      - A profile change during a message either delays the new message past
        the limit or produces a twelve-word message with one ``tap_last``.
@@ -92,21 +93,24 @@ a cycle at three to five units, and the replica loop at five units.
      - high
      - Groups region by region at 120 um or less, three flops a group, about
        110 groups.
-     - spare script on the placed and final layouts
+     - floorplan check on the placed layout: 222 groups, 3.7% of cell area,
+       no site over 94.8 um (run place-3); the final layout is not built yet
    * - DR-10
      - The lane adder tree, accumulator and a carry-propagate add do not fit
        one cycle at the slow corner.
      - medium
      - Carry-save accumulator; the carry-propagate add is in the slicer's
        cycle.
-     - placed slow-corner timing from the lane product registers
+     - placed slow-corner timing: no failing path from the lane product
+       registers (run place-3)
    * - DR-11
      - A 60 um history channel is half full before any arithmetic and has one
        exit for 372 pins.
      - medium
      - A 100 um channel, shared tie cells, and the channel budgeted in the
        floorplan.
-     - placement density of the channel rows; trial global route overflow
+     - placement density of the channel rows and a trial global route:
+       neither has been run yet
    * - DR-12
      - A last-sent register that updates two cycles after the header makes
        the late change depend on header lead; with seven versions unconfirmed
@@ -127,9 +131,12 @@ a cycle at three to five units, and the replica loop at five units.
      - A profile change during start-up replaced the start-up version, which
        was then never confirmed, so adaptation stayed held.
      - high
-     - Adaptation starts on confirmation of the start-up set or any later own
-       version.
-     - bench run ``startup``
+     - No version is issued while starting, so the start-up set stays the
+       newest and is re-sent until it is reported; adaptation starts on the
+       start-up set or any later own version. The message model also showed
+       that an issue while starting could complete a message that a reset
+       left half received.
+     - bench run ``startup``; Murphi message model
    * - R2-3
      - A message fully received before a core reset could confirm the new
        all-zero set by its number.
@@ -156,3 +163,19 @@ a cycle at three to five units, and the replica loop at five units.
      - A new version is issued when the newest is confirmed and the history
        has a new entry since it was issued.
      - bench run ``workload``; Murphi message model
+   * - M-1
+     - After the version numbers wrap, a frame could report the number of the
+       replica's active set with new content, and the replica kept the old
+       set.
+     - high
+     - A set whose number is issued again is stale and is loaded again at
+       the next frame start.
+     - Murphi pipeline model
+   * - M-2
+     - A header accepted at or after a frame's first sample could let port A
+       rewrite the version that port B was still loading.
+     - high
+     - Port B reads tap j at s + 1 + j, ahead of any port A write of a
+       version issued at s or later.
+     - Murphi pipeline model
+
