@@ -83,32 +83,70 @@ module rxeq_history
     end
   end
 
-  // A word is added in the cycle it arrives and the overwritten word is
-  // subtracted in the next, so each sum needs only a two-input adder. The
-  // oldest word is zero until the history is full.
+  // Words are added from a local copy one cycle after they arrive and the
+  // overwritten word is subtracted in the next cycle, so each sum needs only
+  // a two-input adder. The oldest word is zero until the history is full.
+  // Tap 8 subtracts in the cycle that old_load replaces the oldest word,
+  // which is still the right one because the flop changes at the end of it.
+  logic [31:0]        word;
+  logic               word_clock;
+  logic [FB_TAPS-1:0] add_strobe;
   logic [FB_TAPS-1:0] subtract_strobe;
+  logic [FB_TAPS-1:0] finish_strobe;
+
+  rxeq_clock_gate u_word_gate (
+    .clk(clk),
+    .enable(hist_valid),
+    .scan_en(scan_en),
+    .gated_clk(word_clock)
+  );
+
+  always_ff @(posedge word_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      word <= '0;
+    end else begin
+      word <= hist_data;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      add_strobe <= '0;
       subtract_strobe <= '0;
+      finish_strobe <= '0;
     end else begin
-      subtract_strobe <= word_strobe;
+      add_strobe <= word_strobe;
+      subtract_strobe <= add_strobe;
+      finish_strobe <= subtract_strobe;
     end
   end
 
   // per tap: SRAM, oldest entry and running sums
+  // The low 16 bits of a sum take the addend and the top bits take its sign
+  // and the registered carry one cycle later.
+  localparam int HIGH_BITS = SUM_BITS - 16;
+
   logic [SUM_BITS-1:0] tap_sum_i [FB_TAPS];
   logic [SUM_BITS-1:0] tap_sum_q [FB_TAPS];
 
   for (genvar tap = 0; tap < FB_TAPS; tap++) begin : g_tap
-    logic [31:0]         read_data;
-    logic [31:0]         old_word;
-    logic                old_clock;
-    logic                sum_clock;
-    logic [SUM_BITS-1:0] addend_i;
-    logic [SUM_BITS-1:0] addend_q;
-    logic [SUM_BITS-1:0] sum_i;
-    logic [SUM_BITS-1:0] sum_q;
+    logic [31:0]          read_data;
+    logic [31:0]          old_word;
+    logic                 old_clock;
+    logic                 low_clock;
+    logic                 high_clock;
+    logic [15:0]          addend_i;
+    logic [15:0]          addend_q;
+    logic [15:0]          low_i;
+    logic [15:0]          low_q;
+    logic [16:0]          low_next_i;
+    logic [16:0]          low_next_q;
+    logic                 carry_i;
+    logic                 carry_q;
+    logic                 extension_i;
+    logic                 extension_q;
+    logic [HIGH_BITS-1:0] high_i;
+    logic [HIGH_BITS-1:0] high_q;
 
     rxeq_sram_sp256x32 u_sram (
       .clk(clk),
@@ -136,57 +174,70 @@ module rxeq_history
 
     always_comb begin
       if (subtract_strobe[tap]) begin
-        addend_i = ~SUM_BITS'($signed(old_word[31:16]));
-        addend_q = ~SUM_BITS'($signed(old_word[15:0]));
+        addend_i = ~old_word[31:16];
+        addend_q = ~old_word[15:0];
       end else begin
-        addend_i = SUM_BITS'($signed(hist_data[31:16]));
-        addend_q = SUM_BITS'($signed(hist_data[15:0]));
+        addend_i = word[31:16];
+        addend_q = word[15:0];
       end
     end
 
-    rxeq_clock_gate u_sum_gate (
+    // low half
+    rxeq_clock_gate u_low_gate (
       .clk(clk),
-      .enable(word_strobe[tap] | subtract_strobe[tap]),
+      .enable(add_strobe[tap] | subtract_strobe[tap]),
       .scan_en(scan_en),
-      .gated_clk(sum_clock)
+      .gated_clk(low_clock)
     );
 
-    logic [SUM_BITS-1:0] sum_next_i;
-    logic [SUM_BITS-1:0] sum_next_q;
+    always_comb begin
+      low_next_i = {1'b0, low_i} + {1'b0, addend_i} + 17'(subtract_strobe[tap]);
+      low_next_q = {1'b0, low_q} + {1'b0, addend_q} + 17'(subtract_strobe[tap]);
+    end
 
-    /* verilator lint_off PINCONNECTEMPTY */
-    rxeq_prefix_adder #(.WIDTH(SUM_BITS)) u_sum_i (
-      .a(sum_i),
-      .b(addend_i),
-      .carry_in(subtract_strobe[tap]),
-      .sum(sum_next_i),
-      .carry_out()
-    );
-
-    rxeq_prefix_adder #(.WIDTH(SUM_BITS)) u_sum_q (
-      .a(sum_q),
-      .b(addend_q),
-      .carry_in(subtract_strobe[tap]),
-      .sum(sum_next_q),
-      .carry_out()
-    );
-    /* verilator lint_on PINCONNECTEMPTY */
-
-    always_ff @(posedge sum_clock or negedge rst_n) begin
+    always_ff @(posedge low_clock or negedge rst_n) begin
       if (!rst_n) begin
-        sum_i <= '0;
-        sum_q <= '0;
+        low_i <= '0;
+        low_q <= '0;
+        carry_i <= 1'b0;
+        carry_q <= 1'b0;
+        extension_i <= 1'b0;
+        extension_q <= 1'b0;
       end else begin
-        sum_i <= sum_next_i;
-        sum_q <= sum_next_q;
+        low_i <= low_next_i[15:0];
+        low_q <= low_next_q[15:0];
+        carry_i <= low_next_i[16];
+        carry_q <= low_next_q[16];
+        extension_i <= addend_i[15];
+        extension_q <= addend_q[15];
       end
     end
 
-    assign tap_sum_i[tap] = sum_i;
-    assign tap_sum_q[tap] = sum_q;
+    // high half, one cycle behind
+    rxeq_clock_gate u_high_gate (
+      .clk(clk),
+      .enable(subtract_strobe[tap] | finish_strobe[tap]),
+      .scan_en(scan_en),
+      .gated_clk(high_clock)
+    );
+
+    always_ff @(posedge high_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        high_i <= '0;
+        high_q <= '0;
+      end else begin
+        high_i <= high_i + {HIGH_BITS{extension_i}} + HIGH_BITS'(carry_i);
+        high_q <= high_q + {HIGH_BITS{extension_q}} + HIGH_BITS'(carry_q);
+      end
+    end
+
+    assign tap_sum_i[tap] = {high_i, low_i};
+    assign tap_sum_q[tap] = {high_q, low_q};
   end
 
   // average sequencer, one sum a cycle from tap 1 I to tap 8 Q
+  // It starts after the top bits of tap 8 are updated, so every sum is
+  // whole when it is read.
   logic       compute_busy;
   logic [3:0] compute_index;
 
@@ -194,7 +245,7 @@ module rxeq_history
     if (!rst_n) begin
       compute_busy <= 1'b0;
       compute_index <= '0;
-    end else if (subtract_strobe[FB_TAPS-1]) begin
+    end else if (finish_strobe[FB_TAPS-1]) begin
       compute_busy <= 1'b1;
       compute_index <= '0;
     end else if (compute_busy) begin
@@ -312,25 +363,75 @@ module rxeq_history
     end
   end
 
-  // final add, rounding and saturation
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [PRODUCT_BITS-1:0]  product;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [PRODUCT_BITS-17:0] scaled;
-  logic [15:0]                     average;
+  // final add over three cycles, 16, 13 and 12 bits
+  // Only the carry out of bits 15:0 is needed, and bits 40:29 alone decide
+  // the saturation, so it stays in the last cycle with the top add.
+  localparam int UPPER_BITS = PRODUCT_BITS - 16;
+  localparam int MIDDLE_BITS = 13;
+  localparam int TOP_BITS = UPPER_BITS - MIDDLE_BITS;
 
-  /* verilator lint_off PINCONNECTEMPTY */
-  rxeq_prefix_adder #(.WIDTH(PRODUCT_BITS)) u_product (
-    .a(partial_sum),
-    .b(partial_carry),
-    .carry_in(1'b0),
-    .sum(product),
-    .carry_out()
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [16:0]            round_next;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                   round_carry;
+  logic [UPPER_BITS-1:0]  upper_sum;
+  logic [UPPER_BITS-1:0]  upper_carry;
+  logic                   upper_valid;
+  logic                   upper_last;
+
+  assign round_next = {1'b0, partial_sum[15:0]} + {1'b0, partial_carry[15:0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_carry <= 1'b0;
+      upper_sum <= '0;
+      upper_carry <= '0;
+      upper_valid <= 1'b0;
+      upper_last <= 1'b0;
+    end else begin
+      round_carry <= round_next[16];
+      upper_sum <= partial_sum[PRODUCT_BITS-1:16];
+      upper_carry <= partial_carry[PRODUCT_BITS-1:16];
+      upper_valid <= partial_valid;
+      upper_last <= partial_last;
+    end
+  end
+
+  logic [MIDDLE_BITS:0]   middle_next;
+  logic [MIDDLE_BITS-1:0] middle;
+  logic                   middle_carry;
+  logic [TOP_BITS-1:0]    top_sum;
+  logic [TOP_BITS-1:0]    top_carry;
+  logic                   middle_valid;
+  logic                   middle_last;
+
+  assign middle_next = {1'b0, upper_sum[MIDDLE_BITS-1:0]} + {1'b0, upper_carry[MIDDLE_BITS-1:0]} + (MIDDLE_BITS + 1)'(round_carry);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      middle <= '0;
+      middle_carry <= 1'b0;
+      top_sum <= '0;
+      top_carry <= '0;
+      middle_valid <= 1'b0;
+      middle_last <= 1'b0;
+    end else begin
+      middle <= middle_next[MIDDLE_BITS-1:0];
+      middle_carry <= middle_next[MIDDLE_BITS];
+      top_sum <= upper_sum[UPPER_BITS-1:MIDDLE_BITS];
+      top_carry <= upper_carry[UPPER_BITS-1:MIDDLE_BITS];
+      middle_valid <= upper_valid;
+      middle_last <= upper_last;
+    end
+  end
+
+  logic [TOP_BITS-1:0]    top;
+  logic signed [UPPER_BITS-1:0] scaled;
+  logic [15:0]            average;
 
   always_comb begin
-    scaled = product[PRODUCT_BITS-1:16];
+    top = top_sum + top_carry + TOP_BITS'(middle_carry);
+    scaled = {top, middle};
     if (scaled > 25'sd32767) begin
       average = 16'h7fff;
     end else if (scaled < -25'sd32768) begin
@@ -348,7 +449,7 @@ module rxeq_history
 
   rxeq_clock_gate u_staging_gate (
     .clk(clk),
-    .enable(partial_valid),
+    .enable(middle_valid),
     .scan_en(scan_en),
     .gated_clk(staging_clock)
   );
@@ -363,7 +464,7 @@ module rxeq_history
 
   rxeq_clock_gate u_average_gate (
     .clk(clk),
-    .enable(partial_last),
+    .enable(middle_last),
     .scan_en(scan_en),
     .gated_clk(average_clock)
   );
@@ -386,7 +487,7 @@ module rxeq_history
     if (!rst_n) begin
       avg_update <= 1'b0;
     end else begin
-      avg_update <= partial_last;
+      avg_update <= middle_last;
     end
   end
 
