@@ -20,10 +20,12 @@ coverage:
 vectors:
 	python3 model/make_vectors.py
 	python3 model/make_tap_trace.py
+	python3 model/make_step_vectors.py
 
 model-test:
 	python3 model/test_model.py
 	python3 model/make_tap_trace.py --check
+	python3 model/make_step_vectors.py --check --quiet
 
 include model/model.mk
 include flow/flow.mk

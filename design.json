@@ -74,7 +74,8 @@
       "+test=boundary +seed=6",
       "+test=registers +seed=7",
       "+test=stalls +seed=8",
-      "+test=history +seed=9"
+      "+test=history +seed=9",
+      "+test=fine_step +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

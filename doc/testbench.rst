@@ -295,8 +295,15 @@ Runs
        worth of adapting symbols (16,512), HISTORY_COUNT must read 256 and
        the next version issued must carry exactly the estimate that was
        read. This is about 130,000 cycles.
+   * - ``+test=fine_step +seed=10``
+     - Writes CONTROL to 0x0000_0AE3 (MU_FFE = 14, MU_FB = 10) after the
+       reset, reads it back, and then replays the ``step_`` vectors as the
+       vectors run does, with the same tap reads. Every FFE and feedback
+       update is a right shift with floor, and the FFE update drops six bits,
+       so the floor remainder is exercised over bits 0 to 5. The 1,200
+       symbols take about 0.2 s.
 
-The runs take about 5 s together, of which the history run takes 1.7 s.
+The runs take about 8 s together, of which the history run takes 2.2 s.
 
 Every run also ends by draining the block and checking that every accepted
 symbol gave exactly one decision. A run fails when fewer checks than its
@@ -307,13 +314,14 @@ Tap reads during adaptation
 
 The working FFE taps turn over during the three update cycles of every
 symbol, so a register read can be served in any phase of an update. The
-vectors runs read each FFE tap in turn while the block adapts and compare the
-value with the model's trajectory, the working taps after every symbol's
-update (``vectors_tap_trace.hex``, written by ``model/make_tap_trace.py`` from
-the vectors scenario). A read requested in cycle c is accepted when it equals
-the trajectory at some symbol from the newest symbol whose second sample was
-accepted more than 12 cycles before c, to the newest symbol accepted when
-the read returns. Before the first symbol the reset set applies. The runs
+vectors and fine_step runs read each FFE tap in turn while the block adapts
+and compare the value with the model's trajectory, the working taps after
+every symbol's update (``vectors_tap_trace.hex``, written by
+``model/make_tap_trace.py`` from the vectors scenario, and
+``step_tap_trace.hex`` for the fine_step run). A read requested in cycle c is
+accepted when it equals the trajectory at some symbol from the newest symbol
+whose second sample was accepted more than 12 cycles before c, to the newest
+symbol accepted when the read returns. Before the first symbol the reset set applies. The runs
 must make at least 200 such reads, at least 20 of them across a change of
 the tap.
 
@@ -338,7 +346,7 @@ Limits of the testbench
 The following rules are not checked, or only in part:
 
 - The LMS update within 12 cycles of a symbol's last sample is internal. It
-  shows only through the vectors runs, whose taps and decisions match the
+  shows only through the vectors and fine_step runs, whose taps and decisions match the
   model only with an adaptation delay of exactly three symbols.
 - The set-wins rule of FLAGS and the count-wins rule of WINDOW_FULL_COUNT
   cannot be seen at the ports, because the cycle in which the core serves a

@@ -525,33 +525,36 @@ module rxeq_tb;
     end
   endtask
 
-  // 2 and 3: open-loop vectors from the reference model
-  task automatic test_vectors();
-    string name, value;
+  // 2, 3 and 12: open-loop vectors from the reference model
+  task automatic test_vectors(string stem, logic [31:0] control);
+    string name, value, path;
     int fd, samples, frames, symbols;
-    logic [31:0] control, data;
+    logic [31:0] generated, data;
     logic [31:0] taps [28];
     int fills;
     cycle_limit = 40000;
     samples = 0;
     frames = 0;
     symbols = 0;
-    control = CONTROL_RESET;
-    fd = $fopen("tests/cases/vectors_info.txt", "r");
-    if (fd == 0) fail("tests/cases/vectors_info.txt not found");
+    generated = CONTROL_RESET;
+    path = {"tests/cases/", stem};
+    fd = $fopen({path, "_info.txt"}, "r");
+    if (fd == 0) fail({path, "_info.txt not found"});
     while ($fscanf(fd, "%s %s", name, value) == 2) begin
       if (name == "samples") void'($sscanf(value, "%d", samples));
       else if (name == "frames") void'($sscanf(value, "%d", frames));
       else if (name == "symbols") void'($sscanf(value, "%d", symbols));
-      else if (name == "control") void'($sscanf(value, "0x%h", control));
+      else if (name == "control") void'($sscanf(value, "0x%h", generated));
     end
     $fclose(fd);
     `RXEQ_CHECK(samples > 0 && frames > 0 && symbols == samples / 2 && symbols <= 4096,
-                $sformatf("vectors_info.txt: %0d samples, %0d frames, %0d symbols", samples, frames, symbols))
-    far_end.load_replay("tests/cases/vectors_samples.hex", "tests/cases/vectors_headers.hex", samples, frames);
-    $readmemh("tests/cases/vectors_expected.hex", monitor.vector_expected, 0, symbols - 1);
-    $readmemh("tests/cases/vectors_taps.hex", taps);
-    $readmemh("tests/cases/vectors_tap_trace.hex", tap_trace, 0, symbols - 1);
+                $sformatf("%s_info.txt: %0d samples, %0d frames, %0d symbols", stem, samples, frames, symbols))
+    `RXEQ_CHECK(generated == control, $sformatf("%s_info.txt: vectors made with CONTROL %h, the run writes %h", stem,
+                                                generated, control))
+    far_end.load_replay({path, "_samples.hex"}, {path, "_headers.hex"}, samples, frames);
+    $readmemh({path, "_expected.hex"}, monitor.vector_expected, 0, symbols - 1);
+    $readmemh({path, "_taps.hex"}, taps);
+    $readmemh({path, "_tap_trace.hex"}, tap_trace, 0, symbols - 1);
     monitor.vector_mode = 1;
     monitor.vector_count = symbols;
     if (gaps) begin
@@ -562,7 +565,10 @@ module rxeq_tb;
     end
 
     start_up();
-    if (control != CONTROL_RESET) wr(REG_CONTROL, control);
+    if (control != CONTROL_RESET) begin
+      wr(REG_CONTROL, control);
+      expect_reg(REG_CONTROL, control, '1, "CONTROL ahead of the vectors");
+    end
     far_end.running = 1;
     fork
       wait_decisions(symbols, 40000);
@@ -1436,7 +1442,8 @@ module rxeq_tb;
     $display("test %s seed %0d clk %0.3f ns reg_clk phase %0.3f ns", test, seed, period_ns, reg_phase_ns);
     case (test)
       "workload": test_workload();
-      "vectors": test_vectors();
+      "vectors": test_vectors("vectors", CONTROL_RESET);
+      "fine_step": test_vectors("step", 32'h0000_0ae3);
       "profiles": test_profiles();
       "messages": test_messages();
       "resets": test_resets();
