@@ -134,7 +134,7 @@ foreach inst [concat $version $capture $history] {
     set pin_y0 [expr {min($pin_y0, [um [$box yMin]])}]
     set pin_y1 [expr {max($pin_y1, [um [$box yMax]])}]
   }
-  if {$y0 > ($core_y0 + $core_y1) / 2 || ($y0 > $core_y0 + 1.0)} {
+  if {$y0 > $core_y0 + 1.0} {
     set facing [expr {$pin_y1 - $y0 < 1.0}]
     set side south
   } else {
@@ -426,7 +426,7 @@ foreach group [array names group_n] {
 set share [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0}]
 result [expr {$share >= 3.0}] spare_area [format "%d groups, %.0f um2, %.2f%% of %.0f um2" \
   [llength $centres] $spare_area $share $cell_area]
-# centres in 100 um buckets; a site whose nearest group lies beyond the
+# centres in 100 um buckets, and a site whose nearest group lies beyond the
 # neighbouring buckets is more than 100 um away and is measured against all
 set bucket 100.0
 array set near_centres {}

@@ -1,4 +1,4 @@
-# sign-off sets SIGNOFF_MODE to func or shift; the flow leaves it unset
+# sign-off sets SIGNOFF_MODE to func or shift, the flow leaves it unset
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } else {

@@ -20,7 +20,7 @@ foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   foreach kind {lo hi} {
     set tie_master [[ord::get_db] findMaster sg13g2_tie$kind]
-    set shared ""
+    set tie_net ""
     foreach iterm [$macro getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
@@ -29,13 +29,13 @@ foreach macro [$block getInsts] {
         if {[[$load getInst] getMaster] eq $tie_master} { set driver [$load getInst] }
       }
       if {$driver eq ""} continue
-      if {$shared eq ""} {
-        set shared [odb::dbNet_create $block "[$macro getName]_tie_$kind"]
+      if {$tie_net eq ""} {
+        set tie_net [odb::dbNet_create $block "[$macro getName]_tie_$kind"]
         set tie [odb::dbInst_create $block $tie_master "[$macro getName]_tie_$kind"]
-        [$tie getFirstOutput] connect $shared
+        [$tie getFirstOutput] connect $tie_net
       }
       $iterm disconnect
-      $iterm connect $shared
+      $iterm connect $tie_net
       if {[llength [$net getITerms]] == 1} {
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $net

@@ -1,7 +1,7 @@
 set input 2_3_pins
 source flow/scripts/load.tcl
 
-# every flop becomes its scan twin; chains are stitched after placement
+# every flop becomes its scan twin, chains are stitched after placement
 scan_replace
 
 # scan enable reaches every flop now, scan inputs wait for the stitching

@@ -158,7 +158,7 @@ foreach {chain clock members} $chains {
     set length [expr {$length + 1}]
   }
 
-  # the RTL ties the scan output low; the last flop takes it over
+  # the RTL ties the scan output low, and the last flop takes it over
   set tied [$scan_out getNet]
   $scan_out disconnect
   if {$tied ne "NULL"} {

@@ -7,8 +7,8 @@ repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 
 # setup at the slow corner with ideal clocks
-# Buffering is left out because it strings long rebuffer chains on side
-# paths of the coefficient update and ends worse than sizing alone.
+# Buffering is left out because it strung long rebuffer chains on side paths
+# and ended worse than sizing alone.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_last_gasp
 detailed_placement

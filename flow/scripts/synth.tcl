@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/synth.tcl
 
-# flops take the register's name with a _reg suffix in place of the gate type;
-# those that mapping left unnamed are first named after the wire they drive
+# flops take the register's name with a _reg suffix in place of the gate type,
+# and those that mapping left unnamed are first named after the wire they drive
 yosys cd $::env(DESIGN_NAME)
 yosys rename -wire -suffix _reg t:sg13g2_*df*
 foreach cell [tee -q -s result.string select -list t:sg13g2_*df*] {
