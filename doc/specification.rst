@@ -628,6 +628,345 @@ j of a version issued at s or later. The window alone does not guarantee it,
 because a header accepted at or after s can move the applied version past the
 frame's version.
 
+Floorplan
+---------
+
+The block is a rectangle whose core is 1.6 times as wide as it is high. The
+data path runs from west to east between two macro strips: the version store
+and the capture SRAM along the north edge, and the eight history SRAMs along
+the south edge in two rows that face each other across the history channel.
+Signals route on Metal2 to Metal5, with Metal1 used for pin access only. The
+grid uses Metal1, Metal5 and TopMetal1, and TopMetal2 is left to the chip.
+
+Outline
+~~~~~~~
+
+The core area is the area of the standard cells, the spare groups and the
+macros, divided by the starting utilization of 56%. The standard cells are
+counted on the scan netlist after the synthesis buffers are removed, so every
+flip-flop counts at the area of its scan twin. Spare groups are counted at one
+group for each 120 um square of the core outside the macros. The height
+follows from the area and the 1.6:1 ratio and is rounded to whole rows of
+3.78 um, and the width is rounded to whole sites of 0.48 um. The die adds an
+inset of 24.96 um on the west and east sides and 26.46 um on the south and
+north sides, which holds the supply ring and keeps the core origin on the
+routing tracks (0.48 um in x, 0.42 um in y).
+
+The floorplan stage recomputes the outline from every synthesis until the
+RTL is frozen. The figures below come from a placement of the RTL between
+commits 601a120 and 9c263e2; the run records give the figures of each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area (um2)
+   * - Standard cells, scan netlist with tie cells
+     - 94,098
+     - 1,440,131
+   * - Spare groups of 270.3 um2
+     - 218
+     - 58,935
+   * - Macros
+     - 10
+     - 585,355
+   * - Core, sum over 0.56
+     -
+     - 3,726,661
+   * - Core, 2,440.32 x 1,527.12 um
+     -
+     - 3,726,661
+   * - Die, 2,490.24 x 1,580.04 um
+     -
+     - 3,934,679
+
+The planned 32,000 placed cells would give a core of about 1,850 x 1,140 um.
+
+Macros
+~~~~~~
+
+Each SRAM of the kit has every signal pin on the bottom edge of its own
+outline (Metal2, within 0.26 um of the edge) and its supply pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``) as upright Metal4 stripes. The orientation therefore
+decides which way the pins face: R0 turns them south and MX turns them north.
+Every macro is placed so that its pins face the logic that reads it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Orientation
+     - Position
+     - Pins face
+   * - Version store
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - R0
+     - west end of the north edge
+     - south, into the core
+   * - Capture
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - R0
+     - east end of the north edge
+     - south, into the core
+   * - History, taps 0 to 3
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - MX
+     - outer row on the south edge, two columns at each end
+     - north, into the channel
+   * - History, taps 4 to 7
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - R0
+     - inner row, above the outer row's columns
+     - south, into the channel
+
+The version store lies on the west edge and the capture SRAM within one site
+of the east edge, and both lie within one row of the north edge. The history
+SRAMs of each pair abut, and the pairs are flush with the west and east edges.
+The inner row stands on the first row boundary at least 100 um above the
+outer row, so the history channel is 100.46 um high and holds 26 whole rows.
+The gaps follow from the core width:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Space
+     - Size
+     - Derivation
+   * - History channel
+     - 100.46 um
+     - 26 rows of 3.78 um above the outer row's 118.78 um
+   * - South gap
+     - 773.76 um
+     - core width less four widths of 416.64 um
+   * - North gap
+     - 953.01 um
+     - core width less 702.83 um and 784.48 um
+
+At the planned cell count the south gap would be about 180 um.
+
+Each macro has a halo of 20 um on the three sides without pins, held by hard
+placement blockages. The pin side has none, so that the flops that take the
+read data stand at the pins. Soft blockages cover the last 30 um of the
+history channel and the first 20 um of the south gap at both mouths of the
+channel, so that global placement leaves room for the wires that turn from
+the channel into the gap. Legalization and timing repair may still use them.
+Metal1 to Metal4 are blocked over the SRAMs by their own views.
+
+Pins
+~~~~
+
+Each interface is one group of pins in port order. Pins stay 10 um clear of
+the macros, so that no pin wire has to cross a macro strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Interfaces
+     - Pins
+     - Span
+     - Layer
+   * - West
+     - samples
+     - 27
+     - between the history rows and the north macros
+     - Metal3
+   * - East
+     - decisions
+     - 45
+     - between the history rows and the north macros
+     - Metal3
+   * - North
+     - frame header, tap messages
+     - 44
+     - north gap
+     - Metal2
+   * - South
+     - register port, clocks, resets, test
+     - 99
+     - south gap
+     - Metal2
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch
+   * - Metal1
+     - rails on every row boundary
+     - 0.44 um
+     - 3.78 um, VDD and VSS alternating
+   * - TopMetal1
+     - upright straps over the whole core, the block's supply pins
+     - 2.2 um
+     - 75.6 um for each net, VDD and VSS 37.8 um apart
+   * - Metal5
+     - straps across every SRAM over its Metal4 supply pins
+     - 2.0 um
+     - 15 um for each pair of nets
+   * - Metal5, TopMetal1
+     - ring, Metal5 on the south and north sides, TopMetal1 on the west and east sides
+     - 5.0 um, 2.0 um apart
+     - 4.5 um outside the core
+
+The rails join the TopMetal1 straps through stacked vias. The core has no
+Metal5 straps, because a Metal5 strap of one net would block the stacked vias
+of the other net's rails below it. ``VDDARRAY!`` is joined to VDD. The block's
+supply pins are the TopMetal1 straps, which the chip joins from TopMetal2.
+
+Scan
+~~~~
+
+Every flip-flop is replaced by its scan twin before the grid is built. The
+chains are stitched after global placement. The ``clk`` flops, spare flops
+included, are split into eight columns of equal count, one for each of chains
+0 to 7, and chain 8 takes the ``reg_clk`` flops. Each chain is ordered by
+nearest neighbour, starting from the flop nearest its ``scan_out`` pin, so that
+the long wire to the south gap belongs to ``scan_in`` and never loads a
+functional net. No chain ends on a synchronizer stage, which is a flop whose
+data comes from a flop of the other clock or whose reset comes straight from a
+reset port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0 to 6
+     - ``clk``
+     - 1,410 each
+   * - 7
+     - ``clk``
+     - 1,405
+   * - 8
+     - ``reg_clk``
+     - 60
+
+Spares
+~~~~~~
+
+A spare group holds three scan flops on ``clk`` ahead of any clock gate and
+in a chain, one each of NAND2, NOR2, inverter, AO21 (``sg13g2_a21o_1``), MUX2
+and XOR2, and its own tie-low and tie-high cells. The gate inputs and the
+flop data inputs are tied low and the flop resets high. The gates and tie
+cells are marked dont_touch and the flops are not, because the clock tree
+builder stops on a dont_touch flop. Groups are placed after global placement
+at the centres of equal cells of each region, at most 120 um apart, so that
+no site is more than about 85 um from a group before legalization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Groups
+     - Pitch (um)
+   * - Central region, between the macro strips
+     - 189
+     - 116.2 x 116.5
+   * - History channel, west
+     - 7
+     - 119.0 x 100.5
+   * - History channel, east
+     - 7
+     - 119.0 x 100.5
+   * - South gap
+     - 21
+     - 104.8 x 119.3
+   * - North gap
+     - 16
+     - 114.1 x 60.5
+
+The 240 groups are 64,883 um2, which is 4.0% of the cell area after
+placement and timing repair. After legalization no site is more than 91.6 um
+from the centre of a group.
+
+Constraints
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - 7.272 ns
+     - 40 ns
+     - 0.219 ns, 1.2 ns in ``shift``
+     - 0.05 ns
+   * - ``reg_clk``
+     - 20 ns
+     - 40 ns
+     - 0.6 ns, 1.2 ns in ``shift``
+     - 0.05 ns
+
+Port delays count from the mean clock arrival at the registers, which is the
+clock edge until the clock tree is built. Every input is driven by
+``sg13g2_buf_4`` and every output drives 20 fF. Timing uses a 5% derate,
+early and late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Budget in ``func``
+   * - Samples
+     - ``clk``
+     - 2.6 ns
+   * - Decisions
+     - ``clk``
+     - 2.9 ns
+   * - Frame header
+     - ``clk``
+     - 3.3 ns
+   * - Tap messages
+     - ``clk``
+     - 4.0 ns
+   * - Register port
+     - ``reg_clk``
+     - 10 ns
+
+In ``shift`` every port has a quarter of the 40 ns period, and the scan ports
+of chains 0 to 7 are timed on ``clk`` and those of chain 8 on ``reg_clk``. In
+``func`` the scan ports carry no data and are bounded at one ``clk`` period.
+
+The crossings between the clocks are bounded by ``set_max_delay`` without
+clock latency and have no hold check. Each bound is shorter than the least
+latency of the synchronizer that qualifies the crossing data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Bound
+   * - Held write flag, address and data into ``clk``
+     - 10.908 ns
+   * - Request and acknowledge into ``u_request_sync``
+     - 7.272 ns
+   * - Completion into ``u_completion_sync``
+     - 7.272 ns
+   * - Read data hold register into ``reg_clk``
+     - 7.272 ns
+   * - ``rst_n`` and ``reg_rst_n``
+     - 7.272 ns
+
+In the flow ``test_mode`` and ``scan_en`` are left free, so that the shift
+paths are timed and get hold repair with the functional ones. There they are
+bounded at 30 ns, the three quarters of a shift period that the tester leaves
+them. Sign-off holds them by case analysis, low in ``func`` and high in
+``shift``.
+
 Capture
 -------
 
