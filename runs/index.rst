@@ -70,4 +70,14 @@ design without the macros.
      -
      - 1,627,871
      - `Fast adders <place_3.rst>`_
+   * - place-4
+     - 9c263e2
+     - detailed placement and trial global route, 3 units
+     - -0.007 (placed), -1.452 (trial route)
+     - -0.007 (placed), -250 (trial route)
+     - -0.718
+     - 0
+     -
+     - 1,608,954
+     - `Trial netlist placed <place_4.rst>`_
 

@@ -11,30 +11,36 @@ ten SRAM macros.
 
 ![Placement of rxeq](doc/images/placement.png)
 
-The picture is the detailed placement of run place-3 (runs/index.rst), made
+The picture is the detailed placement of run place-4 (runs/index.rst), made
 by the flow's placement report and reduced to 16 colours by `make picture`: the
 version store (north-west), the capture SRAM (north-east) and the eight
 history SRAMs in two rows along the south edge.
 
 ## Status
 
-The design is not signed off. The RTL, the specification, the testbench and
-the flow through detailed placement exist; the clock tree, routing and the
-full sign-off have not been run yet. The figures below come from the commit
-named in each row.
+The design is not signed off. Closed: the specification, interface and
+design review; the Murphi models of the tap handoff; the bit-exact reference
+model; the RTL at full size with `MAC_UNITS` = 3; the closed-loop testbench
+(twelve runs, with coverage and mutants passing through the sign-off command);
+the constraints for both modes; and the flow through detailed placement on
+the designed floorplan, where setup at the slow corner is within 7 ps of met.
+Open: the clock tree, hold repair, routing, GDS, the full sign-off and the
+project's own scan, four-state, IR and clock-slew scripts; the cell count,
+which is 3.4 times the plan; and RTL freeze. The figures below come from the
+run and commit named in each row.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 137.5 MHz (7.272 ns) | placed setup met, worst slack +0.040 ns, ideal clocks; hold not yet repaired | run place-3, commit 601a120 |
+| Core clock, slow corner | 137.5 MHz (7.272 ns) | placed worst slack -0.007 ns with ideal clocks; -1.452 ns after a trial global route before any repair; no clock tree yet | run place-4, commit 9c263e2 |
 | MAC units, symbol rate | 3 to 5, at least 19.6 Mbaud | 3 units, 7 cycles a symbol, 19.6 Mbaud | bench run workload |
 | First re-sent tap word | within 8 cycles | 4 cycles | bench run workload |
 | LMS update | within 12 cycles of the last sample | t + 9 (FFE), t + 11 (feedback) by design; not observable at the ports | RTL assertion |
-| Cells | about 32,000 placed | 96,652 logic cells at synthesis, 113,154 placed; 3 times the plan, and 0.7% over the 96,000 that the cell limit allows | run place-3, commit 601a120 |
-| Utilization | 56% at the floorplan | 56.02% | run place-3 |
-| Outline | 1.6:1 | core 2456.16 x 1534.68 um (1.6004), die 2506.08 x 1587.60 um | run place-3 |
-| Spares | at least 3% of cell area, 100 um | 222 groups, 60,017 um2 (3.7% of the placed cell area), no site over 94.8 um | run place-3 |
+| Cells | about 32,000 placed | 92,434 logic cells at synthesis, 109,248 placed: 3.4 times the plan, inside the cell limit's 96,000 at synthesis | run place-4, commit 9c263e2 |
+| Utilization | 56% at the floorplan | 55.99% (56.14% as the floorplan check counts it) | run place-4 |
+| Outline | 1.6:1 | core 2442.72 x 1527.12 um (1.5996), die 2492.64 x 1580.04 um | run place-4 |
+| Spares | at least 3% of cell area, no site over 100 um from a group | 240 groups, 4.03% of the placed cell area, no site over 90.9 um (placed layout only) | run place-4 |
 | Static IR drop | within 3% per rail | not run | |
-| Routing, DRC, LVS | clean | not run | |
+| Routing, DRC, LVS | clean | trial global route without overflow; detailed routing, DRC and LVS not run | run place-4 |
 
 Open items are listed in `signoff/pending`.
 
