@@ -393,9 +393,8 @@ survived:
      - ``acc_adapt`` is held between symbols, so the flag read with x(k) is
        the same in every reachable case
    * - history clock gate of the high sum halves with its test pin inverted
-     - the gate then stays open; the high halves are recomputed from the
-       same operands, which changes power and not values. Not yet shown to
-       be unreachable
+     - the gate then stays open in functional mode; no run observes a
+       difference, and whether one is reachable has not been analysed
    * - history ``finish_strobe`` stuck at 1 in a clock-gate enable
-     - the same: an extra enable of the high sum halves repeats the same
-       update. Not yet shown to be unreachable
+     - an extra enable of the high sum halves; no run observes a difference,
+       and whether one is reachable has not been analysed
