@@ -93,8 +93,8 @@ a cycle at three to five units, and the replica loop at five units.
      - high
      - Groups region by region at 120 um or less, three flops a group, about
        110 groups.
-     - floorplan check on the placed layout: 222 groups, 3.7% of cell area,
-       no site over 94.8 um (run place-3); the final layout is not built yet
+     - floorplan check on the placed layout: 240 groups, 4.03% of cell area,
+       no site over 90.9 um (run place-4); the final layout is not built yet
    * - DR-10
      - The lane adder tree, accumulator and a carry-propagate add do not fit
        one cycle at the slow corner.
@@ -102,15 +102,16 @@ a cycle at three to five units, and the replica loop at five units.
      - Carry-save accumulator; the carry-propagate add is in the slicer's
        cycle.
      - placed slow-corner timing: no failing path from the lane product
-       registers (run place-3)
+       registers (runs place-3 and place-4)
    * - DR-11
      - A 60 um history channel is half full before any arithmetic and has one
        exit for 372 pins.
      - medium
      - A 100 um channel, shared tie cells, and the channel budgeted in the
        floorplan.
-     - placement density of the channel rows and a trial global route:
-       neither has been run yet
+     - trial global route of run place-4: no overflow on any layer, Metal2
+       and Metal3 below 60%; the density of the channel rows has not been
+       measured
    * - DR-12
      - A last-sent register that updates two cycles after the header makes
        the late change depend on header lead; with seven versions unconfirmed
