@@ -34,7 +34,7 @@ run and commit named in each row.
 | Core clock, slow corner | 137.5 MHz (7.272 ns) | placed worst slack -0.007 ns with ideal clocks; -1.452 ns after a trial global route before any repair; no clock tree yet | run place-4, commit 9c263e2 |
 | MAC units, symbol rate | 3 to 5, at least 19.6 Mbaud | 3 units, 7 cycles a symbol, 19.6 Mbaud | bench run workload |
 | First re-sent tap word | within 8 cycles | 4 cycles | bench run workload |
-| LMS update | within 12 cycles of the last sample | end of t + 10 (FFE) and t + 11 (feedback) by design, asserted in the RTL; not observable at the ports | RTL assertions in the tap units |
+| LMS update | within 12 cycles of the last sample | end of t + 10 (FFE, asserted in the tap unit) and t + 11 (feedback estimate, fixed pipeline, no assertion yet); not observable at the ports | RTL |
 | Cells | about 32,000 placed | 92,434 logic cells at synthesis, 109,248 placed: 3.4 times the plan, inside the cell limit's 96,000 at synthesis | run place-4, commit 9c263e2 |
 | Utilization | 56% at the floorplan | 55.99% (56.14% as the floorplan check counts it) | run place-4 |
 | Outline | 1.6:1 | core 2442.72 x 1527.12 um (1.5996), die 2492.64 x 1580.04 um | run place-4 |
