@@ -89,3 +89,50 @@ ci-place: $(FLOW_DIR)/3_3_scan_stitch.odb
 # trial global route of the placed design for congestion, outside CI
 route-trial: $(FLOW_DIR)/3_4_detail_place.odb
 	$(call flow_stage,route_trial)
+
+# clock tree, repair, routing and the final views
+$(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/3_4_detail_place.odb $(FLOW_SCRIPTS)/4_1_cts.tcl $(FLOW_COMMON)
+	$(call flow_stage,4_1_cts)
+
+$(FLOW_DIR)/4_2_hold.odb: $(FLOW_DIR)/4_1_cts.odb $(FLOW_SCRIPTS)/4_2_hold.tcl $(FLOW_COMMON)
+	$(call flow_stage,4_2_hold)
+
+$(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/4_2_hold.odb $(FLOW_SCRIPTS)/5_1_global_route.tcl $(FLOW_COMMON)
+	$(call flow_stage,5_1_global_route)
+
+$(FLOW_DIR)/5_2_detail_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_SCRIPTS)/5_2_detail_route.tcl $(FLOW_COMMON)
+	$(call flow_stage,5_2_detail_route)
+
+$(FLOW_DIR)/6_1_fill.odb: $(FLOW_DIR)/5_2_detail_route.odb $(FLOW_SCRIPTS)/6_1_fill.tcl $(FLOW_COMMON)
+	$(call flow_stage,6_1_fill)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_1_fill.odb $(FLOW_SCRIPTS)/6_final.tcl $(FLOW_COMMON)
+	$(call flow_stage,6_final)
+
+# The layout is streamed by KLayout with a technology file written into the
+# build folder, because its LEF paths count from the DEF's folder and the
+# GDS loses its vias, with only a warning, when they do not resolve.
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+FLOW_SRAM_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_PLATFORM)/sg13g2.lyt --output $(FLOW_DIR)/klayout.lyt \
+	  --lef-files $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
+	    $(foreach m,$(FLOW_SRAM_MACROS),$(FLOW_SRAM_DIR)/lef/$(m).lef) \
+	  --reference-dir $(FLOW_DIR) --map-files $(FLOW_PLATFORM)/sg13g2.map
+	set -o pipefail; GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  klayout -zz -rd design_name=rxeq -rd in_def=$(FLOW_DIR)/6_final.def \
+	  -rd in_files="$(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach m,$(FLOW_SRAM_MACROS),$(FLOW_SRAM_DIR)/gds/$(m).gds)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt \
+	  -rd layer_map=$(FLOW_PLATFORM)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py \
+	  2>&1 | tee $(FLOW_DIR)/logs/6_gds.log
+
+.PHONY: cts route final
+
+cts: $(FLOW_DIR)/4_2_hold.odb
+
+route: $(FLOW_DIR)/5_2_detail_route.odb
+
+final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds

@@ -80,4 +80,14 @@ design without the macros.
      -
      - 1,608,954
      - `Trial netlist placed <place_4.rst>`_
+   * - route-1
+     - 9c263e2 (placed), stage scripts of the next commit
+     - clock tree, repair and global route
+     - -0.719
+     - -44.8
+     - -0.004 (slow), -0.126 (fast)
+     - 0
+     -
+     -
+     - `Clock tree and global route <route_1.rst>`_
 
