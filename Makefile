@@ -29,9 +29,10 @@ model-test:
 
 include model/model.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 # continuous integration
-ci: ci-signoff model-test ci-place ci-early
+ci: ci-signoff model-test four-state ci-place ci-early scan-shift
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(JOBS)
