@@ -26,8 +26,9 @@ the constraints for both modes; and the flow through detailed placement on
 the designed floorplan, where setup at the slow corner is within 7 ps of met.
 A first clock tree and global route (run route-1) met hold at both corners
 and had no overflow, with setup at -0.719 ns after repair.
-Open: setup after global route, detailed routing, GDS, the full sign-off and the
-project's own scan, four-state, IR and clock-slew scripts; the cell count,
+The project's own four-state and scan-shift checks pass and run in CI.
+Open: setup after global route, detailed routing, GDS, the full sign-off, the
+spare check on a final layout; the cell count,
 which is 3.4 times the plan; and RTL freeze. The figures below come from the
 run and commit named in each row.
 
@@ -71,10 +72,13 @@ SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants, then the flow through global placement with the floorplan checks and the early sign-off |
+| `make ci` | the test command: lock, design, bench, coverage and mutants, the model self-checks, the four-state check, the flow through scan stitching with the floorplan checks, the early sign-off and the scan-shift check |
 | `make bench` | the bench runs through the sign-off command |
 | `make model` | the Murphi models of the tap handoff (outside CI) |
 | `make place` | synthesis through detailed placement, with reports in `build/flow/reports` |
+| `make cts`, `make route`, `make final` | clock tree and repair, routing, fill and the final database and GDS (the last two have not run yet) |
+| `make four-state` | four-state simulation: no control output unknown after reset |
+| `make scan-shift` | a pattern shifted through every scan chain of the stitched netlist |
 
 `build/` may be a link to a folder elsewhere; every result rebuilds from the
 committed files.
