@@ -90,4 +90,14 @@ design without the macros.
      -
      -
      - `Clock tree and global route <route_1.rst>`_
+   * - route-2
+     - 9c263e2 (stitched), stage scripts of the next commit
+     - detailed placement, clock tree, repair and global route
+     - -0.577
+     - -43.4
+     - +0.051 (slow), +0.027 (fast)
+     - 0
+     -
+     -
+     - `Weakest buffer kept out <route_2.rst>`_
 

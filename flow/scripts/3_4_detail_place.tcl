@@ -2,7 +2,10 @@ set input 3_3_scan_stitch
 source flow/scripts/load.tcl
 
 # slew, capacitance and fanout: scan enable, resets and the scan wires
+# The weakest buffer is kept out: strings of it on long nets set the worst
+# paths once the nets are routed.
 estimate_parasitics -placement
+set_dont_use sg13g2_buf_1
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 

@@ -24,8 +24,8 @@ model; the RTL at full size with `MAC_UNITS` = 3; the closed-loop testbench
 (twelve runs, with coverage and mutants passing through the sign-off command);
 the constraints for both modes; and the flow through detailed placement on
 the designed floorplan, where setup at the slow corner is within 7 ps of met.
-A first clock tree and global route (run route-1) met hold at both corners
-and had no overflow, with setup at -0.719 ns after repair.
+The clock tree and global route (run route-2) have no overflow and meet hold
+at both corners, with setup at -0.577 ns after repair.
 The project's own four-state and scan-shift checks pass and run in CI.
 Open: setup after global route, detailed routing, GDS, the full sign-off, the
 spare check on a final layout; the cell count,
@@ -34,7 +34,7 @@ run and commit named in each row.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 137.5 MHz (7.272 ns) | placed worst slack -0.007 ns with ideal clocks (place-4); -0.107 ns after the clock tree and repair, -0.719 ns after global route and repair (route-1): not met | runs place-4 and route-1, commit 9c263e2 placed |
+| Core clock, slow corner | 137.5 MHz (7.272 ns) | placed worst slack -0.007 ns with ideal clocks (place-4); -0.577 ns after the clock tree, global route and repair (route-2): not met | runs place-4 and route-2, commit 9c263e2 placed |
 | MAC units, symbol rate | 3 to 5, at least 19.6 Mbaud | 3 units, 7 cycles a symbol, 19.6 Mbaud | bench run workload |
 | First re-sent tap word | within 8 cycles | 4 cycles | bench run workload |
 | LMS update | within 12 cycles of the last sample | end of t + 10 (FFE, asserted in the tap unit) and t + 11 (feedback estimate, fixed pipeline, no assertion yet); not observable at the ports | RTL |
@@ -43,7 +43,7 @@ run and commit named in each row.
 | Outline | 1.6:1 | core 2442.72 x 1527.12 um (1.5996), die 2492.64 x 1580.04 um | run place-4 |
 | Spares | at least 3% of cell area, no site over 100 um from a group | 240 groups, 4.03% of the placed cell area, no site over 90.9 um (placed layout only) | run place-4 |
 | Static IR drop | within 3% per rail | not run | |
-| Routing, DRC, LVS | clean | global route without overflow; detailed routing, DRC and LVS not run | run route-1 |
+| Routing, DRC, LVS | clean | global route without overflow; detailed routing, DRC and LVS not run | run route-2 |
 
 Open items are listed in `signoff/pending`.
 
