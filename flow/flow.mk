@@ -41,7 +41,7 @@ $(FLOW_DIR)/1_synth.odb: flow/config.mk flow/scripts/synth.tcl $(FLOW_SDC) $(if 
 	cp $(FLOW_ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/1_synth.v
 	cp $(FLOW_ORFS_RESULTS)/1_synth.odb $@
 
-FLOW_COMMON := $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/timing_summary.tcl $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_SCRIPTS)/extraction.tcl $(FLOW_SDC)
+FLOW_COMMON := $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/timing_summary.tcl $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_SCRIPTS)/extraction.tcl $(FLOW_SDC) $(FLOW_SCRIPTS)/clock_sinks.tcl
 
 $(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_synth.odb $(FLOW_SCRIPTS)/2_1_floorplan.tcl $(FLOW_COMMON)
 	$(call flow_stage,2_1_floorplan)

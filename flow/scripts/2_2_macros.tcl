@@ -61,10 +61,16 @@ foreach name $history index {0 1 2 3 4 5 6 7} {
 }
 
 # halos on the sides without pins, held by placement blockages
+# The halo on the pin edge (the master's bottom) is one row: the rows, and
+# with them the Metal1 rails, stop one row short of it. A row that abutted the
+# pin edge put its rail against the macro's own Metal1 and its cells' wells
+# within the kit's well and implant spacing of the macro's devices (runs
+# final-1 and final-2: LVS at six macros, NW and pSD rules along the edges).
 set halo 20.0
+set pin_edge_halo $row_height
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  $inst setHalo [expr {int($halo * $dbu)}] 0 [expr {int($halo * $dbu)}] [expr {int($halo * $dbu)}] 0
+  $inst setHalo [expr {int($halo * $dbu)}] [expr {int($pin_edge_halo * $dbu)}] [expr {int($halo * $dbu)}] [expr {int($halo * $dbu)}] 0
   set box [$inst getBBox]
   set x0 [$box xMin]
   set y0 [$box yMin]

@@ -135,6 +135,11 @@ foreach entry $sram_pins {
 close $report
 puts [exec cat $out/cts_sram_clocks.txt]
 
+# registers that the builder left on upper tree levels
+source flow/scripts/clock_sinks.tcl
+estimate_parasitics -placement
+buffer_trunk_registers {clk reg_clk} clock_sink $out/cts_clock_sinks.txt
+
 # legalize the tree
 estimate_parasitics -placement
 detailed_placement
