@@ -49,6 +49,7 @@ signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -j $(JOBS) || status=1; \
 	$(MAKE) four-state || status=1; \
+	$(MAKE) lms-latency || status=1; \
 	$(MAKE) scan-shift SCAN_SHIFT_DB=$(FLOW_DIR)/6_final.odb || status=1; \
 	$(MAKE) check-layout || status=1; \
 	exit $$status

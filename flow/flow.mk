@@ -41,37 +41,41 @@ $(FLOW_DIR)/1_synth.odb: flow/config.mk flow/scripts/synth.tcl $(FLOW_SDC) $(if 
 	cp $(FLOW_ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/1_synth.v
 	cp $(FLOW_ORFS_RESULTS)/1_synth.odb $@
 
-FLOW_COMMON := $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/timing_summary.tcl $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_SCRIPTS)/extraction.tcl $(FLOW_SDC) $(FLOW_SCRIPTS)/clock_sinks.tcl
+# Each stage depends on the scripts that it sources, so that a change to one
+# of them redoes only the stages that read it.
+FLOW_LOAD := $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC)
+FLOW_TIMING := $(FLOW_LOAD) $(FLOW_SCRIPTS)/timing_summary.tcl
+FLOW_EXTRACT := $(FLOW_SCRIPTS)/extraction.tcl $(FLOW_SCRIPTS)/corner_parasitics.tcl
 
-$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_synth.odb $(FLOW_SCRIPTS)/2_1_floorplan.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_synth.odb $(FLOW_SCRIPTS)/2_1_floorplan.tcl $(FLOW_LOAD)
 	$(call flow_stage,2_1_floorplan)
 
-$(FLOW_DIR)/2_2_macros.odb: $(FLOW_DIR)/2_1_floorplan.odb $(FLOW_SCRIPTS)/2_2_macros.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/2_2_macros.odb: $(FLOW_DIR)/2_1_floorplan.odb $(FLOW_SCRIPTS)/2_2_macros.tcl $(FLOW_LOAD)
 	$(call flow_stage,2_2_macros)
 
-$(FLOW_DIR)/2_3_pins.odb: $(FLOW_DIR)/2_2_macros.odb $(FLOW_SCRIPTS)/2_3_pins.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/2_3_pins.odb: $(FLOW_DIR)/2_2_macros.odb $(FLOW_SCRIPTS)/2_3_pins.tcl $(FLOW_LOAD)
 	$(call flow_stage,2_3_pins)
 
 # scan replacement must come before the grid on this kit
-$(FLOW_DIR)/2_4_scan_replace.odb: $(FLOW_DIR)/2_3_pins.odb $(FLOW_SCRIPTS)/2_4_scan_replace.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/2_4_scan_replace.odb: $(FLOW_DIR)/2_3_pins.odb $(FLOW_SCRIPTS)/2_4_scan_replace.tcl $(FLOW_LOAD)
 	$(call flow_stage,2_4_scan_replace)
 
-$(FLOW_DIR)/2_5_pdn.odb: $(FLOW_DIR)/2_4_scan_replace.odb $(FLOW_SCRIPTS)/2_5_pdn.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/2_5_pdn.odb: $(FLOW_DIR)/2_4_scan_replace.odb $(FLOW_SCRIPTS)/2_5_pdn.tcl $(FLOW_LOAD)
 	$(call flow_stage,2_5_pdn)
 
-$(FLOW_DIR)/3_1_global_place.odb: $(FLOW_DIR)/2_5_pdn.odb $(FLOW_SCRIPTS)/3_1_global_place.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/3_1_global_place.odb: $(FLOW_DIR)/2_5_pdn.odb $(FLOW_SCRIPTS)/3_1_global_place.tcl $(FLOW_LOAD)
 	$(call flow_stage,3_1_global_place)
 
-$(FLOW_DIR)/3_2_spares.odb: $(FLOW_DIR)/3_1_global_place.odb $(FLOW_SCRIPTS)/3_2_spares.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/3_2_spares.odb: $(FLOW_DIR)/3_1_global_place.odb $(FLOW_SCRIPTS)/3_2_spares.tcl $(FLOW_LOAD)
 	$(call flow_stage,3_2_spares)
 
-$(FLOW_DIR)/3_3_scan_stitch.odb: $(FLOW_DIR)/3_2_spares.odb $(FLOW_SCRIPTS)/3_3_scan_stitch.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/3_3_scan_stitch.odb: $(FLOW_DIR)/3_2_spares.odb $(FLOW_SCRIPTS)/3_3_scan_stitch.tcl $(FLOW_LOAD)
 	$(call flow_stage,3_3_scan_stitch)
 
-$(FLOW_DIR)/3_4_detail_place.odb: $(FLOW_DIR)/3_3_scan_stitch.odb $(FLOW_SCRIPTS)/3_4_detail_place.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/3_4_detail_place.odb: $(FLOW_DIR)/3_3_scan_stitch.odb $(FLOW_SCRIPTS)/3_4_detail_place.tcl $(FLOW_LOAD)
 	$(call flow_stage,3_4_detail_place)
 
-$(FLOW_DIR)/reports/place.done: $(FLOW_DIR)/3_4_detail_place.odb $(FLOW_SCRIPTS)/report_place.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/reports/place.done: $(FLOW_DIR)/3_4_detail_place.odb $(FLOW_SCRIPTS)/report_place.tcl $(FLOW_LOAD)
 	$(call flow_stage,report_place)
 	touch $@
 
@@ -95,26 +99,26 @@ route-trial: $(FLOW_DIR)/3_4_detail_place.odb
 	$(call flow_stage,route_trial)
 
 # clock tree, repair, routing and the final views
-$(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/3_4_detail_place.odb $(FLOW_SCRIPTS)/4_1_cts.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/3_4_detail_place.odb $(FLOW_SCRIPTS)/4_1_cts.tcl $(FLOW_TIMING) $(FLOW_SCRIPTS)/clock_sinks.tcl
 	$(call flow_stage,4_1_cts)
 
-$(FLOW_DIR)/4_2_hold.odb: $(FLOW_DIR)/4_1_cts.odb $(FLOW_SCRIPTS)/4_2_hold.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/4_2_hold.odb: $(FLOW_DIR)/4_1_cts.odb $(FLOW_SCRIPTS)/4_2_hold.tcl $(FLOW_TIMING)
 	$(call flow_stage,4_2_hold)
 
-$(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/4_2_hold.odb $(FLOW_SCRIPTS)/5_1_global_route.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/4_2_hold.odb $(FLOW_SCRIPTS)/5_1_global_route.tcl $(FLOW_TIMING) $(FLOW_SCRIPTS)/routing_layers.tcl
 	$(call flow_stage,5_1_global_route)
 
-$(FLOW_DIR)/5_2_detail_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_SCRIPTS)/5_2_detail_route.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/5_2_detail_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_SCRIPTS)/5_2_detail_route.tcl $(FLOW_LOAD)
 	$(call flow_stage,5_2_detail_route)
 
 # timing repair on extracted wires, and the changed nets routed again
-$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_detail_route.odb $(FLOW_SCRIPTS)/5_3_eco.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_detail_route.odb $(FLOW_SCRIPTS)/5_3_eco.tcl $(FLOW_TIMING) $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_EXTRACT) $(FLOW_SCRIPTS)/clock_sinks.tcl
 	$(call flow_stage,5_3_eco)
 
-$(FLOW_DIR)/6_1_fill.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_SCRIPTS)/6_1_fill.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/6_1_fill.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_SCRIPTS)/6_1_fill.tcl $(FLOW_LOAD)
 	$(call flow_stage,6_1_fill)
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_1_fill.odb $(FLOW_SCRIPTS)/6_final.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_1_fill.odb $(FLOW_SCRIPTS)/6_final.tcl $(FLOW_TIMING) $(FLOW_EXTRACT)
 	$(call flow_stage,6_final)
 
 # The layout is streamed by KLayout with a technology file written into the

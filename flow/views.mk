@@ -1,6 +1,6 @@
 FLOW_VIEWS := $(FLOW_DIR)/views
 FLOW_VIEW_CORNERS := slow typ fast
-FLOW_VIEW_SCRIPTS := $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/check_view.tcl $(FLOW_SCRIPTS)/extraction.tcl
+FLOW_VIEW_SCRIPTS := $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/check_view.tcl $(FLOW_SCRIPTS)/extraction.tcl $(FLOW_SCRIPTS)/corner_parasitics.tcl
 
 # extract, or estimate for a database without detailed wires
 FLOW_VIEW_PARASITICS ?= extract

@@ -9,11 +9,10 @@ source flow/scripts/routing_layers.tcl
 
 # extracted wires, with global-route estimates for the nets that repair changes
 source flow/scripts/extraction.tcl
+source flow/scripts/corner_parasitics.tcl
 write_spef $build/5_3_eco_start.spef
 estimate_parasitics -global_routing
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_3_eco_start.spef
-}
+read_corner_spefs $build/5_3_eco_start.spef
 read_sdc flow/constraints/rxeq.sdc
 
 timing_summary $out/eco_start_timing.txt
@@ -72,16 +71,20 @@ global_connect
 puts "eco: $tie_split tie cells added"
 
 # Cells in the row that abuts a macro's pin edge break the kit's well and
-# implant spacing to the macro's own devices, so that row is kept free.
+# implant spacing to the macro's own devices, so that row is kept free. The
+# floorplan stops the rows there; on a database placed before it did, the
+# strip moves the cells out.
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
+  # the strip reaches past the corners by the side halo of the floorplan
+  set side [expr {int(20.0 * [$block getDbUnitsPerMicron])}]
   if {[$inst getOrient] eq "MX"} {
-    set strip [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $row_height}]]
+    set strip [list [expr {[$box xMin] - $side}] [$box yMax] [expr {[$box xMax] + $side}] [expr {[$box yMax] + $row_height}]]
   } else {
-    set strip [list [$box xMin] [expr {[$box yMin] - $row_height}] [$box xMax] [$box yMin]]
+    set strip [list [expr {[$box xMin] - $side}] [expr {[$box yMin] - $row_height}] [expr {[$box xMax] + $side}] [$box yMin]]
   }
   odb::dbBlockage_create $block {*}$strip
 }
@@ -91,13 +94,15 @@ foreach inst [$block getInsts] {
 # and changed nets take placement estimates and the rest their extracted ones.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_3_eco_start.spef
-}
+# registers that the clock tree builder left on upper tree levels (none
+# once the tree stage gives them buffers)
+source flow/scripts/clock_sinks.tcl
+buffer_trunk_registers {clk reg_clk} clock_sink_eco $out/eco_clock_sinks.txt
+read_corner_spefs $build/5_3_eco_start.spef
 
 # slew and capacitance, then setup and hold
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -skip_last_gasp -skip_buffer_removal
+repair_timing -setup -setup_margin 0.08 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 check_placement -verbose

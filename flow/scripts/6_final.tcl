@@ -23,8 +23,9 @@ write_def $build/6_final.def
 
 # timing on extracted wires
 source flow/scripts/extraction.tcl
+source flow/scripts/corner_parasitics.tcl
 write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+read_corner_spefs $build/6_final.spef
 read_sdc flow/constraints/rxeq.sdc
 
 timing_summary $out/final_timing.txt

@@ -77,7 +77,10 @@ switch $::env(VIEW_KIND) {
     # fast view gets the slow corner's clock to output, which hides hold misses.
     set corner $::env(VIEW_CORNER)
     read_corners $corner
-    read_spef $views/rxeq.spef
+    # the corner's capacitance, as sign-off times it
+    source flow/scripts/corner_parasitics.tcl
+    file mkdir $build/views_spef
+    read_spef [corner_spef $views/rxeq.spef $corner $build/views_spef]
 
     # The project SDC is read with set_driving_cell ignored, because
     # write_timing_model keeps the port drives and the one at clk would be
