@@ -166,7 +166,7 @@ foreach inst [concat $version $capture $history] {
 }
 
 # keep-outs: 20 um halos on the sides without pins, held by hard blockages,
-# and soft blockages at the channel mouths
+# a halo of one row on the pin edge, and soft blockages at the channel mouths
 set hard {}
 set soft {}
 foreach blockage [$block getBlockages] {
@@ -185,7 +185,7 @@ proc covered {strip boxes} {
 foreach inst [concat $version $capture $history] {
   set halo [$inst getHalo]
   set ok [expr {$halo ne "NULL" && [near [um [$halo xMin]] 20 0.001] && [near [um [$halo xMax]] 20 0.001] &&
-    [near [um [$halo yMax]] 20 0.001] && [near [um [$halo yMin]] 0 0.001]}]
+    [near [um [$halo yMax]] 20 0.001] && [near [um [$halo yMin]] $row_height 0.001]}]
   lassign [box_of $inst] x0 y0 x1 y1
   set strips [list [list [expr {$x0 - 20}] $y0 $x0 $y1] [list $x1 $y0 [expr {$x1 + 20}] $y1]]
   if {[$inst getOrient] eq "R0"} {
@@ -196,7 +196,29 @@ foreach inst [concat $version $capture $history] {
   foreach strip $strips {
     if {![covered $strip $hard]} { set ok 0 }
   }
-  result $ok halo "[$inst getName] 20 um on three sides"
+  result $ok halo "[$inst getName] 20 um on three sides, one row on the pin edge"
+}
+
+# Rows, and so the Metal1 rails and the cells' wells, stop at least one row
+# short of each pin edge and of its corners, where they would meet the
+# macro's own Metal1 and devices.
+foreach inst [concat $version $capture $history] {
+  lassign [box_of $inst] x0 y0 x1 y1
+  if {[$inst getOrient] eq "R0"} {
+    set keep [list [expr {$x0 - 20}] [expr {$y0 - $row_height}] [expr {$x1 + 20}] $y0]
+  } else {
+    set keep [list [expr {$x0 - 20}] $y1 [expr {$x1 + 20}] [expr {$y1 + $row_height}]]
+  }
+  lassign $keep kx0 ky0 kx1 ky1
+  set inside 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[um [$box xMin]] < $kx1 - 0.001 && [um [$box xMax]] > $kx0 + 0.001 &&
+        [um [$box yMin]] < $ky1 - 0.001 && [um [$box yMax]] > $ky0 + 0.001} {
+      incr inside
+    }
+  }
+  result [expr {$inside == 0}] pin_edge_rows "[$inst getName]: $inside rows within one row of the pin edge"
 }
 set mouths 0
 foreach box $soft {
