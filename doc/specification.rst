@@ -541,6 +541,12 @@ the history sums and averages, the capture, the handoff send buffer, the
 configuration and read-data registers, the replica's sets and operands, and
 the estimator's taps and snapshots.
 
+The clock trees have clusters of at most eight sinks, the kit's fanout limit.
+A register that the tree builder leaves on an upper level of a tree, beside
+the buffers of the level below, gets a buffer of its own, so that its clock
+pin sees one short wire and stays within the clock slew limit of 150 ps at
+the typical corner.
+
 The only crossings are in the register port. The request, write flag,
 address and write data are registered in ``reg_clk`` at the pins and held by
 the master while ``reg_req`` is high. The registered request is synchronized
@@ -738,17 +744,21 @@ The gaps follow from the core width:
      - 100.46 um
      - 26 rows of 3.78 um above the outer row's 118.78 um
    * - South gap
-     - 773.76 um
+     - 776.16 um
      - core width less four widths of 416.64 um
    * - North gap
-     - 953.01 um
+     - 955.41 um
      - core width less 702.83 um and 784.48 um
 
 At the planned cell count the south gap would be about 180 um.
 
 Each macro has a halo of 20 um on the three sides without pins, held by hard
-placement blockages. The pin side has none, so that the flops that take the
-read data stand at the pins. Soft blockages cover the last 30 um of the
+placement blockages. The pin side has a halo of one row (3.78 um), so that the
+flops that take the read data stand one row from the pins. The rows, and with
+them the Metal1 rails, stop at that halo and 20 um beyond the pin edge's
+corners: a row that abuts the pin edge puts its rail against the macro's own
+Metal1 and its cells' wells within the kit's well and implant spacing of the
+macro's devices. Soft blockages cover the last 30 um of the
 history channel and the first 20 um of the south gap at both mouths of the
 channel, so that global placement leaves room for the wires that turn from
 the channel into the gap. Legalization and timing repair may still use them.
@@ -913,7 +923,9 @@ Constraints
 Port delays count from the mean clock arrival at the registers, which is the
 clock edge until the clock tree is built. Every input is driven by
 ``sg13g2_buf_4`` and every output drives 20 fF. Timing uses a 5% derate,
-early and late.
+early and late. On extracted wires the slow corner takes the capacitance
+times 1.12 (max RC) and the fast corner times 0.88 (min RC), in the flow's
+repair as in sign-off.
 
 .. list-table::
    :header-rows: 1
