@@ -44,10 +44,12 @@ ci-early: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_3_scan_stitch.odb --out build/signoff/early -j $(JOBS)
 
 # the whole sign-off on a layout built from this checkout, and the project's
-# own checks on it; every step runs, and any failure fails the target
+# own checks on it; every step runs, and any failure fails the target.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -j $(JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) lms-latency || status=1; \
 	$(MAKE) scan-shift SCAN_SHIFT_DB=$(FLOW_DIR)/6_final.odb || status=1; \

@@ -1,6 +1,9 @@
 FLOW_THREADS ?= 6
-# the routing stages ran at 8 threads, and results repeat only at a fixed count
+# Results repeat only at a fixed thread count. Detailed routing runs at 8
+# threads; the ECO stage, which routes every net again, fill and the final
+# stage run at 14, since nothing else runs beside them.
 FLOW_ROUTE_THREADS ?= 8
+FLOW_ECO_THREADS ?= 14
 FLOW_BUILD ?= build/flow
 FLOW_DIR := $(abspath $(FLOW_BUILD))
 FLOW_ORFS_RESULTS := $(FLOW_DIR)/orfs/results/ihp-sg13g2/rxeq/base
@@ -13,7 +16,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(FLOW_DIR)/orfs NUM_CORES=$(FLOW_THREADS) \
   $(if $(FLOW_RTL),RXEQ_RTL="$(FLOW_RTL)")
 
-flow_threads = $(if $(filter 5_2_detail_route 5_3_eco 6_1_fill 6_final,$(1)),$(FLOW_ROUTE_THREADS),$(FLOW_THREADS))
+flow_threads = $(if $(filter 5_2_detail_route,$(1)),$(FLOW_ROUTE_THREADS),$(if $(filter 5_3_eco 6_1_fill 6_final,$(1)),$(FLOW_ECO_THREADS),$(FLOW_THREADS)))
 
 # one openroad session per stage, each reading the previous database
 define flow_stage
