@@ -11,7 +11,11 @@ extracted wires. Fill, the final database and the GDS followed, with the
 stage scripts of the commit that adds this record. The sign-off then ran
 every check except the bench, coverage, mutants, the two gate-level and RTL
 comparisons of the netlists, DRC and the record, in a run of its own
-(``--only``, out folder ``build/signoff/final2``); DRC ran separately.
+(``--only``, out folder ``build/signoff/final2``); DRC ran separately
+(``--only drc``, out folder ``build/signoff/final2_drc``, 59 minutes). It
+found 16 markers where run final-1 had 3,162: NW.b1 4, NW.d 9 and NW.f 3,
+all at the corners of macro pin edges, just past the ends of the cell-free
+strip; M2.b and the pSD rules were clean.
 
 .. list-table::
    :header-rows: 1

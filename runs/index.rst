@@ -128,6 +128,16 @@ design without the macros.
      - -3.273 (sign-off)
      - +0.021 (fast)
      - 0
-     - 0 (router)
+     - 0 (router), 16 (DRC deck)
      - 1,750,920
      - `ECO on extracted wires <final_2.rst>`_
+   * - eco-3
+     - 9c263e2 (placed), ECO stage of 9e7e512
+     - trial ECO on the corner capacitance, to GDS; no sign-off
+     - -3.882 (flow, corner capacitance)
+     - -6.796 (flow)
+     - -0.144 (fast, flow)
+     - 0
+     - 0 (router)
+     -
+     - `ECO trial on the old floorplan <eco_3.rst>`_
