@@ -1,6 +1,6 @@
 FLOW_THREADS ?= 6
 # Results repeat only at a fixed thread count. Detailed routing runs at 8
-# threads; the ECO stage, which routes every net again, fill and the final
+# threads; the ECO stages, which route every net again, fill and the final
 # stage run at 14, since nothing else runs beside them.
 FLOW_ROUTE_THREADS ?= 8
 FLOW_ECO_THREADS ?= 14
@@ -16,7 +16,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(FLOW_DIR)/orfs NUM_CORES=$(FLOW_THREADS) \
   $(if $(FLOW_RTL),RXEQ_RTL="$(FLOW_RTL)")
 
-flow_threads = $(if $(filter 5_2_detail_route,$(1)),$(FLOW_ROUTE_THREADS),$(if $(filter 5_3_eco 6_1_fill 6_final,$(1)),$(FLOW_ECO_THREADS),$(FLOW_THREADS)))
+flow_threads = $(if $(filter 5_2_detail_route,$(1)),$(FLOW_ROUTE_THREADS),$(if $(filter 5_3_eco 5_4_eco 6_1_fill 6_final,$(1)),$(FLOW_ECO_THREADS),$(FLOW_THREADS)))
 
 # one openroad session per stage, each reading the previous database
 define flow_stage
@@ -118,7 +118,11 @@ $(FLOW_DIR)/5_2_detail_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_SCRIPT
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_detail_route.odb $(FLOW_SCRIPTS)/5_3_eco.tcl $(FLOW_TIMING) $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_EXTRACT) $(FLOW_SCRIPTS)/clock_sinks.tcl
 	$(call flow_stage,5_3_eco)
 
-$(FLOW_DIR)/6_1_fill.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_SCRIPTS)/6_1_fill.tcl $(FLOW_LOAD)
+# a second round on the first round's wires
+$(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_SCRIPTS)/5_4_eco.tcl $(FLOW_TIMING) $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_EXTRACT)
+	$(call flow_stage,5_4_eco)
+
+$(FLOW_DIR)/6_1_fill.odb: $(FLOW_DIR)/5_4_eco.odb $(FLOW_SCRIPTS)/6_1_fill.tcl $(FLOW_LOAD)
 	$(call flow_stage,6_1_fill)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_1_fill.odb $(FLOW_SCRIPTS)/6_final.tcl $(FLOW_TIMING) $(FLOW_EXTRACT)
