@@ -18,7 +18,10 @@ source flow/scripts/routing_layers.tcl
 source flow/scripts/extraction.tcl
 source flow/scripts/corner_parasitics.tcl
 write_spef $build/5_4_eco_start.spef
-estimate_parasitics -global_routing
+# The nets that the repair changes take placement estimates. The global
+# routes saved with the first round do not include the antenna diodes that
+# it added after routing, and a repair on them stops with RSZ-0074.
+estimate_parasitics -placement
 read_corner_spefs $build/5_4_eco_start.spef
 read_sdc flow/constraints/rxeq.sdc
 
