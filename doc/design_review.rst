@@ -82,7 +82,8 @@ a cycle at three to five units, and the replica loop at five units.
        ``constrained`` check passes on the placed design, and on the routed
        layout of run final-1 every register-port input and output meets its
        budget (reg_clk port skew 0.084 ns, limit 0.6) with the crossings
-       bounded and listed
+       bounded and listed; on run final-4 the same, with reg_clk port skew
+       0.055 ns and constrained and crossings passing
    * - DR-8
      - A profile change during a message either delays the new message past
        the limit or produces a twelve-word message with one ``tap_last``.
@@ -98,7 +99,8 @@ a cycle at three to five units, and the replica loop at five units.
        110 groups.
      - floorplan check on the placed layout: 240 groups, 4.03% of cell area,
        no site over 90.9 um (run place-4); on the routed layout 3.71% and
-       90.8 um (run final-1)
+       90.8 um (run final-1), and 3.71% and 91.8 um on the rebuilt layout
+       of run final-4
    * - DR-10
      - The lane adder tree, accumulator and a carry-propagate add do not fit
        one cycle at the slow corner.
@@ -107,7 +109,8 @@ a cycle at three to five units, and the replica loop at five units.
        cycle.
      - placed slow-corner timing: no failing path from the lane product
        registers (runs place-3 and place-4); none among the 14 failing
-       endpoints of the routed layout either (run final-1)
+       endpoints of the routed layout either (run final-1), nor among the
+       three of run final-4
    * - DR-11
      - A 60 um history channel is half full before any arithmetic and has one
        exit for 372 pins.
@@ -117,7 +120,9 @@ a cycle at three to five units, and the replica loop at five units.
      - trial global route of run place-4: no overflow on any layer, Metal2
        and Metal3 below 60%; global route of run route-2 without overflow;
        cells fill 56.2% (west) and 57.0% (east) of the channel area on the
-       routed layout, which detailed routing completed (run final-1)
+       routed layout, which detailed routing completed (run final-1); 49.7%
+       and 50.5% on run final-4, whose rows stop a row short of the pin
+       edges, routed with no router fault and no DRC marker
    * - DR-12
      - A last-sent register that updates two cycles after the header makes
        the late change depend on header lead; with seven versions unconfirmed

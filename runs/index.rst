@@ -141,3 +141,23 @@ design without the macros.
      - 0 (router)
      -
      - `ECO trial on the old floorplan <eco_3.rst>`_
+   * - final-3
+     - the commit that adds its record, from an empty build folder
+     - rows cut at the pin edges, clock-sink buffers, first ECO round on the corner capacitance; sign-off without bench and record
+     - -0.046 (sign-off)
+     - -0.046 (sign-off)
+     - +0.028 (fast)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 1,750,907
+     - `Release build <final_3.rst>`_
+   * - final-4
+     - the commit that adds its record, same build
+     - second ECO round; whole sign-off by ``make signoff``
+     - -0.039 (sign-off)
+     - -0.073 (sign-off)
+     - +0.031 (fast)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 1,750,992
+     - `Release build <final_3.rst>`_
