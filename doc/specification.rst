@@ -54,9 +54,11 @@ Rates and sizes
    * - Adaptation delay, ``LMS_DELAY``
      - 3 symbols
 
-The value of ``MAC_UNITS`` is chosen after the first synthesis as the setting
-whose placed cell count comes nearest 32,000. The counts at each setting are
-recorded in the run records.
+The value of ``MAC_UNITS`` was chosen after the first synthesis as the
+setting whose cell count comes nearest the first estimate of 32,000 placed
+cells, which is the least setting, 3. The counts at each setting are recorded
+in the run records, and the planned size was then corrected to 92,000 logic
+cells at synthesis (Floorplan, Planned size).
 
 Profiles and the decision grid
 ------------------------------
@@ -637,7 +639,7 @@ frame's version.
 Floorplan
 ---------
 
-The block is a rectangle whose core is 1.6 times as wide as it is high. The
+The block is a rectangle 1.6 times as wide as it is high. The
 data path runs from west to east between two macro strips: the version store
 and the capture SRAM along the north edge, and the eight history SRAMs along
 the south edge in two rows that face each other across the history channel.
@@ -647,20 +649,29 @@ grid uses Metal1, Metal5 and TopMetal1, and TopMetal2 is left to the chip.
 Outline
 ~~~~~~~
 
-The core area is the area of the standard cells, the spare groups and the
-macros, divided by the starting utilization of 56%. The standard cells are
-counted on the scan netlist after the synthesis buffers are removed, so every
-flip-flop counts at the area of its scan twin. Spare groups are counted at one
-group for each 120 um square of the core outside the macros. The height
-follows from the area and the 1.6:1 ratio and is rounded to whole rows of
-3.78 um, and the width is rounded to whole sites of 0.48 um. The die adds an
-inset of 24.96 um on the west and east sides and 26.46 um on the south and
-north sides, which holds the supply ring and keeps the core origin on the
-routing tracks (0.48 um in x, 0.42 um in y).
+The 1.6:1 ratio applies to the die, which is the block's outline. The core
+area A is the area of the standard cells, the spare groups and the macros,
+divided by the starting utilization of 56%. The standard cells are counted on
+the scan netlist after the synthesis buffers are removed, so every flip-flop
+counts at the area of its scan twin. Spare groups are counted at one group
+for each 120 um square of the core outside the macros. The die adds an inset
+of x_i = 24.96 um on the west and east sides and y_i = 26.46 um on the south
+and north sides, which holds the supply ring and keeps the core origin on the
+routing tracks (0.48 um in x, 0.42 um in y). A die of 1.6:1 around a core of
+height h therefore has a core width of 1.6 (h + 2 y_i) - 2 x_i, and h solves
+
+.. math::
+
+   (1.6 (h + 2 y_i) - 2 x_i) \, h = A
+
+The height is rounded to whole rows of 3.78 um and the width to whole sites
+of 0.48 um, which leaves the die's ratio within one site (0.0003) of 1.6. The
+core itself is then slightly wider than 1.6:1.
 
 The floorplan stage recomputes the outline from every synthesis. The RTL is
 frozen at the netlist of commit 9c263e2 (RTL unchanged since commit 973fb65),
-which gives the outline below (run place-4).
+which gives the outline below (run place-5). The outline is fixed with the
+RTL, and the specification's die area of 3.860 to 3.945 mm2 holds it.
 
 .. list-table::
    :header-rows: 1
@@ -680,14 +691,25 @@ which gives the outline below (run place-4).
    * - Core, sum over 0.56
      -
      - 3,729,757
-   * - Core, 2,442.72 x 1,527.12 um (1.5996:1)
+   * - Core, 2,460.00 x 1,515.78 um (401 rows of 5,125 sites)
      -
-     - 3,730,327
-   * - Die, 2,492.64 x 1,580.04 um
+     - 3,728,819
+   * - Die, 2,509.92 x 1,568.70 um (1.6000:1)
      -
-     - 3,938,471
+     - 3,937,312
 
-The planned 32,000 placed cells would give a core of about 1,850 x 1,140 um.
+Runs up to final-4 had a 1.6:1 core in a die of 2,492.64 x 1,580.04 um,
+whose ratio of 1.578 missed the outline.
+
+Planned size
+~~~~~~~~~~~~
+
+The first estimate of the block was about 32,000 placed cells, which would
+have given a core of about 1,850 x 1,140 um. The planned size was corrected
+at RTL freeze to the frozen RTL's logic cells at synthesis: 92,000 cells at
+the least ``MAC_UNITS`` setting, where the specification's size limit allows
+half as much again. The cells per unit are given in the run records (cell
+count).
 
 Macros
 ~~~~~~

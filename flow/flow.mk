@@ -49,6 +49,7 @@ $(FLOW_DIR)/1_synth.odb: flow/config.mk flow/scripts/synth.tcl $(FLOW_SDC) $(if 
 FLOW_LOAD := $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC)
 FLOW_TIMING := $(FLOW_LOAD) $(FLOW_SCRIPTS)/timing_summary.tcl
 FLOW_EXTRACT := $(FLOW_SCRIPTS)/extraction.tcl $(FLOW_SCRIPTS)/corner_parasitics.tcl
+FLOW_MACRO_DRIVERS := $(FLOW_SCRIPTS)/macro_drivers.tcl
 
 $(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_synth.odb $(FLOW_SCRIPTS)/2_1_floorplan.tcl $(FLOW_LOAD)
 	$(call flow_stage,2_1_floorplan)
@@ -75,7 +76,7 @@ $(FLOW_DIR)/3_2_spares.odb: $(FLOW_DIR)/3_1_global_place.odb $(FLOW_SCRIPTS)/3_2
 $(FLOW_DIR)/3_3_scan_stitch.odb: $(FLOW_DIR)/3_2_spares.odb $(FLOW_SCRIPTS)/3_3_scan_stitch.tcl $(FLOW_LOAD)
 	$(call flow_stage,3_3_scan_stitch)
 
-$(FLOW_DIR)/3_4_detail_place.odb: $(FLOW_DIR)/3_3_scan_stitch.odb $(FLOW_SCRIPTS)/3_4_detail_place.tcl $(FLOW_LOAD)
+$(FLOW_DIR)/3_4_detail_place.odb: $(FLOW_DIR)/3_3_scan_stitch.odb $(FLOW_SCRIPTS)/3_4_detail_place.tcl $(FLOW_LOAD) $(FLOW_MACRO_DRIVERS)
 	$(call flow_stage,3_4_detail_place)
 
 $(FLOW_DIR)/reports/place.done: $(FLOW_DIR)/3_4_detail_place.odb $(FLOW_SCRIPTS)/report_place.tcl $(FLOW_LOAD)
@@ -105,21 +106,21 @@ route-trial: $(FLOW_DIR)/3_4_detail_place.odb
 $(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/3_4_detail_place.odb $(FLOW_SCRIPTS)/4_1_cts.tcl $(FLOW_TIMING) $(FLOW_SCRIPTS)/clock_sinks.tcl
 	$(call flow_stage,4_1_cts)
 
-$(FLOW_DIR)/4_2_hold.odb: $(FLOW_DIR)/4_1_cts.odb $(FLOW_SCRIPTS)/4_2_hold.tcl $(FLOW_TIMING)
+$(FLOW_DIR)/4_2_hold.odb: $(FLOW_DIR)/4_1_cts.odb $(FLOW_SCRIPTS)/4_2_hold.tcl $(FLOW_TIMING) $(FLOW_MACRO_DRIVERS)
 	$(call flow_stage,4_2_hold)
 
-$(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/4_2_hold.odb $(FLOW_SCRIPTS)/5_1_global_route.tcl $(FLOW_TIMING) $(FLOW_SCRIPTS)/routing_layers.tcl
+$(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/4_2_hold.odb $(FLOW_SCRIPTS)/5_1_global_route.tcl $(FLOW_TIMING) $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_MACRO_DRIVERS)
 	$(call flow_stage,5_1_global_route)
 
 $(FLOW_DIR)/5_2_detail_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_SCRIPTS)/5_2_detail_route.tcl $(FLOW_LOAD)
 	$(call flow_stage,5_2_detail_route)
 
 # timing repair on extracted wires, and the changed nets routed again
-$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_detail_route.odb $(FLOW_SCRIPTS)/5_3_eco.tcl $(FLOW_TIMING) $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_EXTRACT) $(FLOW_SCRIPTS)/clock_sinks.tcl
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_detail_route.odb $(FLOW_SCRIPTS)/5_3_eco.tcl $(FLOW_TIMING) $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_EXTRACT) $(FLOW_SCRIPTS)/clock_sinks.tcl $(FLOW_MACRO_DRIVERS)
 	$(call flow_stage,5_3_eco)
 
 # a second round on the first round's wires
-$(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_SCRIPTS)/5_4_eco.tcl $(FLOW_TIMING) $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_EXTRACT)
+$(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_SCRIPTS)/5_4_eco.tcl $(FLOW_TIMING) $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_EXTRACT) $(FLOW_MACRO_DRIVERS)
 	$(call flow_stage,5_4_eco)
 
 $(FLOW_DIR)/6_1_fill.odb: $(FLOW_DIR)/5_4_eco.odb $(FLOW_SCRIPTS)/6_1_fill.tcl $(FLOW_LOAD)

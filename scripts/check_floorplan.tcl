@@ -29,10 +29,17 @@ set core_y1 [um [$core yMax]]
 set site_width 0.48
 set row_height 3.78
 
-# outline: a 1.6:1 core on whole sites and rows, inset about 25 um
-set ratio [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
-result [near $ratio 1.6 0.01] outline [format "core %.2f x %.2f um, ratio %.4f" \
-  [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $ratio]
+# outline: a 1.6:1 die, the core on whole sites and rows, inset about 25 um
+# The die's ratio can miss 1.6 only by the rounding of its width to a site.
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set ratio [expr {$die_width / $die_height}]
+result [near $ratio 1.6 [expr {$site_width / $die_height}]] outline [format "die %.2f x %.2f um, ratio %.4f" \
+  $die_width $die_height $ratio]
+set rows [expr {($core_y1 - $core_y0) / $row_height}]
+set sites [expr {($core_x1 - $core_x0) / $site_width}]
+result [expr {[near $rows [expr {round($rows)}] 1e-6] && [near $sites [expr {round($sites)}] 1e-6]}] core_grid \
+  [format "core %.2f x %.2f um, %.0f rows of %.0f sites" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $rows $sites]
 set insets [list $core_x0 $core_y0 [expr {[um [$die xMax]] - $core_x1}] [expr {[um [$die yMax]] - $core_y1}]]
 result [expr {[tcl::mathfunc::min {*}$insets] >= 24.0 && [tcl::mathfunc::max {*}$insets] <= 27.0}] inset \
   [format "west %.2f, south %.2f, east %.2f, north %.2f um" {*}$insets]

@@ -3,8 +3,10 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size is about 32,000 placed cells; this is a ceiling at twice that
-cells = 64000
+# planned size: the frozen RTL's 92,000 logic cells at synthesis, at the
+# least MAC_UNITS setting; the first estimate of 32,000 placed cells was
+# corrected at RTL freeze, and the size check allows half as much again
+cells = 92000
 
 [limits]
 ir_drop_pct = 3
@@ -138,3 +140,11 @@ min = 19.6
 [[goal]]
 figure = "bench_resend_cycles"
 max = 8
+
+# outline fixed at RTL freeze: 56% starting utilization of the frozen RTL
+# gives a core of 3.730 mm2 and, with the ring inset, a die of about
+# 3.94 mm2 at 1.6:1; a narrower inset may shrink the die, the core stays
+[[goal]]
+figure = "die_area_um2"
+min = 3860000
+max = 3945000

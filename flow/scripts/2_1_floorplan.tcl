@@ -76,8 +76,8 @@ foreach name $spare_masters {
   set group_area [expr {$group_area + [$master getWidth] * [$master getHeight] / 1e6}]
 }
 
-# 56% starting utilization of a 1.6:1 core, spares included at one group per
-# 120 um square outside the macros, on whole sites and rows
+# 56% starting utilization of the core, spares included at one group per
+# 120 um square outside the macros, in a 1.6:1 die on whole sites and rows
 set utilization 0.56
 set aspect 1.6
 set spare_pitch 120.0
@@ -89,13 +89,17 @@ for {set pass 0} {$pass < 5} {incr pass} {
   set core_area [expr {($logic_area + $spare_area + $macro_area) / $utilization}]
   set spare_groups [expr {int(ceil(($core_area - $macro_area) / ($spare_pitch * $spare_pitch)))}]
 }
-set core_height [expr {sqrt($core_area / $aspect)}]
-set core_width [expr {round($aspect * $core_height / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
 
 # the inset holds the ring and stays on the track grid
 set inset_x 24.96
 set inset_y 26.46
+
+# The die is 1.6:1, so the core is a little wider than that: its height
+# solves (aspect * (height + 2 * inset_y) - 2 * inset_x) * height = core area.
+set b [expr {2.0 * $aspect * $inset_y - 2.0 * $inset_x}]
+set core_height [expr {(-$b + sqrt($b * $b + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+set core_width [expr {round(($aspect * ($core_height + 2 * $inset_y) - 2 * $inset_x) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $inset_x}]
 set die_height [expr {$core_height + 2 * $inset_y}]
 
@@ -107,7 +111,8 @@ puts $report [format "logic area, scan    %.0f um2" $logic_area]
 puts $report [format "spare area          %.0f um2 (%d groups of %.1f um2)" $spare_area $spare_groups $group_area]
 puts $report [format "macro area          %.0f um2" $macro_area]
 puts $report [format "core                %.2f x %.2f um, %.0f um2" $core_width $core_height [expr {$core_width * $core_height}]]
-puts $report [format "die                 %.2f x %.2f um" $die_width $die_height]
+puts $report [format "die                 %.2f x %.2f um, ratio %.4f, %.0f um2" $die_width $die_height \
+  [expr {$die_width / $die_height}] [expr {$die_width * $die_height}]]
 puts $report [format "utilization         %.2f%%" [expr {100.0 * ($logic_area + $spare_area + $macro_area) / ($core_width * $core_height)}]]
 close $report
 puts [exec cat $build/reports/floorplan.txt]

@@ -2,11 +2,10 @@ set input 3_3_scan_stitch
 source flow/scripts/load.tcl
 
 # slew, capacitance and fanout: scan enable, resets and the scan wires
-# The weakest buffer is kept out: strings of it on long nets set the worst
-# paths once the nets are routed.
 estimate_parasitics -placement
-set_dont_use sg13g2_buf_1
 repair_design -slew_margin 20 -cap_margin 20
+source flow/scripts/macro_drivers.tcl
+keep_macro_drivers_in_front [[ord::get_db] findMaster sg13g2_buf_4] macro_front $build/reports/place_macro_drivers.txt
 detailed_placement
 
 # setup at the slow corner with ideal clocks
@@ -14,6 +13,7 @@ detailed_placement
 # and ended worse than sizing alone.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_last_gasp
+keep_macro_drivers_in_front [[ord::get_db] findMaster sg13g2_buf_4] macro_front_timing $build/reports/place_macro_drivers_timing.txt
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -16,6 +16,8 @@ repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_last_gasp
 # hold at both corners
 repair_timing -hold -hold_margin 0.03
 
+source flow/scripts/macro_drivers.tcl
+keep_macro_drivers_in_front [[ord::get_db] findMaster sg13g2_buf_4] macro_front_hold $out/hold_macro_drivers.txt
 detailed_placement
 optimize_mirroring
 check_placement -verbose

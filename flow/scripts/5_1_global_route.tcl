@@ -18,6 +18,8 @@ read_sdc flow/constraints/rxeq.sdc
 # estimate, so they are buffered before timing repair.
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
+source flow/scripts/macro_drivers.tcl
+keep_macro_drivers_in_front [[ord::get_db] findMaster sg13g2_buf_4] macro_front_route $out/global_route_macro_drivers.txt
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/global_route_congestion_design.rpt
 
@@ -26,6 +28,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_last_gasp
 repair_timing -hold -hold_margin 0.03
 global_route -start_incremental
+keep_macro_drivers_in_front [[ord::get_db] findMaster sg13g2_buf_4] macro_front_route_timing $out/global_route_macro_drivers_timing.txt
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/global_route_congestion_timing.rpt
 

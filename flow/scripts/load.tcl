@@ -27,3 +27,9 @@ source $platform/setRC.tcl
 
 # cells the platform keeps from the resizer
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# The weakest buffer is kept out of every stage, the timing-driven placer's
+# buffering too: strings of it on long nets set the worst paths once the nets
+# are routed (run final-4: 10,700 of them from global placement, up to 1.8 ns
+# of slew on the history's operand select).
+set_dont_use sg13g2_buf_1
