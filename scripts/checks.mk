@@ -17,3 +17,20 @@ scan-shift:
 # feedback estimator update latency, measured by a checker bound into the RTL
 lms-latency:
 	LMS_LATENCY_BUILD=$(CHECKS_BUILD)/lms_latency LMS_LATENCY_THREADS=$(CHECKS_THREADS) scripts/lms_latency.sh
+
+UNIT_CELLS_BUILD ?= build/unit_cells
+CLOCK_FIGURES_BUILD ?= build/clock_figures
+
+.PHONY: unit-cells clock-figures
+
+# synthesis cells of each unit, against the flow's flat synthesis
+unit-cells:
+	@mkdir -p $(UNIT_CELLS_BUILD)
+	UNIT_CELLS_BUILD=$(UNIT_CELLS_BUILD) \
+	  UNIT_CELLS_FLAT_STAT=$(FLOW_DIR)/orfs/reports/ihp-sg13g2/rxeq/base/synth_stat.txt \
+	  yosys -q -l $(UNIT_CELLS_BUILD)/unit_cells.log -c scripts/unit_cells.tcl
+
+# clock insertion delay and skew of the final layout, each corner and mode
+clock-figures:
+	FLOW_BUILD=$(FLOW_DIR) CLOCK_FIGURES_BUILD=$(CLOCK_FIGURES_BUILD) \
+	  CLOCK_FIGURES_THREADS=$(CHECKS_THREADS) scripts/clock_figures.sh
