@@ -32,9 +32,10 @@ include model/model.mk
 include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
+include eco/respin.mk
 
 # continuous integration
-ci: ci-signoff model-test four-state lms-latency ci-place ci-early scan-shift
+ci: ci-signoff respin-bench model-test four-state lms-latency ci-place ci-early scan-shift
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(JOBS)

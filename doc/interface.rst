@@ -411,3 +411,74 @@ Concurrent requests
      - served once after the reset, unless ``reg_ack`` was already set
    * - A register access and a register reset
      - the access ends; a write already served stays written
+
+Respin changes
+--------------
+
+The respin changes no port. It changes the rule by which a frame header sets
+the range at a frame start, and it gives bit 3 of FLAGS a function.
+
+Frame header
+~~~~~~~~~~~~
+
+Once the block is adapting (STATUS state 2), a header moves the range only
+if it reports the newest version N and changes no profile. Any other header
+keeps the range that STATUS [3:0] shows, from the frame to which the header
+applies. The frame to which a header applies follows the same lead rule as
+in the base. The header that reports the set issued for a new profile moves
+the range to that profile and swaps in the set at the same frame start.
+Before the block adapts, every header with a valid code moves the range, as
+in the base.
+
+FLAGS
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bit
+     - Access
+     - Reset
+     - Function
+   * - 0x03
+     - FLAGS
+     - [3] RESEND_ALARM
+     - W1C
+     - 0
+     - set when a message re-sending N starts while the requesting header
+       reports a version two or more behind N, modulo 8
+
+The other FLAGS bits are unchanged, and bits 31 to 4 read as zero. The core
+reset clears RESEND_ALARM and the register reset does not.
+
+Concurrent requests
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - RESEND_ALARM sets in the cycle in which a write clears it
+     - the bit stays set
+   * - A FLAGS write with bit 3 clear while RESEND_ALARM is set
+     - the bit stays set
+   * - A re-send request while a message of N is in flight
+     - no message starts and RESEND_ALARM does not set
+   * - A core reset and a RESEND_ALARM set in one cycle
+     - the bit is clear after the reset
+   * - A core reset during a FLAGS write that clears RESEND_ALARM
+     - the bit is clear after the reset, and the write is served once more
+       on the reset state unless ``reg_ack`` was already set
+   * - A register reset while RESEND_ALARM is set
+     - the bit stays set
+   * - A register reset during a FLAGS write that clears RESEND_ALARM
+     - the bit is cleared if the core served the write before the reset,
+       and is kept otherwise; a RESEND_ALARM set after the serve stays set
+   * - A header that confirms N and a frame's first sample in one cycle
+     - the header applies to the next frame, with its range decision
+   * - A header that reports N and a history entry that issues N + 1 in the
+       same cycle
+     - the header confirms, and the range follows its profile

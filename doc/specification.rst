@@ -1010,3 +1010,138 @@ reset it is armed. When the delayed frame-start flag changes the range or the
 active set, the capture writes 128 more symbols and then freezes until a
 write to CAPTURE_CONTROL re-arms it. A change during the 128 symbols does not
 restart the count.
+
+Metal-only respin
+----------------
+
+The respin adds two functions to the base without adding, moving or
+resizing any cell. Both are built from the spare groups and from nets that
+the base already holds, and only the metal and via masks change. The RTL of
+the respin is the base RTL with the patches in ``eco/``, which are applied
+to a copy of ``rtl/`` and ``tb/`` in ``build/respin/src``.
+
+Range select
+~~~~~~~~~~~~
+
+In the base, the range register loads the frame's profile at every delayed
+frame-start flag. In the respin it loads only when the frame's header
+confirms the last set sent, and otherwise keeps the range it holds. The
+range then changes together with the replica's set, in the frame whose
+header reports the set that was quantized for the new profile.
+
+The last set sent is the newest issued version N, as it stands when the
+header is accepted. A set counts as sent from its issue, not from the
+acceptance of its ninth word. The far end can report a version only after
+it holds that message whole, so counting from the last word would change
+nothing for a correct far end. It would, however, let the header that
+changes the profile match the previous set, which is the case the respin
+must hold.
+
+A header in ADAPTING holds the range when either of the following is true:
+
+- its profile code is valid and differs from the header register's profile,
+  or
+- its version field differs from N before any version that the header
+  itself issues.
+
+A profile-changing header issues the set for the new profile, so it cannot
+report that set and always holds. A version that the header issues for a
+history entry is not counted, because the range would otherwise stay held
+for as long as history entries arrive faster than frames.
+
+The result is a hold bit in the header register, written by every accepted
+header. When a frame's first sample is accepted, the frame rank copies the
+hold bit with the profile and the version. The delayed frame-start flag then
+loads the range register only if the frame's hold bit is clear. Headers
+accepted after the frame's first sample, and versions issued after its
+header, do not change the decision for that frame. A frame without a header
+of its own keeps the hold bit of the last header. The header lead is the
+same as in the base, one cycle at least, and a header accepted in the cycle
+of a frame's first sample applies to the next frame with its hold bit.
+
+The capture is triggered only by a range load that changes the profile. The
+replica's pending set is loaded and swapped exactly as in the base, so a
+held range does not hold the set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header in ADAPTING
+     - Frame rank
+     - At the delayed flag
+   * - reports N, same profile
+     - hold clear
+     - range loads the frame's profile
+   * - reports N, new profile
+     - hold set
+     - range kept, a new version is issued for the new profile
+   * - reports an older version
+     - hold set
+     - range kept
+   * - reports N, and issues N + 1 for a history entry
+     - hold clear
+     - range loads the frame's profile
+   * - invalid profile code
+     - hold set unless the version field is N
+     - range kept or loaded with the header register's profile
+
+Start-up after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both hold bits are cleared by the core reset. In WAIT and STARTING no
+header sets the hold bit, so the range follows the modulation field alone,
+as in the base. The far end is then still on a set of its own, quantized
+for the profile that it reports, and no set of this block is applied yet.
+The header that confirms the start-up set is accepted in STARTING and
+therefore does not hold either. From the first header accepted in ADAPTING
+the rule above applies.
+
+Re-send alarm
+~~~~~~~~~~~~~
+
+RESEND_ALARM is bit 3 of FLAGS. It is set when a message re-sending N
+starts while N - 1 is unconfirmed, that is, while the version field of the
+header that requested the re-send, A, gives (N - A) modulo 8 of 2 or more.
+The re-send that a profile change causes with seven versions unconfirmed
+counts too. A re-send request that starts no message, because a message of
+N is already being sent, does not set the alarm. The bit is set in the cycle
+after the requesting header, one cycle before the version word is offered.
+
+The bit is cleared by a FLAGS write with bit 3 set and keeps its value on a
+write with bit 3 clear. A set in the cycle in which a write clears the bit
+wins, as for the other flags. The alarm is in the ``clk`` domain. A core
+reset clears it. A register reset alone keeps it, and a clearing write that
+the register reset interrupts clears it only if the core served the write
+before the reset reached the handshake.
+
+Spare cells
+~~~~~~~~~~~
+
+Each change must take fewer than 30 spare cells. The estimate below maps
+each change onto the cell types of a spare group and counts the inverters
+that the longest new nets need as repeaters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Logic
+     - Cells
+   * - Range select
+     - version compare (3 XOR2), difference or profile change (2 NOR2,
+       1 NAND2), gated by ADAPTING (1 AO21 with its third input tied low),
+       header and frame-rank hold bits (2 scan flops, 2 MUX2 as enables),
+       load enable with the frame's hold bit (1 inverter, 1 AO21)
+     - 13, and up to 2 more where the ADAPTING state needs its own decode
+       and 2 repeater inverters on the 700 um net from the frame rank to the
+       range register, 17 at most
+   * - Re-send alarm
+     - set term ORed into the data input of the existing alarm flip-flop
+       (1 AO21: ``resend_strobe`` and ``unconfirmed_predecessor`` into the
+       AND inputs, the existing next-state net into the OR input)
+     - 1, and up to 4 repeater inverters on the 1.2 mm net from the handoff
+       controller to the register bank, 5 at most
+
+The base already holds the alarm flip-flop with its reset, its clear by
+``held_data[3]`` and the write decode, and its read path into bit 3 of the
+read data. Only its set input is new.

@@ -34,3 +34,22 @@ unit-cells:
 clock-figures:
 	FLOW_BUILD=$(FLOW_DIR) CLOCK_FIGURES_BUILD=$(CLOCK_FIGURES_BUILD) \
 	  CLOCK_FIGURES_THREADS=$(CHECKS_THREADS) scripts/clock_figures.sh
+
+RESPIN_BUILD ?= $(CHECKS_BUILD)/respin
+BASE_GDS ?= $(FLOW_BUILD)/6_final.gds
+BASE_DB ?= $(FLOW_BUILD)/6_final.odb
+ECO_NETS ?=
+
+.PHONY: respin-xor respin-spares
+
+# layers below Metal1 of a metal-only respin against the base layout
+respin-xor:
+	@test -n "$(RESPIN_GDS)" || { echo "RESPIN_GDS must name the respin's GDS file"; exit 1; }
+	$(PYTHON_EXE) scripts/gds_xor.py $(BASE_GDS) $(RESPIN_GDS) --top rxeq --threads $(CHECKS_THREADS) \
+	  --report $(RESPIN_BUILD)/gds_xor.rpt --markers $(RESPIN_BUILD)/gds_xor_markers.gds
+
+# no cell added, removed, moved or swapped, and the spare cells each change uses
+respin-spares:
+	@test -n "$(RESPIN_DB)" || { echo "RESPIN_DB must name the respin's database"; exit 1; }
+	BASE_DB=$(BASE_DB) ECO_NETS=$(ECO_NETS) ECO_DB=$(RESPIN_DB) SPARE_REPORT=$(RESPIN_BUILD)/spare_count.rpt \
+	  openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS) scripts/spare_count.tcl
