@@ -98,15 +98,24 @@ switch $::env(VIEW_KIND) {
         error "$file has no propagated clock $name"
       }
     }
+    set mode $::env(SIGNOFF_MODE)
+    set level [dict get {func 0 shift 1} $mode]
     foreach port {test_mode scan_en} {
-      if {[sta::pin_case_logic_value [[sta::top_instance] find_pin $port]] ne "0"} {
-        error "$file does not hold $port low"
+      if {[sta::pin_case_logic_value [[sta::top_instance] find_pin $port]] ne $level} {
+        error "$file does not hold $port at $level"
       }
     }
-    puts "$file: reads on the final database, functional mode"
+    puts "$file: reads on the final database, $mode mode"
   }
 
-  spef {
+  spef - spef_corner {
+    if {$::env(VIEW_KIND) eq "spef_corner"} {
+      source flow/scripts/corner_parasitics.tcl
+      set scale [dict get $::corner_capacitance $::env(VIEW_CORNER)]
+      if {[catch {exec grep -c -x "\\*C_UNIT $scale PF" $file} found] || $found != 1} {
+        error "$file has no capacitance unit of $scale PF"
+      }
+    }
     read_design
     read_spef $file
 

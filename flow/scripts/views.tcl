@@ -64,6 +64,12 @@ switch $::env(VIEW_KIND) {
     }
   }
 
+  spef_corner {
+    source flow/scripts/corner_parasitics.tcl
+    file mkdir $build/views_spef
+    file copy -force [corner_spef $views/rxeq.spef $::env(VIEW_CORNER) $build/views_spef] $file
+  }
+
   sdc {
     read_corners {slow fast}
     read_spef $views/rxeq.spef
