@@ -50,6 +50,7 @@ FLOW_LOAD := $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC)
 FLOW_TIMING := $(FLOW_LOAD) $(FLOW_SCRIPTS)/timing_summary.tcl
 FLOW_EXTRACT := $(FLOW_SCRIPTS)/extraction.tcl $(FLOW_SCRIPTS)/corner_parasitics.tcl
 FLOW_MACRO_DRIVERS := $(FLOW_SCRIPTS)/macro_drivers.tcl
+FLOW_ECO_ROUTE := $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/eco_route_check.tcl $(FLOW_SCRIPTS)/eco_route_scratch.tcl
 
 $(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_synth.odb $(FLOW_SCRIPTS)/2_1_floorplan.tcl $(FLOW_LOAD)
 	$(call flow_stage,2_1_floorplan)
@@ -120,7 +121,7 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_detail_route.odb $(FLOW_SCRIPTS)/5_3_ec
 	$(call flow_stage,5_3_eco)
 
 # a second round on the first round's wires
-$(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_SCRIPTS)/5_4_eco.tcl $(FLOW_TIMING) $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_EXTRACT) $(FLOW_MACRO_DRIVERS)
+$(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_SCRIPTS)/5_4_eco.tcl $(FLOW_TIMING) $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_EXTRACT) $(FLOW_MACRO_DRIVERS) $(FLOW_ECO_ROUTE)
 	$(call flow_stage,5_4_eco)
 
 $(FLOW_DIR)/6_1_fill.odb: $(FLOW_DIR)/5_4_eco.odb $(FLOW_SCRIPTS)/6_1_fill.tcl $(FLOW_LOAD)

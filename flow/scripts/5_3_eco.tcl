@@ -104,6 +104,8 @@ read_corner_spefs $build/5_3_eco_start.spef
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.08 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin 0.03
+source flow/scripts/macro_drivers.tcl
+keep_macro_drivers_in_front [[ord::get_db] findMaster sg13g2_buf_4] macro_front_eco $out/eco_macro_drivers.txt
 detailed_placement
 check_placement -verbose
 

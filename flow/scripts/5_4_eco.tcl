@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 set input 5_3_eco
 source flow/scripts/load.tcl
 source flow/scripts/timing_summary.tcl
+source flow/scripts/eco_route.tcl
 
 set out $build/reports
 
@@ -9,15 +10,18 @@ source flow/scripts/routing_layers.tcl
 
 # Second repair round on the wires of the first
 #
-# The first round repairs on the wires of the first detailed route, and then
-# routes every net again, so a net whose global route changed can come out
-# longer than the repair saw. In run final-3 that left one endpoint 0.046 ns
-# short at the slow corner, slew over the limit at seven SRAM data pins and
-# fanout and capacitance over the limit at three repair buffers. This round
-# repairs the same way on the extracted wires of the first round's route.
+# This round repairs on the extracted wires of the first round's route and
+# routes only the nets whose pins it changes, so that the wires the repair
+# saw are the ones that stay. Extraction rewrites every wire into an ordered
+# form that the router cannot read back (DRT-1010 at SRAM and port pins), so
+# the routed wires are saved before it and put back after it.
+eco_route_write_wires $build/eco2_wires_start.txt
+eco_route_save_wires $build/eco2_wires_start.ops
 source flow/scripts/extraction.tcl
 source flow/scripts/corner_parasitics.tcl
 write_spef $build/5_4_eco_start.spef
+puts "eco2: [eco_route_restore_wires $build/eco2_wires_start.ops] wires restored after extraction"
+
 # The nets that the repair changes take placement estimates. The global
 # routes saved with the first round do not include the antenna diodes that
 # it added after routing, and a repair on them stops with RSZ-0074.
@@ -33,10 +37,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 >
 puts [exec cat $out/eco2_start_design_rules.txt]
 
 set block [ord::get_db_block]
-array set start_cell {}
-foreach inst [$block getInsts] {
-  set start_cell([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+set start_snapshot [eco_route_cell_snapshot]
 
 global_route -start_incremental
 
@@ -44,28 +45,20 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.08 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin 0.03
+source flow/scripts/macro_drivers.tcl
+keep_macro_drivers_in_front [[ord::get_db] findMaster sg13g2_buf_4] macro_front_eco2 $out/eco2_macro_drivers.txt
 detailed_placement
 check_placement -verbose
 
-set changed_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {![info exists start_cell($name)] || $start_cell($name) ne $now} {
-    incr changed_cells
-  }
-}
-
-# every net is routed again from its guides, as in the first round
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] ne "NULL"} {
+# only the changed nets lose their wires
+set changed [eco_route_changed_nets $start_snapshot]
+foreach name $changed {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr rerouted
   }
 }
-puts "eco2: $changed_cells cells added, resized or moved, $rerouted nets to route again"
+puts "eco2: [llength $changed] nets to route again"
 global_route -end_incremental -congestion_report_file $out/eco2_congestion.rpt
 
 detailed_route -output_drc $out/eco2_drc.rpt -droute_end_iter 64 -verbose 1
@@ -73,9 +66,29 @@ detailed_route -output_drc $out/eco2_drc.rpt -droute_end_iter 64 -verbose 1
 # antennas
 set round 0
 while {[check_antennas -report_file $out/eco2_antennas.txt] > 0 && $round < 3} {
+  set before_diodes [eco_route_cell_snapshot]
   repair_antennas sg13g2_antennanp
+  set diode_nets [eco_route_changed_nets $before_diodes]
+  foreach name $diode_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  lappend changed {*}$diode_nets
   detailed_route -output_drc $out/eco2_drc.rpt -droute_end_iter 64 -verbose 1
   incr round
 }
+
+# nets rerouted, and wires of other nets that the router moved
+set changed [lsort -unique $changed]
+set report [open $out/eco2_rerouted.txt w]
+puts $report "nets rerouted: [llength $changed]"
+foreach name $changed { puts $report "  $name" }
+close $report
+if {[catch {eco_route_check_held [eco_route_read_wires $build/eco2_wires_start.txt] $out/eco2_held.txt $changed} message]} {
+  puts "eco2: $message"
+}
+puts [exec head -3 $out/eco2_held.txt]
 
 write_db $build/5_4_eco.odb
