@@ -16,7 +16,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(FLOW_DIR)/orfs NUM_CORES=$(FLOW_THREADS) \
   $(if $(FLOW_RTL),RXEQ_RTL="$(FLOW_RTL)")
 
-flow_threads = $(if $(filter 5_2_detail_route,$(1)),$(FLOW_ROUTE_THREADS),$(if $(filter 5_3_eco 5_4_eco 6_1_fill 6_final,$(1)),$(FLOW_ECO_THREADS),$(FLOW_THREADS)))
+flow_threads = $(if $(filter 5_2_detail_route,$(1)),$(FLOW_ROUTE_THREADS),$(if $(filter 5_3_eco 5_4_eco 5_5_eco 6_1_fill 6_final,$(1)),$(FLOW_ECO_THREADS),$(FLOW_THREADS)))
 
 # one openroad session per stage, each reading the previous database
 define flow_stage
@@ -51,6 +51,7 @@ FLOW_TIMING := $(FLOW_LOAD) $(FLOW_SCRIPTS)/timing_summary.tcl
 FLOW_EXTRACT := $(FLOW_SCRIPTS)/extraction.tcl $(FLOW_SCRIPTS)/corner_parasitics.tcl
 FLOW_MACRO_DRIVERS := $(FLOW_SCRIPTS)/macro_drivers.tcl
 FLOW_ECO_ROUTE := $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/eco_route_check.tcl $(FLOW_SCRIPTS)/eco_route_scratch.tcl
+FLOW_ECO_ROUND := $(FLOW_SCRIPTS)/eco_round.tcl $(FLOW_TIMING) $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_EXTRACT) $(FLOW_MACRO_DRIVERS) $(FLOW_ECO_ROUTE)
 
 $(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_synth.odb $(FLOW_SCRIPTS)/2_1_floorplan.tcl $(FLOW_LOAD)
 	$(call flow_stage,2_1_floorplan)
@@ -121,10 +122,14 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_detail_route.odb $(FLOW_SCRIPTS)/5_3_ec
 	$(call flow_stage,5_3_eco)
 
 # a second round on the first round's wires
-$(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_SCRIPTS)/5_4_eco.tcl $(FLOW_TIMING) $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_EXTRACT) $(FLOW_MACRO_DRIVERS) $(FLOW_ECO_ROUTE)
+$(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_SCRIPTS)/5_4_eco.tcl $(FLOW_ECO_ROUND)
 	$(call flow_stage,5_4_eco)
 
-$(FLOW_DIR)/6_1_fill.odb: $(FLOW_DIR)/5_4_eco.odb $(FLOW_SCRIPTS)/6_1_fill.tcl $(FLOW_LOAD)
+# a third round on the wires of the second
+$(FLOW_DIR)/5_5_eco.odb: $(FLOW_DIR)/5_4_eco.odb $(FLOW_SCRIPTS)/5_5_eco.tcl $(FLOW_ECO_ROUND)
+	$(call flow_stage,5_5_eco)
+
+$(FLOW_DIR)/6_1_fill.odb: $(FLOW_DIR)/5_5_eco.odb $(FLOW_SCRIPTS)/6_1_fill.tcl $(FLOW_LOAD)
 	$(call flow_stage,6_1_fill)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_1_fill.odb $(FLOW_SCRIPTS)/6_final.tcl $(FLOW_TIMING) $(FLOW_EXTRACT)

@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set input 5_4_eco
+set input 5_5_eco
 source flow/scripts/load.tcl
 
 # fill without decap cells

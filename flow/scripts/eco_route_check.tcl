@@ -34,7 +34,9 @@ proc eco_route_wire_shapes {net} {
     lappend shapes [list [[$decoder getLayer] getName] \
       [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
   }
-  return $shapes
+
+  # the masks, not the order in which the router wrote the paths
+  return [lsort $shapes]
 }
 
 # The decoder's getRect returns its corners through references, which the Tcl
