@@ -40,3 +40,53 @@ respin-coverage: respin-src
 # synthesis of the patched RTL, the respin's files.synth
 respin-synth: respin-src
 	$(MAKE) synth FLOW_BUILD=$(RESPIN_DIR)/flow FLOW_THREADS=2 FLOW_RTL="$(RESPIN_RTL)"
+
+# The metal-only layout is built on the base's final database, which must
+# exist; it is not named as a prerequisite, so that make never rebuilds the
+# base flow for it. A stage that writes its database but fails a check still
+# gets its GDS streamed, so that sign-off can show the fault, and the target
+# fails after that.
+RESPIN_FLOW ?= $(RESPIN_DIR)/flow
+RESPIN_FLOW_DIR = $(abspath $(RESPIN_FLOW))
+RESPIN_THREADS ?= 4
+# held nets that the router may reroute where a changed pin lies under them;
+# 0 keeps every other wire as built
+RESPIN_RELEASE_ROUNDS ?= 0
+# spare groups to pass over, after a route that left a violation at their pins
+RESPIN_AVOID_GROUPS ?=
+RESPIN_SIGNOFF_OUT ?= build/signoff/rxeq-respin
+
+.PHONY: respin-layout respin-signoff
+
+respin-layout:
+	@test -f $(FLOW_DIR)/6_final.odb || { echo "respin-layout: no base database $(FLOW_DIR)/6_final.odb"; exit 1; }
+	@mkdir -p $(RESPIN_FLOW_DIR)/logs
+	rm -f $(RESPIN_FLOW_DIR)/6_final.odb $(RESPIN_FLOW_DIR)/6_final.def $(RESPIN_FLOW_DIR)/6_final.gds $(RESPIN_FLOW_DIR)/stage.failed
+	set -o pipefail; FLOW_BUILD=$(FLOW_DIR) RESPIN_FLOW=$(RESPIN_FLOW_DIR) FLOW_THREADS=$(RESPIN_THREADS) QT_QPA_PLATFORM=offscreen \
+	  RESPIN_RELEASE_ROUNDS=$(RESPIN_RELEASE_ROUNDS) RESPIN_AVOID_GROUPS="$(RESPIN_AVOID_GROUPS)" openroad -exit -no_init -no_splash -threads $(RESPIN_THREADS) eco/respin_eco.tcl \
+	  2>&1 | tee $(RESPIN_FLOW_DIR)/logs/respin_eco.log || touch $(RESPIN_FLOW_DIR)/stage.failed
+	@test -f $(RESPIN_FLOW_DIR)/6_final.def || { echo "respin-layout: the stage wrote no DEF"; exit 1; }
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_PLATFORM)/sg13g2.lyt --output $(RESPIN_FLOW_DIR)/klayout.lyt \
+	  --lef-files $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
+	    $(foreach m,$(FLOW_SRAM_MACROS),$(FLOW_SRAM_DIR)/lef/$(m).lef) \
+	  --reference-dir $(RESPIN_FLOW_DIR) --map-files $(FLOW_PLATFORM)/sg13g2.map
+	set -o pipefail; GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  klayout -zz -rd design_name=rxeq -rd in_def=$(RESPIN_FLOW_DIR)/6_final.def \
+	  -rd in_files="$(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach m,$(FLOW_SRAM_MACROS),$(FLOW_SRAM_DIR)/gds/$(m).gds)" \
+	  -rd seal_file="" -rd out_file=$(RESPIN_FLOW_DIR)/6_final.gds -rd tech_file=$(RESPIN_FLOW_DIR)/klayout.lyt \
+	  -rd layer_map=$(FLOW_PLATFORM)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py \
+	  2>&1 | tee $(RESPIN_FLOW_DIR)/logs/6_gds.log
+	@test ! -f $(RESPIN_FLOW_DIR)/stage.failed || { echo "respin-layout: the stage failed, see $(RESPIN_FLOW_DIR)/logs/respin_eco.log"; exit 1; }
+
+# sign-off of the respin against the base, with the spare count and the XOR
+# of the base layers; every step runs, and any failure fails the target
+respin-signoff: respin-synth respin-layout
+	status=0; \
+	signoff run $(RESPIN_CONFIG) -D flow=$(FLOW_BUILD) -D respin=$(RESPIN_FLOW) -D synthesis=$(RESPIN_DIR)/flow \
+	  --out $(RESPIN_SIGNOFF_OUT) -j $(RESPIN_JOBS) || status=1; \
+	$(MAKE) --no-print-directory respin-spares BASE_DB=$(FLOW_DIR)/6_final.odb RESPIN_DB=$(RESPIN_FLOW_DIR)/6_final.odb \
+	  ECO_NETS=$(RESPIN_FLOW_DIR)/respin_nets.txt RESPIN_BUILD=$(RESPIN_FLOW_DIR)/checks || status=1; \
+	$(MAKE) --no-print-directory respin-xor BASE_GDS=$(FLOW_DIR)/6_final.gds RESPIN_GDS=$(RESPIN_FLOW_DIR)/6_final.gds \
+	  RESPIN_BUILD=$(RESPIN_FLOW_DIR)/checks || status=1; \
+	exit $$status

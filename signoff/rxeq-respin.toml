@@ -3,13 +3,15 @@ name = "rxeq-respin"
 design = "eco/design_respin.json"
 patience = 4
 
-# flow is the base's build, whose final database is the respin's start
+# flow is the base's build, whose final database is the respin's start;
+# synthesis holds the patched RTL's netlist, respin the ECO's layout
 [vars]
 flow = "build/flow"
 respin = "build/respin/flow"
+synthesis = "build/respin/flow"
 
 [files]
-synth = "$respin/1_synth.v"
+synth = "$synthesis/1_synth.v"
 odb = "$respin/6_final.odb"
 gds = "$respin/6_final.gds"
 

@@ -70,8 +70,10 @@ proc drc_markers {file} {
     if {[string match "violation type:*" $line]} {
       lappend markers {}
     } elseif {[regexp {^srcs: (.*)$} $line - sources]} {
+      # split on blanks: as a Tcl list the escaped brackets of bus nets
+      # would lose their backslashes and match no net
       set nets {}
-      foreach source $sources {
+      foreach source [regexp -all -inline {\S+} $sources] {
         if {[regexp {^net:(.*)$} $source - name]} {
           lappend nets $name
         }

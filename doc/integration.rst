@@ -1,0 +1,707 @@
+Coleraine-RXEQ integration
+==========================
+
+``rxeq`` is a flat hard block on IHP SG13G2 with ten SRAM macros inside. The
+modem places it twice, one instance for each carrier. Every signal pin lies on
+the outline on Metal2 or Metal3, the supply pins are the block's TopMetal1
+straps, and the chip reaches the block from outside its edges and from
+TopMetal2 above it. The two instances are the same layout and use the same
+views, and they differ only in orientation.
+
+The figures in this document come from two runs. The outline, the pins and
+the scan chains are those of run place-5, which carries the 1.6:1 floorplan
+of the frozen RTL. The clock, IR drop, power and timing figures were measured
+on run final-4, the last layout that went through the whole sign-off, which
+was built on the previous outline. The closing run renews both sets, and the
+views that the chip takes must come from it.
+
+Outline and orientation
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run place-5
+     - Run final-4 (current views)
+   * - Die, the block's outline
+     - 2,509.92 x 1,568.70 um (1.6000:1), 3,937,312 um2
+     - 2,492.64 x 1,580.04 um (1.578:1), 3,938,471 um2
+   * - Core, lower left to upper right
+     - (24.96, 26.46) to (2,484.96, 1,542.24) um
+     - (24.96, 26.46) to (2,467.68, 1,553.58) um
+   * - Core size
+     - 2,460.00 x 1,515.78 um, 401 rows of 5,125 sites
+     - 2,442.72 x 1,527.12 um
+   * - Origin
+     - lower left corner of the die at (0, 0)
+     - as place-5
+
+Every cell and macro of the block lies in the core, which is inset 24.96 um
+from the west and east edges and 26.46 um from the south and north edges.
+The inset holds the supply ring.
+
+The block is used at R0 and MY. Both keep the clock, reset, register and
+test pins on the south edge and the TopMetal1 straps upright, so the two
+instances take their clocks and register ports from the same side. MX and
+R180 are geometrically valid as well, but they move those pins to the north
+edge, and this document does not cover them. Rotations by 90 degrees are
+not provided for, because the pins (Metal3 on the west and east edges, Metal2
+on the south and north edges) and the upright TopMetal1 straps follow the
+kit's preferred routing directions, which a rotation would turn.
+
+Mirroring changes the geometry only. The netlist, the parasitics and the
+timing models apply unchanged to both instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - R0
+     - MY (x becomes 2,509.92 - x)
+   * - Samples
+     - west edge
+     - east edge
+   * - Decisions
+     - east edge
+     - west edge
+   * - Pin order on the south and north edges
+     - port order from west to east
+     - port order from east to west
+   * - VSS strap centres
+     - 38.56 + 75.6 k um, k = 0 to 32
+     - 52.16 + 75.6 k um, k = 0 to 32
+   * - VDD strap centres
+     - 76.36 + 75.6 k um, k = 0 to 31
+     - 89.96 + 75.6 k um, k = 0 to 31
+   * - Scan chain 0 column
+     - west end of the core
+     - east end of the core
+
+The strap grid of a mirrored instance is offset by 13.6 um against that of
+an R0 instance, because the strap centres start 13.6 um from the west edge
+of the core and end 27.2 um from its east edge. A chip grid that places its
+TopMetal2 to TopMetal1 vias at fixed positions must take the offset into
+account.
+
+Macros
+~~~~~~
+
+The SRAMs sit along the north and south edges of the core (the
+Coleraine-RXEQ specification, Macros). Their positions in run place-5 are
+given below for reference, in R0 coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Instance
+     - Orientation
+     - Box (um)
+   * - Version store
+     - ``u_version_store.u_macro``
+     - R0
+     - (24.96, 1,402.38) to (727.79, 1,539.35)
+   * - Capture
+     - ``u_capture.u_sram.u_macro``
+     - R0
+     - (1,700.16, 1,421.28) to (2,484.64, 1,540.06)
+   * - History, taps 0 and 1
+     - ``u_history.g_tap[0]``, ``[1]``
+     - MX
+     - (24.96, 26.46) to (858.24, 145.24)
+   * - History, taps 2 and 3
+     - ``u_history.g_tap[2]``, ``[3]``
+     - MX
+     - (1,651.68, 26.46) to (2,484.96, 145.24)
+   * - History, taps 4 and 5
+     - ``u_history.g_tap[4]``, ``[5]``
+     - R0
+     - (24.96, 245.70) to (858.24, 364.48)
+   * - History, taps 6 and 7
+     - ``u_history.g_tap[6]``, ``[7]``
+     - R0
+     - (1,651.68, 245.70) to (2,484.96, 364.48)
+
+Pins
+----
+
+Each interface is one group of pins in port order, and every bus runs from
+its most significant bit. Along the west and east edges the order runs from
+south to north, and along the south and north edges from west to east (R0).
+Every signal pin is a rectangle on the outline, 0.20 um wide and 0.72 um
+deep into the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pins
+     - Layer
+     - Pitch
+     - Pin centres (um)
+     - Free span of the edge (um)
+   * - West
+     - 27
+     - Metal3
+     - 0.84 um
+     - y 753.06 to 774.90
+     - y 374.48 to 1,392.38
+   * - East
+     - 45
+     - Metal3
+     - 0.84 um
+     - y 786.66 to 823.62
+     - y 374.48 to 1,392.38
+   * - North
+     - 44
+     - Metal2
+     - 0.96 um
+     - x 1,222.56 to 1,263.84
+     - x 737.79 to 1,690.16
+   * - South
+     - 99
+     - Metal2
+     - 0.96 um
+     - x 1,155.36 to 1,249.44
+     - x 868.24 to 1,641.68
+
+The free span is the part of the edge 10 um clear of the macros, within
+which the pins were placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Order
+   * - West
+     - ``smp_valid``, ``smp_ready``, ``smp_sof``, ``smp_i[11:0]``,
+       ``smp_q[11:0]``
+   * - East
+     - ``dec_valid``, ``dec_ready``, ``dec_sof``, ``dec_sym_i[4:0]``,
+       ``dec_sym_q[4:0]``, ``dec_soft_i[15:0]``, ``dec_soft_q[15:0]``
+   * - North
+     - ``hdr_valid``, ``hdr_ready``, ``hdr_mod[3:0]``, ``hdr_ver[2:0]``,
+       ``tap_valid``, ``tap_ready``, ``tap_last``, ``tap_data[31:0]``
+   * - South
+     - ``reg_req``, ``reg_we``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``,
+       ``reg_ack``, ``reg_rdata[31:0]``, ``clk``, ``rst_n``, ``reg_clk``,
+       ``reg_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[8:0]``,
+       ``scan_out[8:0]``
+
+The pins of the current views (run final-4) sit elsewhere, because that
+outline was narrower and taller. Against run final-4 the south pins are
+unchanged, the east pins move 17.28 um east, the north pins move 17.28 um
+east and 11.34 um south, and the west pins move 10.92 um south.
+
+Keep-outs
+---------
+
+The abstract obstructs Metal1 to TopMetal1 over the whole outline. The chip
+may route signals and its supply grid over the block on TopMetal2 only. The
+block's routing and grid stop at TopMetal1, and the SRAM abstracts have no
+shapes on the top metals. Signal pins are reached from outside the
+outline on their own layer.
+
+The supply ring lies 8.46 um inside the west and east edges and 9.96 um
+inside the south and north edges. The block holds no metal fill, because
+its flow places filler cells only.
+
+Supply
+------
+
+The block has one supply pair, ``VDD`` and ``VSS``. The SRAM array supply is
+joined to ``VDD`` inside the block. The supply pins are the TopMetal1 straps
+and the TopMetal1 sides of the ring, and the chip joins them from TopMetal2
+with vias at the crossings. TopMetal2 runs east to west in the kit, so
+TopMetal2 stripes in their preferred direction cross every strap of both
+instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value (run place-5, R0)
+   * - Strap layer and direction
+     - TopMetal1, north to south
+   * - Strap width
+     - 2.2 um
+   * - Pitch
+     - 75.6 um for each net, each VDD strap 37.8 um east of a VSS strap
+   * - Count
+     - 33 VSS straps, 32 VDD straps
+   * - First strap
+     - VSS at x = 37.46 to 39.66 um, VDD at x = 75.26 to 77.46 um
+   * - Extent
+     - y = 9.96 to 1,558.74 um, across the ring
+   * - Ring sides on TopMetal1
+     - 5.0 um wide, VDD outside (x = 8.46 and 2,496.46 um), VSS inside
+       (x = 15.46 and 2,489.46 um), left edges given
+   * - Below the straps
+     - Metal1 rails on every row, joined to the straps by stacked vias, and
+       Metal5 straps over the SRAMs
+
+The IR-drop analysis of run final-4 held every TopMetal1 pin shape at the
+ideal supply over its whole length, with the power of the workload at the
+typical corner (140.9 mW at 1.20 V). The figures are therefore the block's
+own share, from the straps down to the cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst static drop
+     - Share of the supply
+     - The specification's limit
+   * - VDD
+     - 7.15 mV
+     - 0.60%
+     - 3%
+   * - VSS
+     - 3.46 mV
+     - 0.29%
+     - 3%
+
+The limit applies to the block and gives no separate share to the chip's
+grid. If the chip keeps its own drop up to the straps under 2.4% of the
+supply on VDD and 2.7% on VSS, the cells stay within 3% in total.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power of one instance (run final-4, workload, typical corner)
+     - mW
+   * - Total
+     - 140.9
+   * - Clock network
+     - 54.5
+   * - Internal
+     - 99.5
+   * - Switching
+     - 41.4
+   * - Leakage
+     - 0.03
+
+Each instance draws about 117 mA (140.9 mW at 1.20 V), and the two instances
+together about 282 mW.
+
+Clocks
+------
+
+``clk`` runs at 137.5 MHz (7.272 ns) and ``reg_clk`` at 50 MHz (20 ns), and
+the two are asynchronous. Both run at 25 MHz (40 ns) in scan shift. All
+crossings lie inside the block and are bounded in its own constraints, and
+every port of the timing models is related to one clock only.
+
+The insertion delay below runs from the clock port to every register and
+SRAM clock pin, with the clock ports driven by ``sg13g2_buf_4`` as the
+constraints set, on extracted wires at the corner's capacitance and without
+the timing derate. Skew is the spread of the insertion delay over all sinks.
+Local skew is the largest skew between the launch and capture clock pins of a
+timed path, clock-gate enables included, less the clock uncertainty. The
+figures are the same in ``func`` and ``shift``, because the modes differ only
+in their periods and case analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Sinks
+     - Min (ns)
+     - Mean (ns)
+     - Max (ns)
+     - Skew (ns)
+     - Local skew (ns)
+   * - slow
+     - ``clk``
+     - 11,315 flops, 11 SRAM pins
+     - 1.587
+     - 2.283
+     - 2.639
+     - 1.052
+     - 0.966
+   * - slow
+     - ``reg_clk``
+     - 60 flops
+     - 0.812
+     - 0.868
+     - 0.915
+     - 0.103
+     - 0.470
+   * - typical
+     - ``clk``
+     - 11,315 flops, 11 SRAM pins
+     - 1.016
+     - 1.448
+     - 1.739
+     - 0.723
+     - 0.608
+   * - typical
+     - ``reg_clk``
+     - 60 flops
+     - 0.511
+     - 0.551
+     - 0.583
+     - 0.072
+     - 0.298
+   * - fast
+     - ``clk``
+     - 11,315 flops, 11 SRAM pins
+     - 0.695
+     - 0.986
+     - 1.237
+     - 0.542
+     - 0.449
+   * - fast
+     - ``reg_clk``
+     - 60 flops
+     - 0.344
+     - 0.368
+     - 0.387
+     - 0.042
+     - 0.206
+
+These are the figures of run final-4 in both modes. The worst clock slew at a
+register clock pin was 60.3 ps at the typical corner.
+
+The timing models carry the insertion delay as clock-tree paths of the clock
+pins, which a chip clock-tree builder reads to balance the block against the
+chip's own registers. They were written with the port drivers left out, and
+they are smaller than the figures above. The difference has not been broken
+down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` min, max (ns)
+     - ``reg_clk`` min, max (ns)
+   * - slow
+     - 1.294, 2.334
+     - 0.646, 0.751
+   * - typical
+     - 0.862, 1.575
+     - 0.414, 0.487
+   * - fast
+     - 0.612, 1.152
+     - 0.290, 0.333
+
+Rising edges are given. The values are those of the run final-4 views.
+
+Port timing
+-----------
+
+The block was closed to the port budgets below (the specification's limits).
+Each budget is the share of the clock period given to the logic outside the
+block, as an input delay on inputs and an output delay on outputs, and the
+minimum delay is 0 ns. The delays count from the mean clock arrival at the
+block's registers, which the written constraints express through a reference
+register clock pin (``u_ffe_coef.addend_i_reg[31]`` for ``clk`` and
+``u_regs.reg_rdata_reg[30]`` for ``reg_clk`` in run final-4). Every input is
+driven by ``sg13g2_buf_4`` and every output drives 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Budget in ``func`` (ns)
+   * - Samples
+     - ``smp_*``
+     - ``clk``
+     - 2.6
+   * - Decisions
+     - ``dec_*``
+     - ``clk``
+     - 2.9
+   * - Frame header
+     - ``hdr_*``
+     - ``clk``
+     - 3.3
+   * - Tap messages
+     - ``tap_*``
+     - ``clk``
+     - 4.0
+   * - Register port
+     - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+       ``reg_rdata``
+     - ``reg_clk``
+     - 10.0
+
+The budgets hold as agreed when the chip's clock at the block's registers,
+that is at ``clk`` or ``reg_clk`` plus the insertion delay, lines up with the
+clock of the chip registers on the other end. A chip whose clock reaches
+``clk`` at the same time as its own registers sees the block's internal clock
+late by the insertion delay, which costs output time and adds input hold.
+Chip timing is run on the Liberty views in either case.
+
+In ``shift`` every port has a quarter of the 40 ns period (10 ns), and the
+scan ports of chains 0 to 7, ``test_mode`` and ``scan_en`` are timed on
+``clk`` and those of chain 8 on ``reg_clk``. In ``func`` the following ports
+are not timed to a clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Treatment in ``func``
+   * - ``rst_n``, ``reg_rst_n``
+     - bounded at 7.272 ns to the reset synchronizers, no hold check
+   * - ``scan_in``, ``scan_out``
+     - bounded at 7.272 ns, no hold check, no data carried
+   * - ``test_mode``, ``scan_en``
+     - held low by case analysis
+   * - ``reg_wdata[31:12]``
+     - not read by the block
+
+The Liberty views model the functional mode at each corner. The worst values
+of their arcs at a 20 fF load are summarized below (run final-4 views).
+Setup and hold are taken at the clock pin, so they include the insertion
+delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Input setup, slow (ns)
+     - Input hold, worst corner (ns)
+     - Clock to output, slow max (ns)
+     - Clock to output, fast min (ns)
+   * - Samples
+     - 1.857
+     - 1.374 (slow)
+     - 2.608
+     - 1.139
+   * - Decisions
+     - 1.629
+     - 0.452 (slow)
+     - 3.146
+     - 1.140
+   * - Frame header
+     - 1.030
+     - 1.181 (slow)
+     - 2.753
+     - 1.182
+   * - Tap messages
+     - 0.564
+     - 1.208 (slow)
+     - 3.441
+     - 1.222
+   * - Register port
+     - 0.352
+     - 0.214 (slow)
+     - 1.935
+     - 0.617
+
+Each model holds setup and hold arcs for the 58 timed inputs, setup arcs
+alone for ``rst_n``, ``reg_rst_n`` and ``scan_in`` (from their bounds), a
+clock-to-output arc for every one of the 122 outputs, the clock-tree paths of
+``clk`` and ``reg_clk``, and ``VDD`` and ``VSS`` as supply pins at the
+corner's voltage. ``test_mode``, ``scan_en`` and ``reg_wdata[31:12]`` have no
+arc. The models hold no power data, and their area attribute is not the
+outline's area, so the outline must be taken from the abstract.
+
+Timing of the last signed layout (run final-4) is given below for the
+functional mode. Setup at the slow corner misses on 3 of 22,553 endpoints,
+and slew is over the SRAM data-pin limit at seven SRAM pins (0.763 ns
+against 0.595 ns). Both are open items of the sign-off, and the block is not
+signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Worst setup slack (ns)
+     - Worst hold slack (ns)
+   * - slow
+     - -0.039
+     - +0.133
+   * - typical
+     - +1.276
+     - +0.069
+   * - fast
+     - +1.920
+     - +0.031
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Both
+are low active, asserted asynchronously and released through a two-stage
+synchronizer in their own domain, so the chip need not time them to either
+clock. Each must be held low for at least 160 ns, which is eight
+``reg_clk`` cycles and 22 ``clk`` cycles with both clocks running. While a
+domain is in reset, and for the two cycles of its release, no port of that
+domain offers or accepts a transfer. The core's ports come out of reset at
+the third rising edge of ``clk`` after ``rst_n`` rises.
+
+Either reset may be used alone. A core reset keeps the register domain and
+serves a pending register access once afterwards. A register reset keeps the
+configuration and status registers, which lie in the ``clk`` domain. The
+Coleraine-RXEQ specification (Resets) gives the complete behaviour.
+
+``test_mode`` bypasses both synchronizers, so it must be held low in
+functional use, together with ``scan_en``. In scan shift the tester holds
+both resets inactive.
+
+Scan
+----
+
+Every flip-flop is a scan flop, and the spare flops are in the chains. Scan
+shift runs with ``test_mode`` and ``scan_en`` high and both clocks at 40 ns.
+Chains 0 to 7 take the ``clk`` flops in eight columns by position, from
+the west end of the core (chain 0) to the east end (chain 7), and chain 8
+takes the ``reg_clk`` flops. The counts below are those of run place-5, and
+run final-4 had the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Input
+     - Output
+   * - 0 to 6
+     - ``clk``
+     - 1,415 each
+     - ``scan_in[0]`` to ``scan_in[6]``
+     - ``scan_out[0]`` to ``scan_out[6]``
+   * - 7
+     - ``clk``
+     - 1,410
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+   * - 8
+     - ``reg_clk``
+     - 60
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+
+The Coleraine-RXEQ specification (Scan) lists five flops fewer in each
+``clk`` chain. The stitched layouts of both runs have the counts above.
+
+Each chain starts at the flop nearest its ``scan_out`` pin and is ordered
+back from there by nearest neighbour, so the long wire from the south edge
+belongs to ``scan_in``. No chain ends on a synchronizer stage. A pattern
+through every chain is checked by ``make scan-shift``.
+
+Views
+-----
+
+``make`` writes the hand-off views into ``build/flow/views`` from the final
+database. Each view is written by an OpenROAD session of its own, checked by
+a second session, and renamed to its own name only after the check passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - How it is made and checked
+   * - Layout
+     - ``rxeq.gds``
+     - copy of the final GDS, checked for a top cell ``rxeq`` with shapes
+   * - Abstract
+     - ``rxeq.lef``
+     - abstract of the final database with pins and obstructions, occupied
+       layers blocked over the whole outline, checked for a block with an
+       outline, pins and obstructions
+   * - Netlist
+     - ``rxeq.v``
+     - without the physical-only cells (fill, antenna and well-tap masters),
+       checked to read and link with the kit's views
+   * - Netlist with supplies
+     - ``rxeq_pg.v``
+     - every cell with its supply connections, checked for ``VDD`` and
+       ``VSS`` ports
+   * - Parasitics
+     - ``rxeq.spef``
+     - extraction of the detailed wires at nominal capacitance, checked that
+       every timed net is annotated
+   * - Constraints
+     - ``rxeq.sdc``
+     - the project's constraints in ``func`` with propagated clocks, checked
+       to read cleanly on the final database with ``test_mode`` and
+       ``scan_en`` held low
+   * - Timing models
+     - ``rxeq_slow.lib``, ``rxeq_typ.lib``, ``rxeq_fast.lib``
+     - one session per corner with only that corner's Liberty loaded, the
+       parasitics scaled to the corner's capacitance and the port drivers
+       left out, checked for every port and for timing arcs
+
+The corners are 1.08 V and 125 C (slow), 1.20 V and 25 C (typical) and
+1.32 V and -40 C (fast), with the SRAM views at 1.32 V and -55 C at the fast
+corner. On extracted wires the slow corner takes the capacitance times 1.12
+and the fast corner times 0.88, with resistance nominal. The corner copies of
+the parasitics are written beside the views into ``build/flow/views_spef``
+while the models are made, and they differ from the nominal file only in its
+capacitance unit.
+
+Only the functional mode is delivered as constraints and models. Shift-mode
+timing at chip level must be taken from the project's constraints with the
+mode set to ``shift``. The views in ``build/flow/views`` today are those of
+run final-4, on its outline.
+
+Metal-only respin
+-----------------
+
+The respin changes the metal and via masks only. It adds, moves and resizes
+no cell, and it builds both changes from the spare groups and from nets that
+the base already holds. The respin's sign-off holds the placement, the base
+layers, the clock tree, the ports, the pins, the pin order and the outline as
+they are in the base. The respin starts from the final database of the base,
+so it follows the outline of whichever base is taped out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Respin against the base
+   * - Ports, pins, pin order, outline
+     - unchanged, same abstract
+   * - Supply straps and ring
+     - unchanged
+   * - Timing models
+     - expected to keep the same pins and the same set of arcs, because the
+       port registers, the clock tree and the cells stay, with the values
+       renewed from the respin's extraction
+   * - FLAGS bit 3
+     - RESEND_ALARM, write 1 to clear, sticky, cleared by the core reset
+       and kept by the register reset (reads as zero in the base)
+   * - Range at a frame start
+     - once the block is adapting, a header moves the range only if it
+       reports the newest version N and changes no profile, otherwise
+       STATUS [3:0] keeps the range it shows
+   * - Other registers
+     - unchanged
+
+Software that clears FLAGS by writing all ones also clears RESEND_ALARM in
+the respin. The behaviour of both changes is given in the Coleraine-RXEQ
+interface specification (Respin changes) and the Coleraine-RXEQ
+specification (Metal-only respin).
+
+The respin's layout, sign-off and views have not been made yet. The unchanged
+abstract and arc set follow from the rules above and will be confirmed by its
+views.
+
+Open points
+-----------
+
+The following have not been established and are open for the integration.
+
+- The outline, pins and chains of run place-5 come from its floorplan and
+  placement. That layout has not been routed to the end or signed off.
+- Every clock, IR drop, power and timing figure is from run final-4 on the
+  previous outline. The closing run renews them.
+- The IR-drop figures assume ideal supply along every strap. The drop in the
+  chip's grid up to the straps, dynamic drop and the power at the slow and
+  fast corners have not been analysed.
+- The block holds no metal fill. How the chip's fill treats the outline has
+  not been settled.
+- The spacing between the block's edge shapes and the chip's shapes, and a
+  mirrored instance as a whole, are checked only by the chip's DRC and LVS.
+- No shift-mode constraints or timing models are delivered.
+- The respin's views do not exist yet.
