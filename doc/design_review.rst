@@ -83,7 +83,9 @@ a cycle at three to five units, and the replica loop at five units.
        layout of run final-1 every register-port input and output meets its
        budget (reg_clk port skew 0.084 ns, limit 0.6) with the crossings
        bounded and listed; on run final-4 the same, with reg_clk port skew
-       0.055 ns and constrained and crossings passing
+       0.055 ns and constrained and crossings passing; on the 1.6:1 layout
+       of runs final-5a and final-5 constrained, crossings and clocks pass
+       (worst port skew 0.176 ns in final-5a)
    * - DR-8
      - A profile change during a message either delays the new message past
        the limit or produces a twelve-word message with one ``tap_last``.
@@ -100,7 +102,8 @@ a cycle at three to five units, and the replica loop at five units.
      - floorplan check on the placed layout: 240 groups, 4.03% of cell area,
        no site over 90.9 um (run place-4); on the routed layout 3.71% and
        90.8 um (run final-1), and 3.71% and 91.8 um on the rebuilt layout
-       of run final-4
+       of run final-4; 3.69% and 92.8 um on the 1.6:1 layout (run final-5a,
+       the same spare groups in run final-5)
    * - DR-10
      - The lane adder tree, accumulator and a carry-propagate add do not fit
        one cycle at the slow corner.
@@ -110,7 +113,8 @@ a cycle at three to five units, and the replica loop at five units.
      - placed slow-corner timing: no failing path from the lane product
        registers (runs place-3 and place-4); none among the 14 failing
        endpoints of the routed layout either (run final-1), nor among the
-       three of run final-4
+       three of run final-4; run final-5 has no failing endpoint (setup
+       +0.097 ns at the slow corner)
    * - DR-11
      - A 60 um history channel is half full before any arithmetic and has one
        exit for 372 pins.
@@ -122,7 +126,10 @@ a cycle at three to five units, and the replica loop at five units.
        cells fill 56.2% (west) and 57.0% (east) of the channel area on the
        routed layout, which detailed routing completed (run final-1); 49.7%
        and 50.5% on run final-4, whose rows stop a row short of the pin
-       edges, routed with no router fault and no DRC marker
+       edges, routed with no router fault and no DRC marker; 49.4% and 50.8%
+       on the 1.6:1 layout of run final-5a, with no overflow at global route,
+       no router violation and no DRC marker, and the SRAM pins' drivers in
+       the channel the pins face
    * - DR-12
      - A last-sent register that updates two cycles after the header makes
        the late change depend on header lead; with seven versions unconfirmed

@@ -874,10 +874,10 @@ reset port.
      - Flops
    * - 0 to 6
      - ``clk``
-     - 1,410 each
+     - 1,415 each
    * - 7
      - ``clk``
-     - 1,405
+     - 1,410
    * - 8
      - ``reg_clk``
      - 60

@@ -125,8 +125,8 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_detail_route.odb $(FLOW_SCRIPTS)/5_3_ec
 $(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_SCRIPTS)/5_4_eco.tcl $(FLOW_ECO_ROUND)
 	$(call flow_stage,5_4_eco)
 
-# a third round on the wires of the second
-$(FLOW_DIR)/5_5_eco.odb: $(FLOW_DIR)/5_4_eco.odb $(FLOW_SCRIPTS)/5_5_eco.tcl $(FLOW_ECO_ROUND)
+# sizing of the last setup misses on the wires of the second round
+$(FLOW_DIR)/5_5_eco.odb: $(FLOW_DIR)/5_4_eco.odb $(FLOW_SCRIPTS)/5_5_eco.tcl $(FLOW_MACRO_DRIVERS) $(FLOW_TIMING) $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_EXTRACT) $(FLOW_ECO_ROUTE)
 	$(call flow_stage,5_5_eco)
 
 $(FLOW_DIR)/6_1_fill.odb: $(FLOW_DIR)/5_5_eco.odb $(FLOW_SCRIPTS)/6_1_fill.tcl $(FLOW_LOAD)

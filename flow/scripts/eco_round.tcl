@@ -38,9 +38,7 @@ puts [exec cat $out/${tag}_start_design_rules.txt]
 set block [ord::get_db_block]
 set start_snapshot [eco_route_cell_snapshot]
 
-# The repair works on the extracted wires and placement estimates alone. On
-# global routes it stopped with RSZ-0074 at a net of the last round's route
-# (run final-5, third round), whose global route no longer matched its pins.
+global_route -start_incremental
 
 # slew, capacitance and fanout, then setup and hold
 repair_design -slew_margin 10 -cap_margin 10
@@ -60,9 +58,7 @@ foreach name $changed {
   }
 }
 puts "$tag: [llength $changed] nets to route again"
-
-# global routes for the changed nets; the others keep their detailed wires
-global_route -congestion_report_file $out/${tag}_congestion.rpt
+global_route -end_incremental -congestion_report_file $out/${tag}_congestion.rpt
 
 detailed_route -output_drc $out/${tag}_drc.rpt -droute_end_iter 64 -verbose 1
 
