@@ -150,3 +150,18 @@ routing and antenna, and slack and electrical failed only on the base's own
 misses of run final-4; the layers below Metal1 XOR clean against the base
 (74 s), and the spare count passed. The respin was not built on run
 final-5's layout, and its whole sign-off was not run.
+
+Sign-off of run final-5
+-----------------------
+
+The whole sign-off ran on the final layout with ``--record`` (DRC about an
+hour of its run). Every check passed except electrical, open on the
+capacitance at ``u_version_store.u_macro/B_DOUT[17]`` (64.13 fF against 64
+at the slow corner, both modes): setup +0.097 ns, hold +0.031 ns, DRC 0,
+LVS matching, IR drop 0.47%, 140.9 mW. Its verdict line read SIGNOFF FAIL,
+because the pending list it read at its start still held run final-4's
+setup row, under which nothing failed ("remove the row"); the list was
+corrected during the run. The project's own checks were not run on this
+layout: scan shift and ``check-layout`` passed on run final-5a's layout,
+which differs by the 31 nets of stage 5_5, and four-state and LMS latency
+run on the RTL in CI.

@@ -161,3 +161,33 @@ design without the macros.
      - 0 (router), 0 (DRC deck)
      - 1,750,992
      - `Release build <final_3.rst>`_
+   * - place-5
+     - 65b9b30 (netlist of final-4)
+     - 1.6:1 die, drivers in front of the SRAM pin edges, no ``buf_1``; placement run twice, byte-identical
+     - +0.069
+     - 0.0
+     - -0.710
+     -
+     -
+     - 1,623,623
+     - `Closure on the 1.6:1 die <final_5.rst>`_
+   * - final-5a
+     - place-5, stages of 35f5cb8 (second ECO round)
+     - clock tree to GDS, two ECO rounds, the second routing only its 114 nets; whole sign-off without record
+     - -0.027 (sign-off)
+     - -0.027 (sign-off)
+     - +0.031 (fast)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 1,760,487
+     - `Closure on the 1.6:1 die <final_5.rst>`_
+   * - final-5
+     - final-5a, sizing stage of the commit that adds its record
+     - third ECO stage (six cells sized, one SRAM output buffered, 31 nets routed); whole sign-off by ``make signoff``
+     - +0.097 (sign-off)
+     - 0.0
+     - +0.031 (fast)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 1,760,541
+     - `Closure on the 1.6:1 die <final_5.rst>`_
