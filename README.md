@@ -28,8 +28,8 @@ SRAM data-pin slew of run final-4 is gone. One check is open, in
 the version store is 64.13 fF against its limit of 64 fF. The run's verdict
 line was SIGNOFF FAIL only because the pending list it read at its start
 still held the setup row of run final-4, which nothing failed under; the
-list was corrected during the run, and a run of the slack and electrical
-checks alone on the same layout reads it (build/signoff/final5-pending).
+list was corrected during the run; a run that reads the corrected list has
+not been made.
 The own checks were run on the layout of run final-5a (scan shift,
 `check-layout`) and in CI (four-state, LMS latency), not on final-5 itself.
 The figures in this README are from run final-5 at the commit that adds its
