@@ -2,10 +2,10 @@ SHELL := /bin/bash
 JOBS ?= 8
 SIGNOFF_CONFIG := signoff/rxeq.toml
 
-.PHONY: all bench mutants coverage ci ci-signoff ci-early model vectors model-test picture signoff clean
+.PHONY: all bench mutants coverage ci ci-signoff ci-early model vectors model-test picture signoff signoff-base clean
 
-# the hand-off views of the final layout
-all: views
+# the hand-off views of the base layout and of the respin
+all: views respin-views
 
 # function
 bench:
@@ -44,11 +44,33 @@ ci-signoff:
 ci-early: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_3_scan_stitch.odb --out build/signoff/early -j $(JOBS)
 
-# the whole sign-off on a layout built from this checkout, and the project's
-# own checks on it; every step runs, and any failure fails the target.
+# The whole sign-off of the base layout built from this checkout and of the
+# metal-only respin built on it, with the project's own checks on both; every
+# step runs, and any failure fails the target. The patched RTL is synthesised
+# beside the base flow, and the respin's layout and sign-off run beside the
+# base's sign-off; their output is in build/respin/signoff.log.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
-signoff: final
+signoff:
+	@mkdir -p $(RESPIN_DIR)
+	status=0; \
+	( $(MAKE) --no-print-directory respin-synth > $(RESPIN_DIR)/synth.log 2>&1 ) & synth=$$!; \
+	$(MAKE) --no-print-directory final || status=1; \
+	wait $$synth || status=1; \
+	test $$status = 0 || { echo "signoff: the base flow or the respin's synthesis failed"; exit 1; }; \
+	( $(MAKE) --no-print-directory respin-signoff RESPIN_JOBS=6 RESPIN_THREADS=6 SIGNOFF_ARGS="$(SIGNOFF_ARGS)" \
+	    > $(RESPIN_DIR)/signoff.log 2>&1 ) & respin=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) four-state || status=1; \
+	$(MAKE) lms-latency || status=1; \
+	$(MAKE) scan-shift SCAN_SHIFT_DB=$(FLOW_DIR)/6_final.odb || status=1; \
+	$(MAKE) check-layout || status=1; \
+	wait $$respin || { status=1; echo "signoff: the respin failed"; }; \
+	cat $(RESPIN_DIR)/signoff.log; \
+	exit $$status
+
+# the base's sign-off and own checks alone, on a layout already built
+signoff-base: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) four-state || status=1; \

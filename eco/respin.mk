@@ -56,7 +56,7 @@ RESPIN_RELEASE_ROUNDS ?= 0
 RESPIN_AVOID_GROUPS ?=
 RESPIN_SIGNOFF_OUT ?= build/signoff/rxeq-respin
 
-.PHONY: respin-layout respin-signoff
+.PHONY: respin-layout respin-signoff respin-check-layout respin-views
 
 respin-layout:
 	@test -f $(FLOW_DIR)/6_final.odb || { echo "respin-layout: no base database $(FLOW_DIR)/6_final.odb"; exit 1; }
@@ -79,14 +79,33 @@ respin-layout:
 	  2>&1 | tee $(RESPIN_FLOW_DIR)/logs/6_gds.log
 	@test ! -f $(RESPIN_FLOW_DIR)/stage.failed || { echo "respin-layout: the stage failed, see $(RESPIN_FLOW_DIR)/logs/respin_eco.log"; exit 1; }
 
-# sign-off of the respin against the base, with the spare count and the XOR
-# of the base layers; every step runs, and any failure fails the target
+# sign-off of the respin against the base, with the spare count, the XOR of
+# the base layers and the project's own checks on the respin; every step runs,
+# and any failure fails the target. The four-state check runs on the patched
+# RTL; the update-latency check is the base's, since the patches leave the
+# estimator as it is, and it is not run again here.
 respin-signoff: respin-synth respin-layout
 	status=0; \
 	signoff run $(RESPIN_CONFIG) -D flow=$(FLOW_BUILD) -D respin=$(RESPIN_FLOW) -D synthesis=$(RESPIN_DIR)/flow \
-	  --out $(RESPIN_SIGNOFF_OUT) -j $(RESPIN_JOBS) || status=1; \
+	  --out $(RESPIN_SIGNOFF_OUT) -j $(RESPIN_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory respin-spares BASE_DB=$(FLOW_DIR)/6_final.odb RESPIN_DB=$(RESPIN_FLOW_DIR)/6_final.odb \
 	  ECO_NETS=$(RESPIN_FLOW_DIR)/respin_nets.txt RESPIN_BUILD=$(RESPIN_FLOW_DIR)/checks || status=1; \
 	$(MAKE) --no-print-directory respin-xor BASE_GDS=$(FLOW_DIR)/6_final.gds RESPIN_GDS=$(RESPIN_FLOW_DIR)/6_final.gds \
 	  RESPIN_BUILD=$(RESPIN_FLOW_DIR)/checks || status=1; \
+	$(MAKE) --no-print-directory four-state FOUR_STATE_RTL=$(CURDIR)/$(RESPIN_SRC)/rtl CHECKS_BUILD=$(RESPIN_FLOW_DIR)/checks || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_DB=$(RESPIN_FLOW_DIR)/6_final.odb \
+	  SCAN_SHIFT_REPORT=$(FLOW_DIR)/reports/scan_chains.txt CHECKS_BUILD=$(RESPIN_FLOW_DIR)/checks || status=1; \
+	$(MAKE) --no-print-directory respin-check-layout || status=1; \
 	exit $$status
+
+# the layout check of the base on the respin's database
+respin-check-layout:
+	set -o pipefail; cd $(CURDIR) && FLOORPLAN_DB=$(RESPIN_FLOW_DIR)/6_final.odb FLOORPLAN_START_DB=$(FLOW_DIR)/2_5_pdn.odb FLOORPLAN_ROUTED=1 FLOW_THREADS=$(FLOW_THREADS) \
+	  openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) scripts/check_floorplan.tcl \
+	  2>&1 | tee $(RESPIN_FLOW_DIR)/logs/check_layout.log
+
+# the hand-off views of the respin, from its database and GDS as built
+respin-views:
+	@test -f $(RESPIN_FLOW_DIR)/6_final.odb || { echo "respin-views: no respin database; run make respin-layout"; exit 1; }
+	$(MAKE) --no-print-directory views FLOW_BUILD=$(RESPIN_FLOW) \
+	  -o $(RESPIN_FLOW_DIR)/6_final.odb -o $(RESPIN_FLOW_DIR)/6_final.gds

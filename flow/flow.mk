@@ -1,7 +1,6 @@
 FLOW_THREADS ?= 6
 # Results repeat only at a fixed thread count. Detailed routing runs at 8
-# threads; the ECO stages, which route every net again, fill and the final
-# stage run at 14, since nothing else runs beside them.
+# threads; the ECO stages, fill and the final stage run at 14.
 FLOW_ROUTE_THREADS ?= 8
 FLOW_ECO_THREADS ?= 14
 FLOW_BUILD ?= build/flow
@@ -118,7 +117,7 @@ $(FLOW_DIR)/5_2_detail_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_SCRIPT
 	$(call flow_stage,5_2_detail_route)
 
 # timing repair on extracted wires, and the changed nets routed again
-$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_detail_route.odb $(FLOW_SCRIPTS)/5_3_eco.tcl $(FLOW_TIMING) $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_EXTRACT) $(FLOW_SCRIPTS)/clock_sinks.tcl $(FLOW_MACRO_DRIVERS)
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_detail_route.odb $(FLOW_SCRIPTS)/5_3_eco.tcl $(FLOW_TIMING) $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_EXTRACT) $(FLOW_SCRIPTS)/clock_sinks.tcl $(FLOW_MACRO_DRIVERS) $(FLOW_ECO_ROUTE)
 	$(call flow_stage,5_3_eco)
 
 # a second round on the first round's wires

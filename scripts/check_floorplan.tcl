@@ -45,8 +45,10 @@ result [expr {[tcl::mathfunc::min {*}$insets] >= 24.0 && [tcl::mathfunc::max {*}
   [format "west %.2f, south %.2f, east %.2f, north %.2f um" {*}$insets]
 
 # starting utilization: the scan netlist before placement, which is the grid
-# database beside this one, and the spare groups as placed
+# database beside this one (or FLOORPLAN_START_DB for a respin, whose
+# folder holds only its final database), and the spare groups as placed
 set start_path [file join [file dirname $db_path] 2_5_pdn.odb]
+if {[info exists ::env(FLOORPLAN_START_DB)]} { set start_path $::env(FLOORPLAN_START_DB) }
 if {![file exists $start_path]} {
   error "no grid database beside $db_path"
 }

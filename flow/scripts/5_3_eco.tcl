@@ -2,15 +2,22 @@ set ::clock_tree_built 1
 set input 5_2_detail_route
 source flow/scripts/load.tcl
 source flow/scripts/timing_summary.tcl
+source flow/scripts/eco_route.tcl
 
 set out $build/reports
 
 source flow/scripts/routing_layers.tcl
 
-# extracted wires, with global-route estimates for the nets that repair changes
+# extracted wires, with global-route estimates for the nets that repair changes.
+# Extraction rewrites every wire into a form that the router cannot read back
+# (DRT-1010 at SRAM and port pins), so the routed wires are saved before it
+# and put back after it.
+eco_route_write_wires $build/eco_wires_start.txt
+eco_route_save_wires $build/eco_wires_start.ops
 source flow/scripts/extraction.tcl
 source flow/scripts/corner_parasitics.tcl
 write_spef $build/5_3_eco_start.spef
+puts "eco: [eco_route_restore_wires $build/eco_wires_start.ops] wires restored after extraction"
 estimate_parasitics -global_routing
 read_corner_spefs $build/5_3_eco_start.spef
 read_sdc flow/constraints/rxeq.sdc
@@ -20,12 +27,10 @@ puts [exec cat $out/eco_start_timing.txt]
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -digits 3 > $out/eco_start_setup.txt
 report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -digits 3 > $out/eco_start_hold.txt
 
-# cells before repair
+# cells and connections before repair
 set block [ord::get_db_block]
-array set start_cell {}
-foreach inst [$block getInsts] {
-  set start_cell([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+set start_snapshot [eco_route_cell_snapshot]
+set start_cells [dict get $start_snapshot inst]
 
 # repair on the routed design
 remove_fillers
@@ -114,35 +119,17 @@ set changed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {![info exists start_cell($name)] || $start_cell($name) ne $now} {
+  if {![dict exists $start_cells $name] || [dict get $start_cells $name] ne $now} {
     incr changed_cells
   }
 }
 
-# The router of this release routes every net again when the database holds
-# wiring, over the old wires, and it cannot read back the short diagonal jogs
-# it leaves at off-grid macro and port pins (DRT-1010). The wiring is
-# therefore cleared and every net is routed again from its guides, which the
-# incremental global route renews for the changed nets.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "eco: $changed_cells cells added, resized or moved, $rerouted nets to route again"
+# Only the nets whose pins were added, removed, moved or resized lose their
+# wires; every other net keeps the wires of detailed routing.
+set changed [eco_route_changed_nets $start_snapshot]
+eco_route_destroy_wires $changed
+puts "eco: $changed_cells cells added, resized or moved, [llength $changed] nets to route again"
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
-
-detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
-
-# antennas
-set round 0
-while {[check_antennas -report_file $out/eco_antennas.txt] > 0 && $round < 3} {
-  repair_antennas sg13g2_antennanp
-  detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
-  incr round
-}
+eco_route_finish eco $out $changed $build/eco_wires_start.txt
 
 write_db $build/5_3_eco.odb

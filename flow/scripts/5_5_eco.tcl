@@ -72,49 +72,80 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   estimate_parasitics -placement
   read_corner_spefs $build/5_5_eco_start.spef
 }
-# SRAM outputs over their capacitance limit get a buffer in front of the pin
-# for their loads (run final-5: the version store's B_DOUT[10] at 64.25 fF
-# against 64 fF), since the repair leaves macro pins alone.
+# SRAM outputs near their capacitance limit get a buffer in front of the pin
+# for their loads, since the repair leaves macro pins alone. Run final-5
+# buffered the one pin over the limit here (the version store's B_DOUT[10],
+# 64.25 fF against 64) and missed B_DOUT[17], which this session read at
+# 63.9 fF and sign-off at 64.13: the flow's extraction reads these nets up to
+# 0.25 fF low. Every SRAM output whose net reads above the limit less a
+# margin of 3% is therefore buffered.
 source flow/scripts/macro_drivers.tcl
-# The list of violators leaves out this pin, so the worst pin is read until
-# it is no SRAM output.
-set buffered 0
-for {set try 0} {$try < 10} {incr try} {
-  tee -quiet -variable caps {report_check_types -max_capacitance -digits 4}
-  set inst_name ""
-  foreach line [split $caps \n] {
-    regexp {^\s*(\S+)/([^/\s]+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name
-  }
-  if {$inst_name eq "" || [dict exists $resized "$inst_name/$pin_name"]} break
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} break
-  set iterm [$inst findITerm $pin_name]
-  if {$iterm eq "NULL" || ![$iterm isOutputSignal]} break
-  set net [$iterm getNet]
-  set name "eco3_macro_out_[incr buffered]"
-  set load_net [odb::dbNet_create $block "${name}_net"]
-  foreach load [$net getITerms] {
-    if {$load eq $iterm} continue
-    $load disconnect
-    $load connect $load_net
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
-  foreach pin [$buffer getITerms] {
-    if {[$pin isInputSignal]} { $pin connect $net }
-    if {[$pin isOutputSignal]} { $pin connect $load_net }
-  }
-  lassign [$iterm getAvgXY] found x y
-  $buffer setLocation $x [macro_front_y $inst]
-  $buffer setPlacementStatus PLACED
-  dict set resized $name "buffer for $inst_name/$pin_name"
-  dict set resized "$inst_name/$pin_name" "buffered by $name"
+set cap_margin 0.03
 
-  # The pin's net keeps its extracted wire until it is routed again, so it
-  # would read as over the limit once more: each pin is buffered once.
+# the smallest max_capacitance in a macro's slow Liberty view, in pF
+proc macro_cap_limit {master_name} {
+  set file $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${master_name}_slow_1p08V_125C.lib
+  set limit ""
+  set fh [open $file]
+  while {[gets $fh line] >= 0} {
+    if {[regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]
+        && ($limit eq "" || $value < $limit)} {
+      set limit $value
+    }
+  }
+  close $fh
+  if {$limit eq ""} { error "eco3: no max_capacitance in $file" }
+  return $limit
+}
+
+# the largest total capacitance of a net over the scenes, in pF
+proc net_total_cap {net_name} {
+  tee -quiet -variable text {report_net -digits 5 $net_name}
+  if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+    error "eco3: no total capacitance for $net_name in: $text"
+  }
+  if {$high eq ""} { set high $low }
+  return $high
+}
+
+set buffered 0
+set cap_file [open $out/eco3_macro_caps.txt w]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set limit [macro_cap_limit [[$inst getMaster] getName]]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] < 2} continue
+    set pin_name [[$iterm getMTerm] getName]
+    set cap [net_total_cap [$net getName]]
+    set over [expr {$cap > $limit * (1.0 - $cap_margin)}]
+    puts $cap_file [format "%s/%s %.5f %.5f %s" [$inst getName] $pin_name $cap $limit [expr {$over ? "buffered" : "kept"}]]
+    if {!$over} continue
+    set name "eco3_macro_out_[incr buffered]"
+    set load_net [odb::dbNet_create $block "${name}_net"]
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} continue
+      $load disconnect
+      $load connect $load_net
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    foreach pin [$buffer getITerms] {
+      if {[$pin isInputSignal]} { $pin connect $net }
+      if {[$pin isOutputSignal]} { $pin connect $load_net }
+    }
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x [macro_front_y $inst]
+    $buffer setPlacementStatus PLACED
+    dict set resized $name "buffer for [$inst getName]/$pin_name at [format %.5f $cap] pF"
+  }
+}
+close $cap_file
+if {$buffered > 0} {
   estimate_parasitics -placement
   read_corner_spefs $build/5_5_eco_start.spef
 }
-puts "eco3: $buffered SRAM outputs buffered"
+puts "eco3: $buffered SRAM outputs buffered ([llength [split [string trim [exec cat $out/eco3_macro_caps.txt]] \n]] read)"
 
 set file [open $out/eco3_resized.txt w]
 dict for {name change} $resized { puts $file "$name $change" }
@@ -129,40 +160,9 @@ puts [exec cat $out/eco3_sized_timing.txt]
 
 # only the changed nets lose their wires
 set changed [eco_route_changed_nets $start_snapshot]
-foreach name $changed {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco3: [dict size $resized] cells resized, [llength $changed] nets to route again"
+eco_route_destroy_wires $changed
+puts "eco3: [dict size $resized] changes, [llength $changed] nets to route again"
 global_route -end_incremental -congestion_report_file $out/eco3_congestion.rpt
-detailed_route -output_drc $out/eco3_drc.rpt -droute_end_iter 64 -verbose 1
-
-set round 0
-while {[check_antennas -report_file $out/eco3_antennas.txt] > 0 && $round < 3} {
-  set before_diodes [eco_route_cell_snapshot]
-  repair_antennas sg13g2_antennanp
-  set diode_nets [eco_route_changed_nets $before_diodes]
-  foreach name $diode_nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  lappend changed {*}$diode_nets
-  detailed_route -output_drc $out/eco3_drc.rpt -droute_end_iter 64 -verbose 1
-  incr round
-}
-
-set changed [lsort -unique $changed]
-set report [open $out/eco3_rerouted.txt w]
-puts $report "nets rerouted: [llength $changed]"
-foreach name $changed { puts $report "  $name" }
-close $report
-if {[catch {eco_route_check_held [eco_route_read_wires $build/eco3_wires_start.txt] $out/eco3_held.txt $changed} message]} {
-  puts "eco3: $message"
-}
-puts [exec head -3 $out/eco3_held.txt]
+eco_route_finish eco3 $out $changed $build/eco3_wires_start.txt
 
 write_db $build/5_5_eco.odb

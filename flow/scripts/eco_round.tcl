@@ -51,43 +51,9 @@ check_placement -verbose
 
 # only the changed nets lose their wires
 set changed [eco_route_changed_nets $start_snapshot]
-foreach name $changed {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+eco_route_destroy_wires $changed
 puts "$tag: [llength $changed] nets to route again"
 global_route -end_incremental -congestion_report_file $out/${tag}_congestion.rpt
-
-detailed_route -output_drc $out/${tag}_drc.rpt -droute_end_iter 64 -verbose 1
-
-# antennas
-set round 0
-while {[check_antennas -report_file $out/${tag}_antennas.txt] > 0 && $round < 3} {
-  set before_diodes [eco_route_cell_snapshot]
-  repair_antennas sg13g2_antennanp
-  set diode_nets [eco_route_changed_nets $before_diodes]
-  foreach name $diode_nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  lappend changed {*}$diode_nets
-  detailed_route -output_drc $out/${tag}_drc.rpt -droute_end_iter 64 -verbose 1
-  incr round
-}
-
-# nets rerouted, and wires of other nets that the router moved
-set changed [lsort -unique $changed]
-set report [open $out/${tag}_rerouted.txt w]
-puts $report "nets rerouted: [llength $changed]"
-foreach name $changed { puts $report "  $name" }
-close $report
-if {[catch {eco_route_check_held [eco_route_read_wires $build/${tag}_wires_start.txt] $out/${tag}_held.txt $changed} message]} {
-  puts "$tag: $message"
-}
-puts [exec head -3 $out/${tag}_held.txt]
+eco_route_finish $tag $out $changed $build/${tag}_wires_start.txt
 
 write_db $build/$output.odb

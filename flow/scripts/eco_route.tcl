@@ -310,3 +310,53 @@ proc eco_route_nets {nets work_dir report {threads ""} {release_rounds 1}} {
     $violations router violations, [expr {[clock seconds] - $start}] s"
   return $violations
 }
+
+# The end of an ECO round, once the changed nets have lost their wires:
+# detailed routing of those nets, up to three rounds of antenna repair (each
+# routing only the nets that a diode joined), the list of nets rerouted and
+# the held-wire comparison against the wires saved at the round's start.
+proc eco_route_finish {tag out changed start_wires} {
+  set block [ord::get_db_block]
+  detailed_route -output_drc $out/${tag}_drc.rpt -droute_end_iter 64 -verbose 1
+
+  set round 0
+  while {[check_antennas -report_file $out/${tag}_antennas.txt] > 0 && $round < 3} {
+    set before_diodes [eco_route_cell_snapshot]
+    repair_antennas sg13g2_antennanp
+    set diode_nets [eco_route_changed_nets $before_diodes]
+    foreach name $diode_nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    lappend changed {*}$diode_nets
+    detailed_route -output_drc $out/${tag}_drc.rpt -droute_end_iter 64 -verbose 1
+    incr round
+  }
+
+  # nets rerouted, and wires of other nets that the router moved
+  set changed [lsort -unique $changed]
+  set report [open $out/${tag}_rerouted.txt w]
+  puts $report "nets rerouted: [llength $changed]"
+  foreach name $changed { puts $report "  $name" }
+  close $report
+  if {[catch {eco_route_check_held [eco_route_read_wires $start_wires] $out/${tag}_held.txt $changed} message]} {
+    puts "$tag: $message"
+  }
+  puts [exec head -3 $out/${tag}_held.txt]
+}
+
+# Destroy the wires of the named nets; returns how many had wires.
+proc eco_route_destroy_wires {names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
