@@ -100,7 +100,7 @@ proc macro_cap_limit {master_name} {
 
 # the largest total capacitance of a net over the scenes, in pF
 proc net_total_cap {net_name} {
-  tee -quiet -variable text {report_net -digits 5 $net_name}
+  tee -quiet -variable text [list report_net -digits 5 $net_name]
   if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
     error "eco3: no total capacitance for $net_name in: $text"
   }
