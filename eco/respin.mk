@@ -52,19 +52,34 @@ RESPIN_THREADS ?= 4
 # held nets that the router may reroute where a changed pin lies under them;
 # 0 keeps every other wire as built
 RESPIN_RELEASE_ROUNDS ?= 0
-# spare groups to pass over, after a route that left a violation at their pins
+# spare groups to pass over from the first attempt on
 RESPIN_AVOID_GROUPS ?=
+# attempts of the stage; after a route that leaves violations, the next one
+# passes over the used spare groups that the router's markers lie near or name
+RESPIN_ATTEMPTS ?= 3
 RESPIN_SIGNOFF_OUT ?= build/signoff/rxeq-respin
 
 .PHONY: respin-layout respin-signoff respin-check-layout respin-views
 
 respin-layout:
 	@test -f $(FLOW_DIR)/6_final.odb || { echo "respin-layout: no base database $(FLOW_DIR)/6_final.odb"; exit 1; }
-	@mkdir -p $(RESPIN_FLOW_DIR)/logs
-	rm -f $(RESPIN_FLOW_DIR)/6_final.odb $(RESPIN_FLOW_DIR)/6_final.def $(RESPIN_FLOW_DIR)/6_final.gds $(RESPIN_FLOW_DIR)/stage.failed
-	set -o pipefail; FLOW_BUILD=$(FLOW_DIR) RESPIN_FLOW=$(RESPIN_FLOW_DIR) FLOW_THREADS=$(RESPIN_THREADS) QT_QPA_PLATFORM=offscreen \
-	  RESPIN_RELEASE_ROUNDS=$(RESPIN_RELEASE_ROUNDS) RESPIN_AVOID_GROUPS="$(RESPIN_AVOID_GROUPS)" openroad -exit -no_init -no_splash -threads $(RESPIN_THREADS) eco/respin_eco.tcl \
-	  2>&1 | tee $(RESPIN_FLOW_DIR)/logs/respin_eco.log || touch $(RESPIN_FLOW_DIR)/stage.failed
+	@mkdir -p $(RESPIN_FLOW_DIR)/logs $(RESPIN_FLOW_DIR)/reports
+	rm -f $(RESPIN_FLOW_DIR)/logs/respin_eco*.log $(RESPIN_FLOW_DIR)/reports/respin_attempts.txt
+	set -o pipefail; avoid="$(strip $(RESPIN_AVOID_GROUPS))"; attempt=1; \
+	while :; do \
+	  rm -rf $(RESPIN_FLOW_DIR)/6_final.odb $(RESPIN_FLOW_DIR)/6_final.def $(RESPIN_FLOW_DIR)/6_final.gds $(RESPIN_FLOW_DIR)/stage.failed \
+	    $(RESPIN_FLOW_DIR)/eco_route $(RESPIN_FLOW_DIR)/eco_route_antenna $(RESPIN_FLOW_DIR)/reports/respin_avoid_next.txt; \
+	  echo "attempt $$attempt: spare groups passed over by request: $${avoid:-none}" | tee -a $(RESPIN_FLOW_DIR)/reports/respin_attempts.txt; \
+	  FLOW_BUILD=$(FLOW_DIR) RESPIN_FLOW=$(RESPIN_FLOW_DIR) FLOW_THREADS=$(RESPIN_THREADS) QT_QPA_PLATFORM=offscreen \
+	    RESPIN_RELEASE_ROUNDS=$(RESPIN_RELEASE_ROUNDS) RESPIN_AVOID_GROUPS="$$avoid" openroad -exit -no_init -no_splash -threads $(RESPIN_THREADS) eco/respin_eco.tcl \
+	    2>&1 | tee $(RESPIN_FLOW_DIR)/logs/respin_eco_$$attempt.log || touch $(RESPIN_FLOW_DIR)/stage.failed; \
+	  cp $(RESPIN_FLOW_DIR)/logs/respin_eco_$$attempt.log $(RESPIN_FLOW_DIR)/logs/respin_eco.log; \
+	  if test ! -f $(RESPIN_FLOW_DIR)/stage.failed; then echo "attempt $$attempt: routed clean" >> $(RESPIN_FLOW_DIR)/reports/respin_attempts.txt; break; fi; \
+	  next=$$(cat $(RESPIN_FLOW_DIR)/reports/respin_avoid_next.txt 2>/dev/null); \
+	  echo "attempt $$attempt: failed; groups named by its markers: $${next:-none}" >> $(RESPIN_FLOW_DIR)/reports/respin_attempts.txt; \
+	  test -n "$$next" && test $$attempt -lt $(RESPIN_ATTEMPTS) || break; \
+	  avoid="$$avoid $$next"; attempt=$$((attempt + 1)); \
+	done
 	@test -f $(RESPIN_FLOW_DIR)/6_final.def || { echo "respin-layout: the stage wrote no DEF"; exit 1; }
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(FLOW_PLATFORM)/sg13g2.lyt --output $(RESPIN_FLOW_DIR)/klayout.lyt \

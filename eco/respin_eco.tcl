@@ -153,7 +153,7 @@ foreach kind {nand nor inverter ao21 mux xor flop} {
 say "free spares: [join [lmap {kind cells} $spares {string cat $kind " " [llength $cells]}] {, }]"
 
 # outlines of the groups and the wires over them
-set group_boxes [dict create]
+set ::group_boxes [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^(spare_\d+)_} [$inst getName] - group]} continue
   set box [$inst getBBox]
@@ -705,6 +705,105 @@ set stream [open $respin/reports/respin_eco.txt w]
 puts $stream [join $report_lines \n]
 close $stream
 
+# After a route that leaves violations, the spare groups to pass over on the
+# next attempt: each used group that lies within 20 um of a marker, and each
+# used group with a cell on a net that a marker names. A report that names a
+# violation without a place stops the stage.
+proc respin_marker_groups {reports} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {20 * $dbu}]
+  set markers {}
+  foreach report $reports {
+    if {![file exists $report]} continue
+    set fh [open $report]
+    set nets {}
+    set open 0
+    while {[gets $fh line] >= 0} {
+      set line [string trim $line]
+      if {[string match "violation type:*" $line]} {
+        if {$open} {
+          close $fh
+          error "respin: a violation in $report has no bbox line"
+        }
+        set open 1
+        set nets {}
+      } elseif {[regexp {^srcs: (.*)$} $line - sources]} {
+        foreach source [regexp -all -inline {\S+} $sources] {
+          if {[regexp {^net:(.*)$} $source - name]} {
+            lappend nets $name
+          }
+        }
+      } elseif {[regexp {^bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line - x1 y1 x2 y2]} {
+        lappend markers [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+          [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}] $nets]
+        set open 0
+      }
+    }
+    close $fh
+    if {$open} {
+      error "respin: the last violation in $report has no bbox line"
+    }
+  }
+  set groups {}
+  dict for {change cells} $::used {
+    foreach inst $cells {
+      regexp {^(spare_\d+)_} [$inst getName] - group
+      lassign [dict get $::group_boxes $group] gx1 gy1 gx2 gy2
+      set inst_nets {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend inst_nets [[$iterm getNet] getName]
+        }
+      }
+      foreach marker $markers {
+        lassign $marker x1 y1 x2 y2 nets
+        set dx [expr {max(0, max($gx1 - $x2, $x1 - $gx2))}]
+        set dy [expr {max(0, max($gy1 - $y2, $y1 - $gy2))}]
+        set shared 0
+        foreach name $nets {
+          if {$name in $inst_nets && ![regexp {^spare_\d+_(low|high)$} $name]} {
+            set shared 1
+          }
+        }
+        if {$dx + $dy <= $reach || $shared} {
+          lappend groups $group
+        }
+      }
+    }
+  }
+  return [list [llength $markers] [lsort -unique $groups]]
+}
+
+# used groups with a cell on one of the given nets
+proc respin_net_groups {names} {
+  set groups {}
+  dict for {change cells} $::used {
+    foreach inst $cells {
+      regexp {^(spare_\d+)_} [$inst getName] - group
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] in $names} {
+          lappend groups $group
+        }
+      }
+    }
+  }
+  return [lsort -unique $groups]
+}
+
 if {$violations || [llength $antennas]} {
+  lassign [respin_marker_groups [list $respin/eco_route/eco_route_drc.rpt $respin/eco_route_antenna/eco_route_drc.rpt]] \
+    marker_count avoid_next
+  if {$marker_count != $violations} {
+    error "respin: the router counted $violations violations, its reports place $marker_count"
+  }
+  set avoid_next [lsort -unique [concat $avoid_next [respin_net_groups $antennas]]]
+  set stream [open $respin/reports/respin_avoid_next.txt w]
+  puts $stream [join $avoid_next " "]
+  close $stream
+  say "router markers read: $marker_count; spare groups near them or on their nets, to pass over next: [join $avoid_next { }]"
+  set stream [open $respin/reports/respin_eco.txt w]
+  puts $stream [join $report_lines \n]
+  close $stream
   error "respin layout has $violations router violations and [llength $antennas] antenna nets"
 }
