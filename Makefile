@@ -2,7 +2,7 @@ SHELL := /bin/bash
 JOBS ?= 8
 SIGNOFF_CONFIG := signoff/rxeq.toml
 
-.PHONY: all bench mutants coverage ci ci-signoff ci-early model vectors model-test picture signoff signoff-base clean
+.PHONY: all bench mutants coverage ci ci-signoff ci-early model vectors model-test picture signoff signoff-base release clean
 
 # the hand-off views of the base layout and of the respin
 all: views respin-views
@@ -50,8 +50,12 @@ ci-early: ci-place
 # beside the base flow, and the respin's layout and sign-off run beside the
 # base's sign-off; their output is in build/respin/signoff.log.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
-# the main figures.
+# the main figures. The release bars are judged by make release, once the
+# record of the same layouts is committed: the sign-off refuses --release
+# together with --record, since a release compares its figures with the
+# record.
 signoff:
+	@case " $(SIGNOFF_ARGS) " in *" --release "*) echo "signoff: --release is judged by make release, after the record"; exit 1;; esac
 	@mkdir -p $(RESPIN_DIR)
 	status=0; \
 	( $(MAKE) --no-print-directory respin-synth > $(RESPIN_DIR)/synth.log 2>&1 ) & synth=$$!; \
@@ -67,6 +71,16 @@ signoff:
 	$(MAKE) check-layout || status=1; \
 	wait $$respin || { status=1; echo "signoff: the respin failed"; }; \
 	cat $(RESPIN_DIR)/signoff.log; \
+	exit $$status
+
+# the release bars (nothing open, figures within the committed record) on
+# the base and the respin as built by make signoff; each writes to its own
+# folder, so that the sign-off reports of make signoff stay
+release:
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -j $(JOBS) --release --out build/signoff/release-base || status=1; \
+	signoff run $(RESPIN_CONFIG) -D flow=$(FLOW_BUILD) -D respin=$(RESPIN_FLOW) -D synthesis=$(RESPIN_DIR)/flow \
+	  -j $(RESPIN_JOBS) --release --out build/signoff/release-respin || status=1; \
 	exit $$status
 
 # the base's sign-off and own checks alone, on a layout already built

@@ -56,7 +56,10 @@ RESPIN_RELEASE_ROUNDS ?= 0
 RESPIN_AVOID_GROUPS ?=
 # attempts of the stage; after a route that leaves violations, the next one
 # passes over the used spare groups that the router's markers lie near or name
-RESPIN_ATTEMPTS ?= 3
+RESPIN_ATTEMPTS ?= 4
+# detailed-routing iterations of an attempt: a route that converges here does
+# so within a few, and one that stalls is stopped and tried with other spares
+RESPIN_ROUTE_ITERS ?= 12
 RESPIN_SIGNOFF_OUT ?= build/signoff/rxeq-respin
 
 .PHONY: respin-layout respin-signoff respin-check-layout respin-views
@@ -71,7 +74,7 @@ respin-layout:
 	    $(RESPIN_FLOW_DIR)/eco_route $(RESPIN_FLOW_DIR)/eco_route_antenna $(RESPIN_FLOW_DIR)/reports/respin_avoid_next.txt; \
 	  echo "attempt $$attempt: spare groups passed over by request: $${avoid:-none}" | tee -a $(RESPIN_FLOW_DIR)/reports/respin_attempts.txt; \
 	  FLOW_BUILD=$(FLOW_DIR) RESPIN_FLOW=$(RESPIN_FLOW_DIR) FLOW_THREADS=$(RESPIN_THREADS) QT_QPA_PLATFORM=offscreen \
-	    RESPIN_RELEASE_ROUNDS=$(RESPIN_RELEASE_ROUNDS) RESPIN_AVOID_GROUPS="$$avoid" openroad -exit -no_init -no_splash -threads $(RESPIN_THREADS) eco/respin_eco.tcl \
+	    RESPIN_RELEASE_ROUNDS=$(RESPIN_RELEASE_ROUNDS) RESPIN_AVOID_GROUPS="$$avoid" ECO_ROUTE_END_ITER=$(RESPIN_ROUTE_ITERS) openroad -exit -no_init -no_splash -threads $(RESPIN_THREADS) eco/respin_eco.tcl \
 	    2>&1 | tee $(RESPIN_FLOW_DIR)/logs/respin_eco_$$attempt.log || touch $(RESPIN_FLOW_DIR)/stage.failed; \
 	  cp $(RESPIN_FLOW_DIR)/logs/respin_eco_$$attempt.log $(RESPIN_FLOW_DIR)/logs/respin_eco.log; \
 	  if test ! -f $(RESPIN_FLOW_DIR)/stage.failed; then echo "attempt $$attempt: routed clean" >> $(RESPIN_FLOW_DIR)/reports/respin_attempts.txt; break; fi; \

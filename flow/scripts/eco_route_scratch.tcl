@@ -91,9 +91,15 @@ global_route -congestion_report_file $dir/eco_route_congestion.rpt -verbose
 # release is allowed, a short first pass finds the held nets in violations,
 # clock nets excepted, and the calling session routes them again as well.
 set release_allowed $::env(ECO_ROUTE_RELEASE)
+# the last iteration of detailed routing; a caller that tries again with
+# other cells can stop a route that does not converge early
+set end_iter 64
+if {[info exists ::env(ECO_ROUTE_END_ITER)] && $::env(ECO_ROUTE_END_ITER) ne ""} {
+  set end_iter $::env(ECO_ROUTE_END_ITER)
+}
 set report $dir/eco_route_drc.rpt
 file delete -force $report
-detailed_route -output_drc $report -droute_end_iter [expr {$release_allowed ? 5 : 64}] -verbose 1
+detailed_route -output_drc $report -droute_end_iter [expr {$release_allowed ? 5 : $end_iter}] -verbose 1
 set markers [drc_markers $report]
 set release [dict create]
 foreach nets $markers {
@@ -113,7 +119,7 @@ if {$release_allowed && [dict size $release]} {
 }
 if {$release_allowed && [llength $markers]} {
   file delete -force $report
-  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $report -droute_end_iter $end_iter -verbose 1
   set markers [drc_markers $report]
 }
 
