@@ -49,20 +49,23 @@ respin-synth: respin-src
 RESPIN_FLOW ?= $(RESPIN_DIR)/flow
 RESPIN_FLOW_DIR = $(abspath $(RESPIN_FLOW))
 RESPIN_THREADS ?= 4
-# held nets that the router may reroute where a changed pin lies under them;
-# 0 keeps every other wire as built
-RESPIN_RELEASE_ROUNDS ?= 0
+# Rounds in which a short route names the held signal nets in its
+# violations and the next round routes them again too (clock nets are never
+# released); 0 keeps every other wire as built. On the closed base two pins
+# of changed nets lie between held wires that no choice of spares avoids, so
+# the default releases, and the stage lists each released net.
+RESPIN_RELEASE_ROUNDS ?= 3
 # spare groups to pass over from the first attempt on
 RESPIN_AVOID_GROUPS ?=
 # attempts of the stage; after a route that leaves violations, the next one
 # passes over the used spare groups that the router's markers lie near or name
-RESPIN_ATTEMPTS ?= 4
-# detailed-routing iterations of an attempt: a route that converges here does
-# so within a few, and one that stalls is stopped and tried with other spares
-RESPIN_ROUTE_ITERS ?= 12
+RESPIN_ATTEMPTS ?= 3
+# detailed-routing iterations of an attempt's last route: one that stalls is
+# stopped and tried with other spares
+RESPIN_ROUTE_ITERS ?= 30
 RESPIN_SIGNOFF_OUT ?= build/signoff/rxeq-respin
 
-.PHONY: respin-layout respin-signoff respin-check-layout respin-views
+.PHONY: respin-layout respin-signoff respin-judge respin-check-layout respin-views
 
 respin-layout:
 	@test -f $(FLOW_DIR)/6_final.odb || { echo "respin-layout: no base database $(FLOW_DIR)/6_final.odb"; exit 1; }
@@ -77,6 +80,9 @@ respin-layout:
 	    RESPIN_RELEASE_ROUNDS=$(RESPIN_RELEASE_ROUNDS) RESPIN_AVOID_GROUPS="$$avoid" ECO_ROUTE_END_ITER=$(RESPIN_ROUTE_ITERS) openroad -exit -no_init -no_splash -threads $(RESPIN_THREADS) eco/respin_eco.tcl \
 	    2>&1 | tee $(RESPIN_FLOW_DIR)/logs/respin_eco_$$attempt.log || touch $(RESPIN_FLOW_DIR)/stage.failed; \
 	  cp $(RESPIN_FLOW_DIR)/logs/respin_eco_$$attempt.log $(RESPIN_FLOW_DIR)/logs/respin_eco.log; \
+	  for f in eco_route eco_route_antenna; do \
+	    test ! -f $(RESPIN_FLOW_DIR)/$$f/eco_route_drc.rpt || cp $(RESPIN_FLOW_DIR)/$$f/eco_route_drc.rpt $(RESPIN_FLOW_DIR)/reports/respin_$${f}_drc_$$attempt.rpt; \
+	  done; \
 	  if test ! -f $(RESPIN_FLOW_DIR)/stage.failed; then echo "attempt $$attempt: routed clean" >> $(RESPIN_FLOW_DIR)/reports/respin_attempts.txt; break; fi; \
 	  next=$$(cat $(RESPIN_FLOW_DIR)/reports/respin_avoid_next.txt 2>/dev/null); \
 	  echo "attempt $$attempt: failed; groups named by its markers: $${next:-none}" >> $(RESPIN_FLOW_DIR)/reports/respin_attempts.txt; \
@@ -103,6 +109,10 @@ respin-layout:
 # RTL; the update-latency check is the base's, since the patches leave the
 # estimator as it is, and it is not run again here.
 respin-signoff: respin-synth respin-layout
+	$(MAKE) --no-print-directory respin-judge
+
+# the same sign-off and checks on a respin layout already built
+respin-judge:
 	status=0; \
 	signoff run $(RESPIN_CONFIG) -D flow=$(FLOW_BUILD) -D respin=$(RESPIN_FLOW) -D synthesis=$(RESPIN_DIR)/flow \
 	  --out $(RESPIN_SIGNOFF_OUT) -j $(RESPIN_JOBS) $(SIGNOFF_ARGS) || status=1; \
