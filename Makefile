@@ -47,8 +47,12 @@ ci-early: ci-place
 # The whole sign-off of the base layout built from this checkout and of the
 # metal-only respin built on it, with the project's own checks on both; every
 # step runs, and any failure fails the target. The patched RTL is synthesised
-# beside the base flow, and the respin's layout and sign-off run beside the
-# base's sign-off; their output is in build/respin/signoff.log.
+# beside the base flow and the respin's layout is built beside the base's
+# sign-off; the respin's sign-off and own checks follow the base's, since the
+# two sign-offs beside each other and a route ran out of memory (48 GB).
+# The respin is judged even when its layout stage fails, since that stage
+# still writes its best database. Output of the respin is in
+# build/respin/layout.log and build/respin/signoff.log.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the main figures. The release bars are judged by make release, once the
 # record of the same layouts is committed: the sign-off refuses --release
@@ -62,14 +66,15 @@ signoff:
 	$(MAKE) --no-print-directory final || status=1; \
 	wait $$synth || status=1; \
 	test $$status = 0 || { echo "signoff: the base flow or the respin's synthesis failed"; exit 1; }; \
-	( $(MAKE) --no-print-directory respin-signoff RESPIN_JOBS=6 RESPIN_THREADS=6 SIGNOFF_ARGS="$(SIGNOFF_ARGS)" \
-	    > $(RESPIN_DIR)/signoff.log 2>&1 ) & respin=$$!; \
+	( $(MAKE) --no-print-directory respin-layout RESPIN_THREADS=6 > $(RESPIN_DIR)/layout.log 2>&1 ) & layout=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) lms-latency || status=1; \
 	$(MAKE) scan-shift SCAN_SHIFT_DB=$(FLOW_DIR)/6_final.odb || status=1; \
 	$(MAKE) check-layout || status=1; \
-	wait $$respin || { status=1; echo "signoff: the respin failed"; }; \
+	wait $$layout || { status=1; echo "signoff: the respin's layout stage failed, see $(RESPIN_DIR)/layout.log"; }; \
+	$(MAKE) --no-print-directory respin-judge RESPIN_JOBS=6 RESPIN_THREADS=6 SIGNOFF_ARGS="$(SIGNOFF_ARGS)" \
+	    > $(RESPIN_DIR)/signoff.log 2>&1 || { status=1; echo "signoff: the respin's sign-off or own checks failed"; }; \
 	cat $(RESPIN_DIR)/signoff.log; \
 	exit $$status
 

@@ -85,7 +85,10 @@ a cycle at three to five units, and the replica loop at five units.
        bounded and listed; on run final-4 the same, with reg_clk port skew
        0.055 ns and constrained and crossings passing; on the 1.6:1 layout
        of runs final-5a and final-5 constrained, crossings and clocks pass
-       (worst port skew 0.176 ns in final-5a)
+       (worst port skew 0.176 ns in final-5a); on the closed layout of run
+       final-6 (SIGNOFF PASS) constrained, crossings and clocks pass, with
+       ``reg_clk`` port skew 0.031 ns at the slow corner in ``func`` (limit
+       0.6) and every path between the clocks timed or bounded
    * - DR-8
      - A profile change during a message either delays the new message past
        the limit or produces a twelve-word message with one ``tap_last``.
@@ -103,7 +106,9 @@ a cycle at three to five units, and the replica loop at five units.
        no site over 90.9 um (run place-4); on the routed layout 3.71% and
        90.8 um (run final-1), and 3.71% and 91.8 um on the rebuilt layout
        of run final-4; 3.69% and 92.8 um on the 1.6:1 layout (run final-5a,
-       the same spare groups in run final-5)
+       the same spare groups in run final-5); on the closed layout of run
+       final-6, 240 groups, 3.69% of the cell area and no site over 92.8 um
+       (``make check-layout`` on its final database)
    * - DR-10
      - The lane adder tree, accumulator and a carry-propagate add do not fit
        one cycle at the slow corner.
@@ -114,7 +119,9 @@ a cycle at three to five units, and the replica loop at five units.
        registers (runs place-3 and place-4); none among the 14 failing
        endpoints of the routed layout either (run final-1), nor among the
        three of run final-4; run final-5 has no failing endpoint (setup
-       +0.097 ns at the slow corner)
+       +0.097 ns at the slow corner), nor has the closed layout of run
+       final-6 (setup +0.072 ns at the slow corner, on a history operand
+       path)
    * - DR-11
      - A 60 um history channel is half full before any arithmetic and has one
        exit for 372 pins.
@@ -129,7 +136,10 @@ a cycle at three to five units, and the replica loop at five units.
        edges, routed with no router fault and no DRC marker; 49.4% and 50.8%
        on the 1.6:1 layout of run final-5a, with no overflow at global route,
        no router violation and no DRC marker, and the SRAM pins' drivers in
-       the channel the pins face
+       the channel the pins face; on the closed layout of run final-6 a
+       channel of 100.46 um with cells on 49.4% (west) and 50.8% (east) of
+       its area, no overflow at global route, no router violation and DRC
+       0
    * - DR-12
      - A last-sent register that updates two cycles after the header makes
        the late change depend on header lead; with seven versions unconfirmed

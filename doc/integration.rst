@@ -8,12 +8,9 @@ straps, and the chip reaches the block from outside its edges and from
 TopMetal2 above it. The two instances are the same layout and use the same
 views, and they differ only in orientation.
 
-The figures in this document come from two runs. The outline, the pins and
-the scan chains are those of run place-5, which carries the 1.6:1 floorplan
-of the frozen RTL. The clock, IR drop, power and timing figures were measured
-on run final-4, the last layout that went through the whole sign-off, which
-was built on the previous outline. The closing run renews both sets, and the
-views that the chip takes must come from it.
+The figures in this document come from run final-6, the closing layout,
+which carries the 1.6:1 floorplan of the frozen RTL and passed the whole
+sign-off. The views that the chip takes are those of run final-6.
 
 Outline and orientation
 -----------------------
@@ -22,20 +19,16 @@ Outline and orientation
    :header-rows: 1
 
    * - Item
-     - Run place-5
-     - Run final-4 (current views)
+     - Run final-6 (current views)
    * - Die, the block's outline
      - 2,509.92 x 1,568.70 um (1.6000:1), 3,937,312 um2
-     - 2,492.64 x 1,580.04 um (1.578:1), 3,938,471 um2
    * - Core, lower left to upper right
      - (24.96, 26.46) to (2,484.96, 1,542.24) um
-     - (24.96, 26.46) to (2,467.68, 1,553.58) um
    * - Core size
-     - 2,460.00 x 1,515.78 um, 401 rows of 5,125 sites
-     - 2,442.72 x 1,527.12 um
+     - 2,460.00 x 1,515.78 um, 401 rows of 5,125 sites, cut back at the
+       macros
    * - Origin
      - lower left corner of the die at (0, 0)
-     - as place-5
 
 Every cell and macro of the block lies in the core, which is inset 24.96 um
 from the west and east edges and 26.46 um from the south and north edges.
@@ -88,7 +81,7 @@ Macros
 ~~~~~~
 
 The SRAMs sit along the north and south edges of the core (the
-Coleraine-RXEQ specification, Macros). Their positions in run place-5 are
+Coleraine-RXEQ specification, Macros). Their positions in run final-6 are
 given below for reference, in R0 coordinates.
 
 .. list-table::
@@ -130,7 +123,7 @@ Each interface is one group of pins in port order, and every bus runs from
 its most significant bit. Along the west and east edges the order runs from
 south to north, and along the south and north edges from west to east (R0).
 Every signal pin is a rectangle on the outline, 0.20 um wide and 0.72 um
-deep into the block.
+deep into the block. The pins below are those of run final-6.
 
 .. list-table::
    :header-rows: 1
@@ -189,11 +182,6 @@ which the pins were placed.
        ``reg_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[8:0]``,
        ``scan_out[8:0]``
 
-The pins of the current views (run final-4) sit elsewhere, because that
-outline was narrower and taller. Against run final-4 the south pins are
-unchanged, the east pins move 17.28 um east, the north pins move 17.28 um
-east and 11.34 um south, and the west pins move 10.92 um south.
-
 Keep-outs
 ---------
 
@@ -221,7 +209,7 @@ instances.
    :header-rows: 1
 
    * - Item
-     - Value (run place-5, R0)
+     - Value (run final-6, R0)
    * - Strap layer and direction
      - TopMetal1, north to south
    * - Strap width
@@ -241,7 +229,7 @@ instances.
      - Metal1 rails on every row, joined to the straps by stacked vias, and
        Metal5 straps over the SRAMs
 
-The IR-drop analysis of run final-4 held every TopMetal1 pin shape at the
+The IR-drop analysis of run final-6 held every TopMetal1 pin shape at the
 ideal supply over its whole length, with the power of the workload at the
 typical corner (140.9 mW at 1.20 V). The figures are therefore the block's
 own share, from the straps down to the cells.
@@ -254,31 +242,31 @@ own share, from the straps down to the cells.
      - Share of the supply
      - The specification's limit
    * - VDD
-     - 7.15 mV
-     - 0.60%
+     - 5.62 mV
+     - 0.47%
      - 3%
    * - VSS
-     - 3.46 mV
-     - 0.29%
+     - 2.81 mV
+     - 0.23%
      - 3%
 
 The limit applies to the block and gives no separate share to the chip's
-grid. If the chip keeps its own drop up to the straps under 2.4% of the
+grid. If the chip keeps its own drop up to the straps under 2.5% of the
 supply on VDD and 2.7% on VSS, the cells stay within 3% in total.
 
 .. list-table::
    :header-rows: 1
 
-   * - Power of one instance (run final-4, workload, typical corner)
+   * - Power of one instance (run final-6, workload, typical corner)
      - mW
    * - Total
      - 140.9
    * - Clock network
-     - 54.5
+     - 54.1
    * - Internal
-     - 99.5
+     - 99.7
    * - Switching
-     - 41.4
+     - 41.1
    * - Leakage
      - 0.03
 
@@ -316,54 +304,54 @@ in their periods and case analysis.
    * - slow
      - ``clk``
      - 11,315 flops, 11 SRAM pins
-     - 1.587
-     - 2.283
-     - 2.639
-     - 1.052
-     - 0.966
+     - 1.086
+     - 2.088
+     - 2.418
+     - 1.332
+     - 1.188
    * - slow
      - ``reg_clk``
      - 60 flops
-     - 0.812
-     - 0.868
-     - 0.915
-     - 0.103
-     - 0.470
+     - 0.813
+     - 0.844
+     - 0.871
+     - 0.058
+     - 0.481
    * - typical
      - ``clk``
      - 11,315 flops, 11 SRAM pins
-     - 1.016
-     - 1.448
-     - 1.739
-     - 0.723
-     - 0.608
+     - 0.708
+     - 1.332
+     - 1.609
+     - 0.901
+     - 0.746
    * - typical
      - ``reg_clk``
      - 60 flops
-     - 0.511
-     - 0.551
-     - 0.583
-     - 0.072
-     - 0.298
+     - 0.513
+     - 0.536
+     - 0.558
+     - 0.044
+     - 0.304
    * - fast
      - ``clk``
      - 11,315 flops, 11 SRAM pins
-     - 0.695
-     - 0.986
-     - 1.237
-     - 0.542
-     - 0.449
+     - 0.489
+     - 0.911
+     - 1.148
+     - 0.659
+     - 0.510
    * - fast
      - ``reg_clk``
      - 60 flops
-     - 0.344
-     - 0.368
-     - 0.387
-     - 0.042
-     - 0.206
+     - 0.347
+     - 0.360
+     - 0.373
+     - 0.026
+     - 0.210
 
-These are the figures of run final-4 in both modes. The worst clock slew at a
-register clock pin was 60.3 ps at the typical corner.
+These are the figures of run final-6 in both modes. The worst clock slew at a
+register clock pin was 54.1 ps at the typical corner.
 
 The timing models carry the insertion delay as clock-tree paths of the clock
 pins, which a chip clock-tree builder reads to balance the block against the
@@ -378,16 +366,16 @@ down.
      - ``clk`` min, max (ns)
      - ``reg_clk`` min, max (ns)
    * - slow
-     - 1.294, 2.334
-     - 0.646, 0.751
+     - 0.838, 2.167
+     - 0.655, 0.714
    * - typical
-     - 0.862, 1.575
-     - 0.414, 0.487
+     - 0.570, 1.468
+     - 0.421, 0.466
    * - fast
-     - 0.612, 1.152
-     - 0.290, 0.333
+     - 0.414, 1.072
+     - 0.296, 0.322
 
-Rising edges are given. The values are those of the run final-4 views.
+Rising edges are given. The values are those of the run final-6 views.
 
 Port timing
 -----------
@@ -397,8 +385,8 @@ Each budget is the share of the clock period given to the logic outside the
 block, as an input delay on inputs and an output delay on outputs, and the
 minimum delay is 0 ns. The delays count from the mean clock arrival at the
 block's registers, which the written constraints express through a reference
-register clock pin (``u_ffe_coef.addend_i_reg[31]`` for ``clk`` and
-``u_regs.reg_rdata_reg[30]`` for ``reg_clk`` in run final-4). Every input is
+register clock pin (``u_ffe.operand_tap_i_reg[44]`` for ``clk`` and
+``u_regs.reg_rdata_reg[23]`` for ``reg_clk`` in run final-6). Every input is
 driven by ``sg13g2_buf_4`` and every output drives 20 fF.
 
 .. list-table::
@@ -457,9 +445,11 @@ are not timed to a clock:
      - not read by the block
 
 The Liberty views model the functional mode at each corner. The worst values
-of their arcs at a 20 fF load are summarized below (run final-4 views).
+of their arcs at a 20 fF load are summarized below (run final-6 views).
 Setup and hold are taken at the clock pin, so they include the insertion
-delay.
+delay. In the views they are single values, independent of the input
+transition, and the clock-to-output delays were read at 20 fF by linear
+interpolation between the tables' load points of 1 fF and 46.8 fF.
 
 .. list-table::
    :header-rows: 1
@@ -470,30 +460,30 @@ delay.
      - Clock to output, slow max (ns)
      - Clock to output, fast min (ns)
    * - Samples
-     - 1.857
-     - 1.374 (slow)
-     - 2.608
-     - 1.139
+     - 2.076
+     - 1.310 (slow)
+     - 2.476
+     - 1.105
    * - Decisions
-     - 1.629
-     - 0.452 (slow)
-     - 3.146
-     - 1.140
+     - 1.262
+     - 0.818 (slow)
+     - 3.232
+     - 1.133
    * - Frame header
-     - 1.030
-     - 1.181 (slow)
-     - 2.753
-     - 1.182
+     - 1.240
+     - 1.183 (slow)
+     - 2.508
+     - 1.095
    * - Tap messages
-     - 0.564
-     - 1.208 (slow)
-     - 3.441
-     - 1.222
+     - 0.465
+     - 1.217 (slow)
+     - 3.299
+     - 1.139
    * - Register port
-     - 0.352
-     - 0.214 (slow)
-     - 1.935
-     - 0.617
+     - 0.290
+     - 0.324 (slow)
+     - 1.708
+     - 0.545
 
 Each model holds setup and hold arcs for the 58 timed inputs, setup arcs
 alone for ``rst_n``, ``reg_rst_n`` and ``scan_in`` (from their bounds), a
@@ -503,11 +493,12 @@ corner's voltage. ``test_mode``, ``scan_en`` and ``reg_wdata[31:12]`` have no
 arc. The models hold no power data, and their area attribute is not the
 outline's area, so the outline must be taken from the abstract.
 
-Timing of the last signed layout (run final-4) is given below for the
-functional mode. Setup at the slow corner misses on 3 of 22,553 endpoints,
-and slew is over the SRAM data-pin limit at seven SRAM pins (0.763 ns
-against 0.595 ns). Both are open items of the sign-off, and the block is not
-signed off.
+Timing of the last signed layout (run final-6) is given below for the
+functional mode. Its sign-off ended with the verdict PASS: no endpoint
+misses setup or hold at any corner in either mode, and no pin is over its
+slew, capacitance or fanout limit (the worst slew, at an SRAM address pin, is
+0.522 ns against 0.595 ns at the slow corner). The base is signed off by run
+final-6.
 
 .. list-table::
    :header-rows: 1
@@ -516,14 +507,14 @@ signed off.
      - Worst setup slack (ns)
      - Worst hold slack (ns)
    * - slow
-     - -0.039
-     - +0.133
+     - +0.072
+     - +0.096
    * - typical
-     - +1.276
-     - +0.069
+     - +1.441
+     - +0.078
    * - fast
-     - +1.920
-     - +0.031
+     - +2.023
+     - +0.027
 
 Resets
 ------
@@ -553,8 +544,7 @@ Every flip-flop is a scan flop, and the spare flops are in the chains. Scan
 shift runs with ``test_mode`` and ``scan_en`` high and both clocks at 40 ns.
 Chains 0 to 7 take the ``clk`` flops in eight columns by position, from
 the west end of the core (chain 0) to the east end (chain 7), and chain 8
-takes the ``reg_clk`` flops. The counts below are those of run place-5, and
-run final-4 had the same.
+takes the ``reg_clk`` flops. The counts below are those of run final-6.
 
 .. list-table::
    :header-rows: 1
@@ -581,7 +571,7 @@ run final-4 had the same.
      - ``scan_out[8]``
 
 The Coleraine-RXEQ specification (Scan) lists five flops fewer in each
-``clk`` chain. The stitched layouts of both runs have the counts above.
+``clk`` chain. The stitched layout of run final-6 has the counts above.
 
 Each chain starts at the flop nearest its ``scan_out`` pin and is ordered
 back from there by nearest neighbour, so the long wire from the south edge
@@ -621,11 +611,20 @@ a second session, and renamed to its own name only after the check passes.
      - ``rxeq.spef``
      - extraction of the detailed wires at nominal capacitance, checked that
        every timed net is annotated
+   * - Parasitics at the slow and fast corners
+     - ``rxeq_slow.spef``, ``rxeq_fast.spef``
+     - the nominal parasitics with the corner's capacitance unit, checked
+       for that unit and that every timed net is annotated
    * - Constraints
      - ``rxeq.sdc``
      - the project's constraints in ``func`` with propagated clocks, checked
        to read cleanly on the final database with ``test_mode`` and
        ``scan_en`` held low
+   * - Shift-mode constraints
+     - ``rxeq_shift.sdc``
+     - the project's constraints in ``shift`` with propagated clocks, checked
+       to read cleanly on the final database with ``test_mode`` and
+       ``scan_en`` held high
    * - Timing models
      - ``rxeq_slow.lib``, ``rxeq_typ.lib``, ``rxeq_fast.lib``
      - one session per corner with only that corner's Liberty loaded, the
@@ -635,15 +634,16 @@ a second session, and renamed to its own name only after the check passes.
 The corners are 1.08 V and 125 C (slow), 1.20 V and 25 C (typical) and
 1.32 V and -40 C (fast), with the SRAM views at 1.32 V and -55 C at the fast
 corner. On extracted wires the slow corner takes the capacitance times 1.12
-and the fast corner times 0.88, with resistance nominal. The corner copies of
-the parasitics are written beside the views into ``build/flow/views_spef``
-while the models are made, and they differ from the nominal file only in its
-capacitance unit.
+and the fast corner times 0.88, with resistance nominal. The corner
+parasitics views, and the corner copies written into
+``build/flow/views_spef`` while the models are made, differ from the nominal
+file only in its capacitance unit.
 
-Only the functional mode is delivered as constraints and models. Shift-mode
-timing at chip level must be taken from the project's constraints with the
-mode set to ``shift``. The views in ``build/flow/views`` today are those of
-run final-4, on its outline.
+The timing models cover the functional mode only. The shift mode is
+delivered as constraints, so shift-mode timing at chip level is run on the
+netlist and parasitics views with ``rxeq_shift.sdc``. The views in
+``build/flow/views`` today are those of run final-6, made from its final
+database, and the check of every view passed.
 
 Metal-only respin
 -----------------
@@ -683,19 +683,20 @@ the respin. The behaviour of both changes is given in the Coleraine-RXEQ
 interface specification (Respin changes) and the Coleraine-RXEQ
 specification (Metal-only respin).
 
-The respin's layout, sign-off and views have not been made yet. The unchanged
-abstract and arc set follow from the rules above and will be confirmed by its
-views.
+The respin was built on the base of run final-6 (run respin-6). Its
+sign-off kept the placement, the layers below Metal1, the clock tree, the
+ports, the pins, the pin order and the outline of the base, and its layers
+below Metal1 XOR clean against the base GDS. It is not signed off: one new
+setup path misses by 0.382 ns at the slow corner and its route leaves two
+spacing markers at one place (runs/respin_6.rst). It must not be taken to
+tape-out as it stands. Its views have not been checked against the base's;
+the unchanged abstract and arc set follow from the rules above.
 
 Open points
 -----------
 
 The following have not been established and are open for the integration.
 
-- The outline, pins and chains of run place-5 come from its floorplan and
-  placement. That layout has not been routed to the end or signed off.
-- Every clock, IR drop, power and timing figure is from run final-4 on the
-  previous outline. The closing run renews them.
 - The IR-drop figures assume ideal supply along every strap. The drop in the
   chip's grid up to the straps, dynamic drop and the power at the slow and
   fast corners have not been analysed.
@@ -703,5 +704,6 @@ The following have not been established and are open for the integration.
   not been settled.
 - The spacing between the block's edge shapes and the chip's shapes, and a
   mirrored instance as a whole, are checked only by the chip's DRC and LVS.
-- No shift-mode constraints or timing models are delivered.
-- The respin's views do not exist yet.
+- No shift-mode timing models are delivered.
+- The respin is not signed off, and its views have not been compared with
+  the base's.

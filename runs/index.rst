@@ -191,3 +191,13 @@ design without the macros.
      - 0 (router), 0 (DRC deck)
      - 1,760,541
      - `Closure on the 1.6:1 die <final_5.rst>`_
+   * - final-6
+     - baba6cd, from an empty build folder
+     - ``make signoff``: synthesis to GDS, the first ECO round routing only its changed nets, SRAM outputs near their limit buffered; whole sign-off with ``--record``, SIGNOFF PASS
+     - +0.072 (sign-off)
+     - 0.0
+     - +0.027 (fast)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 1,760,554
+     - `Closing run <final_6.rst>`_
