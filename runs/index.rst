@@ -201,3 +201,13 @@ design without the macros.
      - 0 (router), 0 (DRC deck)
      - 1,760,554
      - `Closing run <final_6.rst>`_
+   * - respin-6
+     - c3db604, on the final database of final-6
+     - metal-only respin: 19 spare cells, 48 nets routed, 6 held nets released; sign-off with ``--record``, not signed off (setup miss on one new path, two spacing markers at one place)
+     - -0.382 (sign-off)
+     - -0.382 (sign-off)
+     - +0.027 (fast)
+     -
+     - 2 (router), 0 (DRC deck)
+     - 1,760,554
+     - `Respin on the closed base <respin_6.rst>`_

@@ -11,79 +11,87 @@ ten SRAM macros.
 
 ![Routed layout of rxeq](doc/images/layout.png)
 
-The picture is the routed layout of run final-5 (runs/index.rst), drawn by
+The picture is the routed layout of run final-6 (runs/final_6.rst), drawn by
 `make picture` from the final database: the version store (north-west), the
 capture SRAM (north-east) and the eight history SRAMs in two rows along the
 south edge.
 
 ## Status
 
-The design is not signed off. Run final-5 built the block on the corrected
-1.6:1 die from the frozen netlist through three ECO rounds to GDS and ran the
-whole sign-off on it (`signoff run` with `--record`, both modes, slow,
-typical and fast corners; runs/final_5.rst). Setup and hold are met at every
-corner and mode (setup +0.097 ns, hold +0.031 ns), DRC and LVS pass, and the
-SRAM data-pin slew of run final-4 is gone. One check is open, in
-`signoff/pending` with its figure and cause: the capacitance at one output of
-the version store is 64.13 fF against its limit of 64 fF. The run's verdict
-line was SIGNOFF FAIL only because the pending list it read at its start
-still held the setup row of run final-4, which nothing failed under; the
-list was corrected during the run; a run that reads the corrected list has
-not been made.
-The own checks were run on the layout of run final-5a (scan shift,
-`check-layout`) and in CI (four-state, LMS latency), not on final-5 itself.
-The figures in this README are from run final-5 at the commit that adds its
-record, unless a row names another run.
+**The base, `rxeq-base`, is signed off: SIGNOFF PASS.** Run final-6 built
+it from a clean clone of commit baba6cd with an empty build folder by `make
+signoff` (synthesis of the frozen RTL, the flow to GDS with three ECO
+rounds, the project's own checks, which all passed), and the sign-off of
+that layout, run with `--record` on the same build folder, read SIGNOFF
+PASS: 28 checks passed, none pending (runs/final_6.rst). The `make signoff`
+command of that run had been given `--record --release`, which the sign-off
+refuses together, so its sign-off step stopped at once; it was run again
+by the same command with `--record` alone. The release bars of the base
+(`signoff run --release`, the base's half of `make release`) pass on the
+same build folder against that record: SIGNOFF PASS, 29 checks.
 
-Closed: the specification, interface and design review; the Murphi models of
-the tap handoff; the bit-exact reference model; the RTL at full size with
-`MAC_UNITS` = 3; the closed-loop testbench (twelve runs); the constraints for
-both modes; the flow from synthesis to GDS with three ECO rounds, of which the
-last two route only the nets whose pins changed; the hand-off views. The
-sign-off passes every other check, DRC and LVS among them.
+**The metal-only respin, `rxeq-respin`, is not signed off**, and release
+1.0 is not declared. Run respin-6 built the respin on run final-6's final
+database from commit c3db604 with spare cells only (19 of them: 16 for the
+range select, 3 for the re-send alarm; no cell added, moved, removed or
+resized) and signed it off against the base (runs/respin_6.rst). Equivalence
+with the patched RTL, the frozen placement, clock tree, ports and outline,
+the electrical limits, DRC, LVS, the XOR of the layers below Metal1 and
+the spare counts pass; its sign-off read SIGNOFF FAIL on one item, now in
+`signoff/pending` with its cause: setup misses by 0.382 ns at the slow
+corner on one new path (`hdr_valid` through five size-1 spare gates in
+three groups to the new header-hold flop). No attempt at that miss was made
+yet. The ECO stage itself also ends in failure, because its router leaves
+two Metal2 spacing markers at one place, where a released neighbour of the
+re-send alarm's next-state gate meets a clock wire that stays held; the
+sign-off's DRC deck reads 0 there. To route at all, the respin stage released six held
+signal nets next to changed pins (listed in the record), so not every other
+wire is held as built. The respin's release run was not made. Release 1.0
+stays open until the respin closes; the base can be handed off on its
+own.
 
-Open: the capacitance miss above; the metal-only respin has been built and
-checked on run final-4's layout (runs/final_5.rst, Respin) but not yet on
-the closed base, and release 1.0 is not declared. Flat timing across a
-hierarchy does not apply, because the block is one flat level.
+The figures below are from run final-6, commit baba6cd for the base flow and
+sign-off, and from commit c3db604 for the respin on that base, unless a row
+names another run.
 
 **RTL freeze.** The RTL is frozen at commit 973fb65 (the RTL of the
 synthesized netlist of commit 9c263e2, unchanged since). Later RTL changes
-need a reason from a report, a review or a failing test. The planned size
-was corrected at the freeze to this RTL's 92,000 logic cells at synthesis;
-the first estimate was about 32,000 placed cells (runs/cell_count.rst has
-the cells per unit). At 56% starting utilization this RTL gives a 1.6:1 die
-of 2,509.92 x 1,568.70 um (3.937 mm2) around a core of 2,460.00 x 1,515.78
-um, derived in the specification (Floorplan, Outline).
+need a reason from a report, a review or a failing test; none was needed for
+the closure. The planned size was corrected at the freeze to this RTL's
+92,000 logic cells at synthesis; the first estimate was about 32,000 placed
+cells (runs/cell_count.rst has the cells per unit). At 56% starting
+utilization this RTL gives a 1.6:1 die of 2,509.92 x 1,568.70 um (3.937
+mm2) around a core of 2,460.00 x 1,515.78 um, derived in the specification
+(Floorplan, Outline).
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Base, run final-6 | Respin on final-6 |
 |---|---|---|---|
-| Core clock, slow corner | 137.5 MHz (7.272 ns) | sign-off setup +0.097 ns worst; hold +0.031 ns worst (fast) | run final-5 |
-| MAC units, symbol rate | 3 to 5, at least 19.6 Mbaud | 3 units, 7 cycles a symbol, 19.64 Mbaud | sign-off goals, run final-5 |
-| First re-sent tap word | within 8 cycles | 4 cycles | bench run workload |
-| LMS update | within 12 cycles of the last sample | 10 cycles in the FFE taps (assertion in the tap unit) and in the feedback estimate (`make lms-latency`) | bench, `make lms-latency` |
-| Cells | 92,000 logic cells at synthesis (first estimate about 32,000 placed) | 92,432 logic cells at synthesis, 112,592 placed | run final-5 |
-| Utilization | 56% at the floorplan | 56.17% as the floorplan check counts it; 62.9% on the routed layout | run final-5 |
-| Outline | 1.6:1, die 3.860 to 3.945 mm2 | die 2,509.92 x 1,568.70 um (1.6000:1, 3.937 mm2) | run final-5 |
-| Spares | at least 3% of cell area, no site over 100 um from a group | 240 groups, 3.69% of the cell area, no site over 92.8 um (routed layout) | `make check-layout`, run final-5a |
-| Static IR drop | within 3% per rail | 0.47% worst rail | run final-5 |
-| Power | | 140.9 mW on the workload at the typical corner | run final-5 |
-| Clock slew | at most 150 ps at typical | 53.5 ps worst register clock pin | run final-5 |
-| Capacitance, slew, fanout | Liberty limits | slew and fanout met; one version store output 64.13 fF against 64 | run final-5 |
-| Routing, DRC, LVS | clean | routing clean; DRC 0; LVS matches | run final-5 |
+| Core clock, slow corner | 137.5 MHz (7.272 ns) | setup +0.072 ns worst (slow); hold +0.027 ns worst (fast) | setup -0.382 ns at one new path (slow, open); hold +0.027 ns (fast) |
+| MAC units, symbol rate | 3 to 5, at least 19.6 Mbaud | 3 units, 7 cycles a symbol, 19.64 Mbaud | same bench figures on the patched RTL (bench passes) |
+| First re-sent tap word | within 8 cycles | 4 cycles | 4 cycles (bench goal) |
+| LMS update | within 12 cycles of the last sample | 10 cycles in the FFE taps (assertion in the tap unit) and in the feedback estimate (`make lms-latency`) | unchanged unit (the patches leave the estimator as it is) |
+| Cells | 92,000 logic cells at synthesis (first estimate about 32,000 placed) | 92,432 logic cells at synthesis, 112,609 placed | no cell added, moved, removed or resized (sign-off goals and frozen placement pass); 19 spare cells rewired |
+| Utilization | 56% at the floorplan | 56.17% as the floorplan check counts it; 62.9% on the routed layout | as the base |
+| Outline | 1.6:1, die 3.860 to 3.945 mm2 | die 2,509.92 x 1,568.70 um (1.6000:1, 3.937 mm2) | as the base |
+| Spares | at least 3% of cell area, no site over 100 um from a group | 240 groups, 3.69% of the cell area, no site over 92.8 um (`make check-layout` on the final layout) | 16 spare cells for the range select, 3 for the re-send alarm (`make respin-spares`) |
+| Static IR drop | within 3% per rail | 0.47% VDD, 0.23% VSS | 0.47% VDD, 0.24% VSS |
+| Power | | 140.9 mW on the workload at the typical corner | 141.0 mW |
+| Clock slew | at most 150 ps at typical | 54.1 ps worst register clock pin | 54.1 ps; clock tree unchanged (frozen check) |
+| Capacitance, slew, fanout | Liberty limits | met; worst SRAM output 60.36 fF against 64, worst SRAM input slew 0.522 ns against 0.595 | met, the same worst pins |
+| Routing, DRC, LVS | clean | router 0 violations; DRC 0; LVS matches | sign-off routing check passes, DRC 0, LVS matches; the ECO stage's router leaves 2 Metal2 spacing markers at one place (not seen by the DRC deck) |
 
-Clock insertion delay and skew of the final layout, from the clock port to
-the register and SRAM clock pins (`make clock-figures`, nominal, without
-the derates; the two modes give the same figures):
+Clock insertion delay and skew of the final layout of run final-6, from the
+clock port to the register and SRAM clock pins (`make clock-figures`,
+nominal, without the derates; the two modes give the same figures):
 
 | Clock | Corner | Sinks | Insertion min / mean / max (ns) | Arrival spread (ns) | Worst local skew (ns) |
 |---|---|---|---|---|---|
-| clk | slow | 11,315 flops, 11 SRAM pins | 1.108 / 2.098 / 2.440 | 1.332 | 1.167 |
-| clk | typical | same | 0.722 / 1.337 / 1.626 | 0.903 | 0.731 |
-| clk | fast | same | 0.498 / 0.913 / 1.162 | 0.664 | 0.500 |
-| reg_clk | slow | 60 flops | 0.808 / 0.840 / 0.867 | 0.059 | 0.480 |
-| reg_clk | typical | same | 0.511 / 0.535 / 0.554 | 0.044 | 0.304 |
-| reg_clk | fast | same | 0.346 / 0.359 / 0.370 | 0.025 | 0.210 |
+| clk | slow | 11,315 flops, 11 SRAM pins | 1.086 / 2.088 / 2.418 | 1.332 | 1.188 |
+| clk | typical | same | 0.708 / 1.332 / 1.609 | 0.901 | 0.746 |
+| clk | fast | same | 0.489 / 0.911 / 1.148 | 0.659 | 0.510 |
+| reg_clk | slow | 60 flops | 0.813 / 0.844 / 0.871 | 0.058 | 0.481 |
+| reg_clk | typical | same | 0.513 / 0.536 / 0.558 | 0.044 | 0.304 |
+| reg_clk | fast | same | 0.347 / 0.360 / 0.373 | 0.026 | 0.210 |
 
 For `clk` the earliest sink is the capture SRAM's clock pin and the latest a
 spare flop, so the spread over all sinks is larger than any skew a timed path
@@ -91,21 +99,35 @@ sees. The local skew is the worst between launch and capture of the reported
 setup paths, clock-gating checks included, which is why it exceeds the
 spread for `reg_clk`.
 
-Run final-5a is the layout after the second ECO round, signed off in full;
-run final-5 adds the third, which sized six cells, buffered one SRAM output
-and routed 31 nets again. Open items are listed in `signoff/pending`.
+Sign-off records: `runs/signoff.csv` holds the recorded figures of
+`rxeq-base` (run final-6) and of `rxeq-respin` (run respin-6, whose sign-off read SIGNOFF FAIL on slack alone: 28 checks passed). The records of the runs are in
+`runs/` (runs/index.rst lists them): the base in runs/final_6.rst, the
+respin in runs/respin_6.rst.
+
+Closed: the specification, interface and design review; the Murphi models of
+the tap handoff; the bit-exact reference model; the RTL at full size with
+`MAC_UNITS` = 3; the closed-loop testbench (twelve runs); the constraints for
+both modes; the flow from synthesis to GDS with three ECO rounds, each
+routing only the nets whose pins changed; the base's sign-off; the hand-off
+views of the base.
+
+Open: the respin's setup miss and route markers above, and with them release
+1.0. Stages 5_1 onwards do not repeat exactly between two
+runs at the same thread counts (runs/final_6.rst, Repetition). Flat timing
+across a hierarchy does not apply, because the block is one flat level.
 
 ## The project's own checks
 
 | Check | Command | Result |
 |---|---|---|
-| No control output unknown after reset (Icarus, four-state) | `make four-state` | pass, in CI |
-| A pattern through every scan chain | `make scan-shift` | pass on the stitched netlist in CI and on the routed layout of run final-5a |
-| Feedback estimator LMS latency | `make lms-latency` | at most 10 cycles, limit 12, in CI and in run final-5 |
-| Die ratio, starting utilization, macros and their halos, rows clear of the pin edges, pins, chains, routing layers, spares | `make check-layout` (final layout), floorplan check in CI | pass on run final-5a |
-| Clock insertion delay and skew per corner and mode | `make clock-figures` | table above, run final-5 |
+| No control output unknown after reset (Icarus, four-state) | `make four-state` | pass, in CI and in run final-6; on the patched RTL in run respin-6 |
+| A pattern through every scan chain | `make scan-shift` | pass on the stitched netlist in CI and on the final layout of run final-6 and on the respin layout of run respin-6 |
+| Feedback estimator LMS latency | `make lms-latency` | at most 10 cycles, limit 12, in CI and in run final-6 |
+| Die ratio, starting utilization, macros and their halos, rows clear of the pin edges, pins, chains, routing layers, spares | `make check-layout` (final layout), floorplan check in CI | pass on run final-6 and on the respin layout of run respin-6 |
+| Clock insertion delay and skew per corner and mode | `make clock-figures` | table above, run final-6 |
 | Cells, flip-flops and area per unit at synthesis | `make unit-cells` | runs/cell_count.rst |
-| Respin: layers below Metal1 against the base, spare cells per change | `make respin-xor`, `make respin-spares` | pass on the respin of run final-4's layout |
+| Two runs compared stage by stage | `scripts/compare_runs.py` | runs/final_6.rst, Repetition |
+| Respin: layers below Metal1 against the base, spare cells per change | `make respin-xor`, `make respin-spares` | pass on run respin-6: every layer below Metal1 XORs to zero against the base; 16 and 3 spare cells, each change under 30 |
 | Clock slew at every clock-tree pin | none | does not apply: the SDC sets no clock-path transition limit |
 
 Each check was seen to fail once on a bad input.
@@ -137,9 +159,10 @@ SG13G2 kit in `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants, the respin's lock, design and bench on the patched copy, the model self-checks, the four-state and LMS latency checks, the flow through scan stitching with the floorplan checks, the early sign-off and the scan-shift check |
-| `make signoff` | synthesis to GDS from this checkout, the whole sign-off and the own checks on the final layout (about three hours; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
-| `make` | the hand-off views in `build/flow/views`: GDS, LEF, netlists, SPEF at each corner, SDC of each mode and Liberty at the slow, typical and fast corners, each corner in a session of its own |
-| `make respin-layout`, `make respin-signoff` | the metal-only respin on the base's final database (spare cells only, changed nets routed with every other wire held), its sign-off (`signoff/rxeq-respin.toml`), spare count and XOR |
+| `make signoff` | synthesis to GDS from this checkout, the whole sign-off and the own checks on the base's final layout, and beside them the respin's synthesis, layout, sign-off and own checks on it (about three and a half hours; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `--release` is refused) |
+| `make release` | the release bars (`signoff run --release`) on the base and the respin as built, once their record is committed |
+| `make` | the hand-off views of the base in `build/flow/views` and of the respin in `build/respin/flow/views`: GDS, LEF, netlists, SPEF at each corner, SDC of each mode and Liberty at the slow, typical and fast corners, each corner in a session of its own |
+| `make respin-layout`, `make respin-signoff`, `make respin-judge` | the metal-only respin on the base's final database (spare cells only, changed nets routed, other wires held except the neighbours the stage releases and lists), its sign-off (`signoff/rxeq-respin.toml`) with the spare count, XOR and own checks; `respin-judge` runs these on a respin layout already built |
 | `make respin-bench` | the respin's RTL and bench patches from `eco/` applied to a copy, and its bench |
 | `make bench` | the bench runs through the sign-off command |
 | `make model` | the Murphi models of the tap handoff (outside CI) |
