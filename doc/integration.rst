@@ -689,8 +689,11 @@ ports, the pins, the pin order and the outline of the base, and its layers
 below Metal1 XOR clean against the base GDS. It is not signed off: one new
 setup path misses by 0.382 ns at the slow corner and its route leaves two
 spacing markers at one place (runs/respin_6.rst). It must not be taken to
-tape-out as it stands. Its views have not been checked against the base's;
-the unchanged abstract and arc set follow from the rules above.
+tape-out as it stands. Its views were built by ``make respin-views`` from
+the respin database of run respin-6: its abstract is byte for byte the
+base's ``rxeq.lef``, and its Liberty views at the three corners have the
+same pins and the same 253 timing arcs as the base's, with values from the
+respin's own extraction.
 
 Open points
 -----------
@@ -705,5 +708,4 @@ The following have not been established and are open for the integration.
 - The spacing between the block's edge shapes and the chip's shapes, and a
   mirrored instance as a whole, are checked only by the chip's DRC and LVS.
 - No shift-mode timing models are delivered.
-- The respin is not signed off, and its views have not been compared with
-  the base's.
+- The respin is not signed off (one setup path at -0.382 ns).

@@ -172,3 +172,13 @@ All passed on the respin's layout of this run (``make respin-judge``):
   ``make respin-check-layout`` (the base's layout check on the respin
   database): every item passed (die ratio 1.6000, 240 spare groups, 3.69%
   of the cell area, no site over 92.8 um, nine chains whole).
+
+Views
+-----
+
+``make respin-views`` in the same clone (09:01 to 09:07 UTC) built the
+respin's hand-off views from its database and GDS, each view checked by the
+stage's own check session. The abstract ``rxeq.lef`` is byte for byte the
+base's of run final-6, and the Liberty views at the slow, typical and fast
+corners have the same pin list and the same 253 timing arcs as the base's
+(compared with ``diff`` on the pin lines and a count of the arcs).

@@ -28,7 +28,13 @@ command of that run had been given `--record --release`, which the sign-off
 refuses together, so its sign-off step stopped at once; it was run again
 by the same command with `--record` alone. The release bars of the base
 (`signoff run --release`, the base's half of `make release`) pass on the
-same build folder against that record: SIGNOFF PASS, 29 checks.
+same build folder against that record: SIGNOFF PASS, 29 checks. Since
+that run, only the respin's stage and the order of the respin's steps in
+`make signoff` changed (its sign-off now follows the base's, after two
+sign-offs and a route beside each other ran out of memory); the base's
+stage scripts are the same. Two runs of the same commit repeat exactly up to
+the clock tree and differ slightly from global routing on (runs/final_6.rst,
+Repetition).
 
 **The metal-only respin, `rxeq-respin`, is not signed off**, and release
 1.0 is not declared. Run respin-6 built the respin on run final-6's final
@@ -44,8 +50,8 @@ three groups to the new header-hold flop). No attempt at that miss was made
 yet. The ECO stage itself also ends in failure, because its router leaves
 two Metal2 spacing markers at one place, where a released neighbour of the
 re-send alarm's next-state gate meets a clock wire that stays held; the
-sign-off's DRC deck reads 0 there. To route at all, the respin stage released six held
-signal nets next to changed pins (listed in the record), so not every other
+sign-off's DRC deck reads 0 there. To route at all, the respin stage
+released six held signal nets next to changed pins (listed in the record), so not every other
 wire is held as built. The respin's release run was not made. Release 1.0
 stays open until the respin closes; the base can be handed off on its
 own.
@@ -108,8 +114,10 @@ Closed: the specification, interface and design review; the Murphi models of
 the tap handoff; the bit-exact reference model; the RTL at full size with
 `MAC_UNITS` = 3; the closed-loop testbench (twelve runs); the constraints for
 both modes; the flow from synthesis to GDS with three ECO rounds, each
-routing only the nets whose pins changed; the base's sign-off; the hand-off
-views of the base.
+routing only the nets whose pins changed; the base's sign-off and release
+bars; the hand-off views of the base and of the respin (`make`; the
+respin's abstract is the base's byte for byte); the respin's equivalence,
+frozen-layer, XOR and spare-count checks.
 
 Open: the respin's setup miss and route markers above, and with them release
 1.0. Stages 5_1 onwards do not repeat exactly between two
