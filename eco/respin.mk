@@ -63,6 +63,8 @@ RESPIN_ATTEMPTS ?= 3
 # detailed-routing iterations of an attempt's last route: one that stalls is
 # stopped and tried with other spares
 RESPIN_ROUTE_ITERS ?= 30
+# distance in um by which a group already in use is preferred
+RESPIN_GROUP_BONUS ?= 60
 RESPIN_SIGNOFF_OUT ?= build/signoff/rxeq-respin
 
 .PHONY: respin-layout respin-signoff respin-judge respin-check-layout respin-views
@@ -77,7 +79,7 @@ respin-layout:
 	    $(RESPIN_FLOW_DIR)/eco_route $(RESPIN_FLOW_DIR)/eco_route_antenna $(RESPIN_FLOW_DIR)/reports/respin_avoid_next.txt; \
 	  echo "attempt $$attempt: spare groups passed over by request: $${avoid:-none}" | tee -a $(RESPIN_FLOW_DIR)/reports/respin_attempts.txt; \
 	  FLOW_BUILD=$(FLOW_DIR) RESPIN_FLOW=$(RESPIN_FLOW_DIR) FLOW_THREADS=$(RESPIN_THREADS) QT_QPA_PLATFORM=offscreen \
-	    RESPIN_RELEASE_ROUNDS=$(RESPIN_RELEASE_ROUNDS) RESPIN_AVOID_GROUPS="$$avoid" ECO_ROUTE_END_ITER=$(RESPIN_ROUTE_ITERS) openroad -exit -no_init -no_splash -threads $(RESPIN_THREADS) eco/respin_eco.tcl \
+	    RESPIN_RELEASE_ROUNDS=$(RESPIN_RELEASE_ROUNDS) RESPIN_AVOID_GROUPS="$$avoid" ECO_ROUTE_END_ITER=$(RESPIN_ROUTE_ITERS) RESPIN_GROUP_BONUS=$(RESPIN_GROUP_BONUS) openroad -exit -no_init -no_splash -threads $(RESPIN_THREADS) eco/respin_eco.tcl \
 	    2>&1 | tee $(RESPIN_FLOW_DIR)/logs/respin_eco_$$attempt.log || touch $(RESPIN_FLOW_DIR)/stage.failed; \
 	  cp $(RESPIN_FLOW_DIR)/logs/respin_eco_$$attempt.log $(RESPIN_FLOW_DIR)/logs/respin_eco.log; \
 	  for f in eco_route eco_route_antenna; do \

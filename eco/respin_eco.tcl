@@ -215,6 +215,9 @@ if {[info exists ::env(RESPIN_AVOID_GROUPS)]} {
 # group taken has its tie nets rerouted.
 set ::used_groups [dict create]
 set ::group_bonus 60000
+if {[info exists ::env(RESPIN_GROUP_BONUS)] && $::env(RESPIN_GROUP_BONUS) ne ""} {
+  set ::group_bonus [expr {round($::env(RESPIN_GROUP_BONUS) * [$block getDbUnitsPerMicron])}]
+}
 set ::passed_over 0
 
 # The nearest free spare of a kind to the centre of the given places whose
