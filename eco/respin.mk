@@ -63,8 +63,10 @@ RESPIN_ATTEMPTS ?= 3
 # detailed-routing iterations of an attempt's last route: one that stalls is
 # stopped and tried with other spares
 RESPIN_ROUTE_ITERS ?= 30
-# distance in um by which a group already in use is preferred
-RESPIN_GROUP_BONUS ?= 60
+# distance in um by which a group already in use is preferred; at 60 um the
+# range select's chain ran through three groups and missed setup by 0.382 ns
+# (run respin-6), at 300 um it stays in two neighbouring groups and meets it
+RESPIN_GROUP_BONUS ?= 300
 RESPIN_SIGNOFF_OUT ?= build/signoff/rxeq-respin
 
 .PHONY: respin-layout respin-signoff respin-judge respin-check-layout respin-views
