@@ -211,3 +211,13 @@ design without the macros.
      - 2 (router), 0 (DRC deck)
      - 1,760,554
      - `Respin on the closed base <respin_6.rst>`_
+   * - respin-6b
+     - 6a9fc7f (group preference 300 um), on the final database of final-6
+     - respin with the chain in neighbouring groups, 17 spare cells; sign-off's layout checks only (22 passed, no DRC), not signed off
+     - +0.072 (sign-off slack check)
+     - 0.0
+     - +0.027 (fast)
+     -
+     - 2 (router), DRC not run
+     - 1,760,554
+     - `Respin on the closed base <respin_6.rst>`_

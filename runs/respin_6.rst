@@ -4,10 +4,11 @@ Metal-only respin on the closed base: run respin-6
 Run respin-6 is the metal-only respin (range select and re-send alarm, the
 Coleraine-RXEQ specification, Metal-only respin) built by the project's ECO
 stage on the final database of run final-6, and its sign-off. It is **not
-signed off**: one new setup path misses by 0.382 ns, which is listed in
-``signoff/pending`` with its cause, and the ECO stage's router leaves two
-spacing markers at one place, which the sign-off's DRC deck does not
-report.
+signed off**: on its first layout one new setup path missed by 0.382 ns;
+the second layout, respin-6b, meets setup and passes the sign-off's layout
+checks, but its whole sign-off was not run. In both, the ECO stage's router
+leaves two spacing markers at one place, which the sign-off's DRC deck did
+not report on the first layout.
 
 Tool lines
 ----------
@@ -141,7 +142,7 @@ and ``spare_230`` (y = 1,453 um), about 130 um apart in x. The stage takes
 each spare nearest the centre of its own inputs, with a 60 um preference
 for a group already in use, and does not weigh the path; since no cell may
 be resized, the cure is to build the chain in one group beside the header
-logic. That was not tried in this run. The miss is in ``signoff/pending``.
+logic. That was not tried in this run. The miss was listed in ``signoff/pending`` until respin-6b below.
 
 No ``signoff run --release`` was made for the respin: it would fail on this
 item, and release 1.0 is not declared.
@@ -182,3 +183,53 @@ stage's own check session. The abstract ``rxeq.lef`` is byte for byte the
 base's of run final-6, and the Liberty views at the slow, typical and fast
 corners have the same pin list and the same 253 timing arcs as the base's
 (compared with ``diff`` on the pin lines and a count of the arcs).
+
+Second layout: respin-6b, against the setup miss
+------------------------------------------------
+
+Cause: the stage takes each spare nearest the centre of its own inputs and
+prefers a group already in use only within 60 um, so the range select's
+chain of five gates alternated between groups about 130 um apart, each hop a
+size-1 gate driving 40 to 47 fF. Fix: the preference became a setting,
+``RESPIN_GROUP_BONUS`` (commit 6a9fc7f), and its default 300 um (commit
+5f18d31). Tool line: ``make respin-layout FLOW_BUILD=<final-6 flow folder>
+RESPIN_FLOW=<own folder> RESPIN_THREADS=8 RESPIN_ATTEMPTS=1
+RESPIN_AVOID_GROUPS=spare_121 RESPIN_GROUP_BONUS=300`` from a clean clone of
+6a9fc7f (09:16 to 09:30 UTC). The thread count was 8, not the 6 that ``make
+signoff`` gives the stage, so a rebuild at 6 threads may route differently.
+
+With the larger preference the range select took 14 spare cells in the
+groups ``spare_229``, ``spare_230``, ``spare_231``, ``spare_115`` and
+``spare_124`` (the chain's gates now in the three neighbouring groups
+``spare_229`` to ``spare_231`` along y = 1,453 to 1,514 um) and the re-send
+alarm 3 (``spare_229_ao21``, ``spare_130_ao21``, ``spare_130_mux``); 45 nets
+routed, 10 of them tie nets. The route released the same six held nets and
+ended with the same two markers (``u_regs.flags[2]`` against
+``clknet_leaf_823_clk_regs``), which do not depend on the spare choice.
+
+The sign-off's slack check alone on this layout (``signoff run
+signoff/rxeq-respin.toml ... --only slack``, 4 minutes): setup +0.072 ns at
+the slow corner in ``func`` on the base's own worst path
+(``u_history.compute_index_reg[1]`` to ``u_history.operand_reg[1]``), hold
++0.027 ns at the fast corner; the respin's new path no longer fails. The
+only failing item of that run was the pending row of the old miss, under
+which nothing failed any more ("remove the row"), so the row was removed.
+
+The sign-off's layout checks on respin-6b (``signoff run
+signoff/rxeq-respin.toml ... --only design,equiv,frozen,placement,routing,
+antenna,electrical,slack,clocks,corners,parasitics,constrained,crossings,sdc,
+exceptions,macros,grid,power,ir,lvs,goals,structure,size``, empty pending
+list, 09:39 to 09:54 UTC): 22 checks passed, among them equiv (against the
+patched RTL), frozen (placement, layers below Metal1, clock tree, ports,
+pins, pin order, outline: 0 changes), slack (39 of 39), electrical,
+routing, IR drop and LVS. The goals check reported an error only for its
+four bench figures, which a run without the bench does not measure; its six
+layout goals (cells added, removed, resized and moved 0, die area) passed.
+Not run on respin-6b: bench, coverage, mutants and rtl (RTL-level, passed on
+the same patched RTL in respin-6), gatesim (on the new netlist) and DRC
+(about 50 minutes, which did not fit before the end of this work). The own
+checks on it: ``make respin-xor`` (every layer below Metal1 XORs to zero,
+PASS) and ``make respin-spares`` (range select 14 spare cells, re-send alarm
+3, each under 30; metal-only comparison PASS). Respin-6b is therefore not
+signed off: its whole sign-off, its other own checks and its views remain to
+be run, and ``make signoff`` of commit 5f18d31 builds and judges it in full.

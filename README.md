@@ -40,21 +40,26 @@ Repetition).
 1.0 is not declared. Run respin-6 built the respin on run final-6's final
 database from commit c3db604 with spare cells only (19 of them: 16 for the
 range select, 3 for the re-send alarm; no cell added, moved, removed or
-resized) and signed it off against the base (runs/respin_6.rst). Equivalence
-with the patched RTL, the frozen placement, clock tree, ports and outline,
-the electrical limits, DRC, LVS, the XOR of the layers below Metal1 and
-the spare counts pass; its sign-off read SIGNOFF FAIL on one item, now in
-`signoff/pending` with its cause: setup misses by 0.382 ns at the slow
-corner on one new path (`hdr_valid` through five size-1 spare gates in
-three groups to the new header-hold flop). No attempt at that miss was made
-yet. The ECO stage itself also ends in failure, because its router leaves
-two Metal2 spacing markers at one place, where a released neighbour of the
-re-send alarm's next-state gate meets a clock wire that stays held; the
-sign-off's DRC deck reads 0 there. To route at all, the respin stage
-released six held signal nets next to changed pins (listed in the record), so not every other
-wire is held as built. The respin's release run was not made. Release 1.0
-stays open until the respin closes; the base can be handed off on its
-own.
+resized) and ran its whole sign-off against the base (runs/respin_6.rst):
+equivalence with the patched RTL, the frozen placement, clock tree, ports
+and outline, the electrical limits, DRC, LVS, the XOR of the layers below
+Metal1 and the spare counts passed, and the verdict was SIGNOFF FAIL on one
+item: setup missed by 0.382 ns at the slow corner on one new path
+(`hdr_valid` through five size-1 spare gates in three groups to the new
+header-hold flop). The stage now prefers a group in use within 300 um in
+place of 60; its layout respin-6b (commit 6a9fc7f, 17 spare cells) meets
+setup (+0.072 ns, the base's own worst path) by the sign-off's slack check,
+and its layout checks in the sign-off (22, among them equivalence, frozen
+layers and cells, electrical, IR drop, routing and LVS) pass; its DRC,
+gate-level simulation and whole-run verdict were not run in time. The whole sign-off of one respin layout has therefore not
+passed, and no respin release run was made. In both layouts the ECO stage's
+router ends with two Metal2 spacing markers at one place, where a released
+neighbour of the re-send alarm's next-state gate meets a clock wire that
+stays held; the sign-off's DRC deck read 0 there on respin-6. To route at
+all, the stage released six held signal nets next to changed pins (listed
+in the record), so not every other wire is held as built. Release 1.0
+stays open until a respin layout passes its whole sign-off; the base can be
+handed off on its own.
 
 The figures below are from run final-6, commit baba6cd for the base flow and
 sign-off, and from commit c3db604 for the respin on that base, unless a row
@@ -72,7 +77,7 @@ mm2) around a core of 2,460.00 x 1,515.78 um, derived in the specification
 
 | Target | Specification | Base, run final-6 | Respin on final-6 |
 |---|---|---|---|
-| Core clock, slow corner | 137.5 MHz (7.272 ns) | setup +0.072 ns worst (slow); hold +0.027 ns worst (fast) | setup -0.382 ns at one new path (slow, open); hold +0.027 ns (fast) |
+| Core clock, slow corner | 137.5 MHz (7.272 ns) | setup +0.072 ns worst (slow); hold +0.027 ns worst (fast) | respin-6: setup -0.382 ns at one new path (slow); respin-6b: +0.072 ns by the slack check alone; hold +0.027 ns (fast) |
 | MAC units, symbol rate | 3 to 5, at least 19.6 Mbaud | 3 units, 7 cycles a symbol, 19.64 Mbaud | same bench figures on the patched RTL (bench passes) |
 | First re-sent tap word | within 8 cycles | 4 cycles | 4 cycles (bench goal) |
 | LMS update | within 12 cycles of the last sample | 10 cycles in the FFE taps (assertion in the tap unit) and in the feedback estimate (`make lms-latency`) | unchanged unit (the patches leave the estimator as it is) |
@@ -106,7 +111,9 @@ setup paths, clock-gating checks included, which is why it exceeds the
 spread for `reg_clk`.
 
 Sign-off records: `runs/signoff.csv` holds the recorded figures of
-`rxeq-base` (run final-6) and of `rxeq-respin` (run respin-6, whose sign-off read SIGNOFF FAIL on slack alone: 28 checks passed). The records of the runs are in
+`rxeq-base` (run final-6) and of `rxeq-respin` (run respin-6, whose sign-off read SIGNOFF FAIL on slack alone: 28 checks passed); the
+respin's record must be renewed with `--record` on the layout that is to be
+released. The records of the runs are in
 `runs/` (runs/index.rst lists them): the base in runs/final_6.rst, the
 respin in runs/respin_6.rst.
 
@@ -119,8 +126,8 @@ bars; the hand-off views of the base and of the respin (`make`; the
 respin's abstract is the base's byte for byte); the respin's equivalence,
 frozen-layer, XOR and spare-count checks.
 
-Open: the respin's setup miss and route markers above, and with them release
-1.0. Stages 5_1 onwards do not repeat exactly between two
+Open: the respin's whole sign-off on one layout (respin-6b), the ECO
+stage's two route markers, and with them release 1.0. Stages 5_1 onwards do not repeat exactly between two
 runs at the same thread counts (runs/final_6.rst, Repetition). Flat timing
 across a hierarchy does not apply, because the block is one flat level.
 
