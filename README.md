@@ -174,7 +174,7 @@ SG13G2 kit in `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants, the respin's lock, design and bench on the patched copy, the model self-checks, the four-state and LMS latency checks, the flow through scan stitching with the floorplan checks, the early sign-off and the scan-shift check |
-| `make signoff` | synthesis to GDS from this checkout, the whole sign-off and the own checks on the base's final layout, and beside them the respin's synthesis, layout, sign-off and own checks on it (about three and a half hours; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `--release` is refused) |
+| `make signoff` | synthesis to GDS from this checkout, the whole sign-off and the own checks on the base's final layout, the respin's synthesis and layout beside them, then the respin's sign-off and own checks (about four hours; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `--release` is refused) |
 | `make release` | the release bars (`signoff run --release`) on the base and the respin as built, once their record is committed |
 | `make` | the hand-off views of the base in `build/flow/views` and of the respin in `build/respin/flow/views`: GDS, LEF, netlists, SPEF at each corner, SDC of each mode and Liberty at the slow, typical and fast corners, each corner in a session of its own |
 | `make respin-layout`, `make respin-signoff`, `make respin-judge` | the metal-only respin on the base's final database (spare cells only, changed nets routed, other wires held except the neighbours the stage releases and lists), its sign-off (`signoff/rxeq-respin.toml`) with the spare count, XOR and own checks; `respin-judge` runs these on a respin layout already built |
