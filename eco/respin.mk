@@ -77,7 +77,7 @@ respin-layout:
 	rm -f $(RESPIN_FLOW_DIR)/logs/respin_eco*.log $(RESPIN_FLOW_DIR)/reports/respin_attempts.txt
 	set -o pipefail; avoid="$(strip $(RESPIN_AVOID_GROUPS))"; attempt=1; \
 	while :; do \
-	  rm -rf $(RESPIN_FLOW_DIR)/6_final.odb $(RESPIN_FLOW_DIR)/6_final.def $(RESPIN_FLOW_DIR)/6_final.gds $(RESPIN_FLOW_DIR)/stage.failed \
+	  rm -rf $(RESPIN_FLOW_DIR)/6_final.odb $(RESPIN_FLOW_DIR)/6_final.def $(RESPIN_FLOW_DIR)/6_final.gds $(RESPIN_FLOW_DIR)/stage.failed $(RESPIN_FLOW_DIR)/reports/respin_markers.txt \
 	    $(RESPIN_FLOW_DIR)/eco_route $(RESPIN_FLOW_DIR)/eco_route_antenna $(RESPIN_FLOW_DIR)/reports/respin_avoid_next.txt; \
 	  echo "attempt $$attempt: spare groups passed over by request: $${avoid:-none}" | tee -a $(RESPIN_FLOW_DIR)/reports/respin_attempts.txt; \
 	  FLOW_BUILD=$(FLOW_DIR) RESPIN_FLOW=$(RESPIN_FLOW_DIR) FLOW_THREADS=$(RESPIN_THREADS) QT_QPA_PLATFORM=offscreen \
@@ -87,10 +87,15 @@ respin-layout:
 	  for f in eco_route eco_route_antenna; do \
 	    test ! -f $(RESPIN_FLOW_DIR)/$$f/eco_route_drc.rpt || cp $(RESPIN_FLOW_DIR)/$$f/eco_route_drc.rpt $(RESPIN_FLOW_DIR)/reports/respin_$${f}_drc_$$attempt.rpt; \
 	  done; \
-	  if test ! -f $(RESPIN_FLOW_DIR)/stage.failed; then echo "attempt $$attempt: routed clean" >> $(RESPIN_FLOW_DIR)/reports/respin_attempts.txt; break; fi; \
 	  next=$$(cat $(RESPIN_FLOW_DIR)/reports/respin_avoid_next.txt 2>/dev/null); \
-	  echo "attempt $$attempt: failed; groups named by its markers: $${next:-none}" >> $(RESPIN_FLOW_DIR)/reports/respin_attempts.txt; \
-	  test -n "$$next" && test $$attempt -lt $(RESPIN_ATTEMPTS) || break; \
+	  if test ! -f $(RESPIN_FLOW_DIR)/stage.failed; then \
+	    markers=$$(cat $(RESPIN_FLOW_DIR)/reports/respin_markers.txt); \
+	    echo "attempt $$attempt: routed, $$markers router markers; groups named by them: $${next:-none}" >> $(RESPIN_FLOW_DIR)/reports/respin_attempts.txt; \
+	    test "$$markers" != 0 && test -n "$$next" && test $$attempt -lt $(RESPIN_ATTEMPTS) || break; \
+	  else \
+	    echo "attempt $$attempt: failed; groups named by its markers: $${next:-none}" >> $(RESPIN_FLOW_DIR)/reports/respin_attempts.txt; \
+	    test -n "$$next" && test $$attempt -lt $(RESPIN_ATTEMPTS) || break; \
+	  fi; \
 	  avoid="$$avoid $$next"; attempt=$$((attempt + 1)); \
 	done
 	@test -f $(RESPIN_FLOW_DIR)/6_final.def || { echo "respin-layout: the stage wrote no DEF"; exit 1; }
