@@ -195,6 +195,20 @@ The supply ring lies 8.46 um inside the west and east edges and 9.96 um
 inside the south and north edges. The block holds no metal fill, because
 its flow places filler cells only.
 
+Antennas across the edge
+------------------------
+
+The abstract carries no antenna figures: ``rxeq.lef`` holds no
+``ANTENNAGATEAREA`` or ``ANTENNADIFFAREA`` statement on any pin. The chip's
+router therefore sees neither the gate area behind an input pin nor the
+driver behind an output pin, and its antenna check can pass a net that
+crosses the outline while the chip GDS breaks the rule. The chip should put
+a diode cell (``sg13g2_antennanp``) beside each of the block's inputs and
+beside each gate that an output of the block drives before global routing,
+or add the figures to its copy of the abstract, and check the antenna rule
+on the chip GDS. The block's own sign-off judges the antenna rule on the
+block's layout alone, without the chip's wires.
+
 Supply
 ------
 
@@ -683,17 +697,19 @@ the respin. The behaviour of both changes is given in the Coleraine-RXEQ
 interface specification (Respin changes) and the Coleraine-RXEQ
 specification (Metal-only respin).
 
-The respin was built on the base of run final-6 (run respin-6). Its
-sign-off kept the placement, the layers below Metal1, the clock tree, the
-ports, the pins, the pin order and the outline of the base, and its layers
-below Metal1 XOR clean against the base GDS. It is not signed off: one new
-setup path misses by 0.382 ns at the slow corner and its route leaves two
-spacing markers at one place (runs/respin_6.rst). It must not be taken to
-tape-out as it stands. Its views were built by ``make respin-views`` from
-the respin database of run respin-6: its abstract is byte for byte the
-base's ``rxeq.lef``, and its Liberty views at the three corners have the
-same pins and the same 253 timing arcs as the base's, with values from the
-respin's own extraction.
+The respin was built on the base of run final-6 (run respin-7,
+runs/respin_7.rst) and signed off against it: SIGNOFF PASS, with the
+placement, the layers below Metal1, the clock tree, the ports, the pins,
+the pin order and the outline of the base kept, setup +0.072 ns and hold
++0.027 ns, DRC 0 and LVS matching; its layers below Metal1 XOR clean against
+the base GDS. The release bars have not yet been judged on it. Six held
+signal nets beside changed pins were routed again by the respin, so their
+wires differ from the base's. The views of an earlier respin layout of the
+same base (run respin-6) were built by ``make respin-views``: its abstract
+is byte for byte the base's ``rxeq.lef``, and its Liberty views at the three
+corners have the same pins and the same 253 timing arcs as the base's, with
+values from the respin's own extraction; the views of respin-7 have not
+been built.
 
 Open points
 -----------
@@ -708,4 +724,5 @@ The following have not been established and are open for the integration.
 - The spacing between the block's edge shapes and the chip's shapes, and a
   mirrored instance as a whole, are checked only by the chip's DRC and LVS.
 - No shift-mode timing models are delivered.
-- The respin is not signed off (one setup path at -0.382 ns).
+- Release 1.0 has not been declared: the respin's release bars and one
+  ``make signoff`` of both layouts from a clean checkout are outstanding.

@@ -221,3 +221,13 @@ design without the macros.
      - 2 (router), DRC not run
      - 1,760,554
      - `Respin on the closed base <respin_6.rst>`_
+   * - respin-7
+     - d2a7ba8, on the final database of final-6
+     - ``make respin-signoff``: 17 spare cells, 45 nets routed, 6 held nets released, router markers left to the DRC; whole sign-off with ``--record``, SIGNOFF PASS, own checks pass
+     - +0.072 (sign-off)
+     - 0.0
+     - +0.027 (fast)
+     -
+     - 2 (router, not in the GDS), 0 (DRC deck)
+     - 1,760,554
+     - `Respin on the closed base, signed off <respin_7.rst>`_

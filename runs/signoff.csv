@@ -25,13 +25,13 @@ rxeq-respin,core_area_um2,3.72882e+06
 rxeq-respin,die_area_um2,3.93731e+06
 rxeq-respin,excepted_endpoints,18208
 rxeq-respin,exceptions,18
-rxeq-respin,hold_slack_ns,0.026902
+rxeq-respin,hold_slack_ns,0.026891
 rxeq-respin,max_delays_ns,18.18
 rxeq-respin,period_ns,7.272
-rxeq-respin,power_mw,141.013
-rxeq-respin,setup_slack_ns,-0.382247
+rxeq-respin,power_mw,141.012
+rxeq-respin,setup_slack_ns,0.071766
 rxeq-respin,symbol_cycles_over_plan,0
 rxeq-respin,symbol_rate_mbaud,19.6429
 rxeq-respin,synth_cells,204068
 rxeq-respin,timed_endpoints,63042
-rxeq-respin,wire_length_um,5.4533e+06
+rxeq-respin,wire_length_um,5.45393e+06

@@ -36,34 +36,33 @@ stage scripts are the same. Two runs of the same commit repeat exactly up to
 the clock tree and differ slightly from global routing on (runs/final_6.rst,
 Repetition).
 
-**The metal-only respin, `rxeq-respin`, is not signed off**, and release
-1.0 is not declared. Run respin-6 built the respin on run final-6's final
-database from commit c3db604 with spare cells only (19 of them: 16 for the
-range select, 3 for the re-send alarm; no cell added, moved, removed or
-resized) and ran its whole sign-off against the base (runs/respin_6.rst):
-equivalence with the patched RTL, the frozen placement, clock tree, ports
-and outline, the electrical limits, DRC, LVS, the XOR of the layers below
-Metal1 and the spare counts passed, and the verdict was SIGNOFF FAIL on one
-item: setup missed by 0.382 ns at the slow corner on one new path
-(`hdr_valid` through five size-1 spare gates in three groups to the new
-header-hold flop). The stage now prefers a group in use within 300 um in
-place of 60; its layout respin-6b (commit 6a9fc7f, 17 spare cells) meets
-setup (+0.072 ns, the base's own worst path) by the sign-off's slack check,
-and its layout checks in the sign-off (22, among them equivalence, frozen
-layers and cells, electrical, IR drop, routing and LVS) pass; its DRC,
-gate-level simulation and whole-run verdict were not run in time. The whole sign-off of one respin layout has therefore not
-passed, and no respin release run was made. In both layouts the ECO stage's
-router ends with two Metal2 spacing markers at one place, where a released
-neighbour of the re-send alarm's next-state gate meets a clock wire that
-stays held; the sign-off's DRC deck read 0 there on respin-6. To route at
-all, the stage released six held signal nets next to changed pins (listed
-in the record), so not every other wire is held as built. Release 1.0
-stays open until a respin layout passes its whole sign-off; the base can be
-handed off on its own.
+**The metal-only respin, `rxeq-respin`, is signed off on the base of run
+final-6: SIGNOFF PASS.** Run respin-7 (runs/respin_7.rst) built it with
+`make respin-signoff` from a clean clone of commit d2a7ba8 on run final-6's
+final database: 17 spare cells (14 for the range select, 3 for the re-send
+alarm), no cell added, moved, removed or resized, 45 nets routed. Its
+sign-off against the base read SIGNOFF PASS (29 checks: equivalence with
+the patched RTL, frozen placement, layers below Metal1, clock tree, ports
+and outline, setup +0.072 ns, hold +0.027 ns, DRC 0, LVS, gate-level
+simulation, the patched bench, its coverage and mutants), and its own
+checks (XOR of the layers below Metal1, spare counts, four-state,
+scan-shift, layout check) pass. Two weaknesses stay and are listed: to
+route at all the stage released six held signal nets beside changed pins,
+so those six are not held as built; and the ECO stage's router ends with
+two Metal2 spacing markers at one place (a released net against a held
+clock wire), where the streamed layout keeps 0.27 um against the 0.21 um
+rule and the sign-off's DRC reads 0. Since commit d2a7ba8 the stage leaves
+such markers to the sign-off's DRC and no longer stops on them. The
+earlier respin layouts respin-6 (one setup miss of 0.382 ns) and respin-6b
+are in runs/respin_6.rst.
+
+**Release 1.0 is not declared yet**: the release bars (`make release`) have
+not been run on the respin, and the release asks for one `make signoff` of
+both layouts from a clean checkout with an empty build folder.
 
 The figures below are from run final-6, commit baba6cd for the base flow and
-sign-off, and from commit c3db604 for the respin on that base, unless a row
-names another run.
+sign-off, and from run respin-7, commit d2a7ba8, for the respin on that
+base, unless a row names another run.
 
 **RTL freeze.** The RTL is frozen at commit 973fb65 (the RTL of the
 synthesized netlist of commit 9c263e2, unchanged since). Later RTL changes
@@ -75,21 +74,21 @@ utilization this RTL gives a 1.6:1 die of 2,509.92 x 1,568.70 um (3.937
 mm2) around a core of 2,460.00 x 1,515.78 um, derived in the specification
 (Floorplan, Outline).
 
-| Target | Specification | Base, run final-6 | Respin on final-6 |
+| Target | Specification | Base, run final-6 | Respin-7 on final-6 |
 |---|---|---|---|
-| Core clock, slow corner | 137.5 MHz (7.272 ns) | setup +0.072 ns worst (slow); hold +0.027 ns worst (fast) | respin-6: setup -0.382 ns at one new path (slow); respin-6b: +0.072 ns by the slack check alone; hold +0.027 ns (fast) |
+| Core clock, slow corner | 137.5 MHz (7.272 ns) | setup +0.072 ns worst (slow); hold +0.027 ns worst (fast) | setup +0.072 ns worst (slow), the base's own worst path; hold +0.027 ns (fast) |
 | MAC units, symbol rate | 3 to 5, at least 19.6 Mbaud | 3 units, 7 cycles a symbol, 19.64 Mbaud | same bench figures on the patched RTL (bench passes) |
 | First re-sent tap word | within 8 cycles | 4 cycles | 4 cycles (bench goal) |
 | LMS update | within 12 cycles of the last sample | 10 cycles in the FFE taps (assertion in the tap unit) and in the feedback estimate (`make lms-latency`) | unchanged unit (the patches leave the estimator as it is) |
-| Cells | 92,000 logic cells at synthesis (first estimate about 32,000 placed) | 92,432 logic cells at synthesis, 112,609 placed | no cell added, moved, removed or resized (sign-off goals and frozen placement pass); 19 spare cells rewired |
+| Cells | 92,000 logic cells at synthesis (first estimate about 32,000 placed) | 92,432 logic cells at synthesis, 112,609 placed | no cell added, moved, removed or resized (sign-off goals and frozen placement pass); 17 spare cells rewired |
 | Utilization | 56% at the floorplan | 56.17% as the floorplan check counts it; 62.9% on the routed layout | as the base |
 | Outline | 1.6:1, die 3.860 to 3.945 mm2 | die 2,509.92 x 1,568.70 um (1.6000:1, 3.937 mm2) | as the base |
-| Spares | at least 3% of cell area, no site over 100 um from a group | 240 groups, 3.69% of the cell area, no site over 92.8 um (`make check-layout` on the final layout) | 16 spare cells for the range select, 3 for the re-send alarm (`make respin-spares`) |
+| Spares | at least 3% of cell area, no site over 100 um from a group | 240 groups, 3.69% of the cell area, no site over 92.8 um (`make check-layout` on the final layout) | 14 spare cells for the range select, 3 for the re-send alarm (`make respin-spares`) |
 | Static IR drop | within 3% per rail | 0.47% VDD, 0.23% VSS | 0.47% VDD, 0.24% VSS |
 | Power | | 140.9 mW on the workload at the typical corner | 141.0 mW |
 | Clock slew | at most 150 ps at typical | 54.1 ps worst register clock pin | 54.1 ps; clock tree unchanged (frozen check) |
-| Capacitance, slew, fanout | Liberty limits | met; worst SRAM output 60.36 fF against 64, worst SRAM input slew 0.522 ns against 0.595 | met, the same worst pins |
-| Routing, DRC, LVS | clean | router 0 violations; DRC 0; LVS matches | sign-off routing check passes, DRC 0, LVS matches; the ECO stage's router leaves 2 Metal2 spacing markers at one place (not seen by the DRC deck) |
+| Capacitance, slew, fanout | Liberty limits | met; worst SRAM output 60.36 fF against 64, worst SRAM input slew 0.522 ns against 0.595 | met (the sign-off's electrical check, 19 items) |
+| Routing, DRC, LVS | clean | router 0 violations; DRC 0; LVS matches | sign-off routing check passes, DRC 0, LVS matches; the ECO stage's router leaves 2 Metal2 spacing markers at one place, where the GDS keeps 0.27 um (rule 0.21) |
 
 Clock insertion delay and skew of the final layout of run final-6, from the
 clock port to the register and SRAM clock pins (`make clock-figures`,
@@ -111,11 +110,10 @@ setup paths, clock-gating checks included, which is why it exceeds the
 spread for `reg_clk`.
 
 Sign-off records: `runs/signoff.csv` holds the recorded figures of
-`rxeq-base` (run final-6) and of `rxeq-respin` (run respin-6, whose sign-off read SIGNOFF FAIL on slack alone: 28 checks passed); the
-respin's record must be renewed with `--record` on the layout that is to be
-released. The records of the runs are in
-`runs/` (runs/index.rst lists them): the base in runs/final_6.rst, the
-respin in runs/respin_6.rst.
+`rxeq-base` (run final-6) and of `rxeq-respin` (run respin-7, SIGNOFF
+PASS). The records of the runs are in `runs/` (runs/index.rst lists them):
+the base in runs/final_6.rst, the respin in runs/respin_7.rst, the earlier
+respin layouts in runs/respin_6.rst.
 
 Closed: the specification, interface and design review; the Murphi models of
 the tap handoff; the bit-exact reference model; the RTL at full size with
@@ -123,11 +121,13 @@ the tap handoff; the bit-exact reference model; the RTL at full size with
 both modes; the flow from synthesis to GDS with three ECO rounds, each
 routing only the nets whose pins changed; the base's sign-off and release
 bars; the hand-off views of the base and of the respin (`make`; the
-respin's abstract is the base's byte for byte); the respin's equivalence,
-frozen-layer, XOR and spare-count checks.
+respin's abstract is the base's byte for byte); the respin's sign-off on the base of run final-6 (respin-7) with its
+equivalence, frozen-layer, XOR and spare-count checks.
 
-Open: the respin's whole sign-off on one layout (respin-6b), the ECO
-stage's two route markers, and with them release 1.0. Stages 5_1 onwards do not repeat exactly between two
+Open: release 1.0 (the release bars on the respin, and one `make signoff`
+of both layouts from a clean checkout); the six held nets that the respin
+stage releases; the router's two markers at one place, which the layout
+and the sign-off's DRC do not show. Stages 5_1 onwards do not repeat exactly between two
 runs at the same thread counts (runs/final_6.rst, Repetition). Flat timing
 across a hierarchy does not apply, because the block is one flat level.
 
@@ -135,14 +135,14 @@ across a hierarchy does not apply, because the block is one flat level.
 
 | Check | Command | Result |
 |---|---|---|
-| No control output unknown after reset (Icarus, four-state) | `make four-state` | pass, in CI and in run final-6; on the patched RTL in run respin-6 |
-| A pattern through every scan chain | `make scan-shift` | pass on the stitched netlist in CI and on the final layout of run final-6 and on the respin layout of run respin-6 |
+| No control output unknown after reset (Icarus, four-state) | `make four-state` | pass, in CI and in run final-6; on the patched RTL in runs respin-6 and respin-7 |
+| A pattern through every scan chain | `make scan-shift` | pass on the stitched netlist in CI and on the final layout of run final-6 and on the respin layouts of runs respin-6 and respin-7 |
 | Feedback estimator LMS latency | `make lms-latency` | at most 10 cycles, limit 12, in CI and in run final-6 |
-| Die ratio, starting utilization, macros and their halos, rows clear of the pin edges, pins, chains, routing layers, spares | `make check-layout` (final layout), floorplan check in CI | pass on run final-6 and on the respin layout of run respin-6 |
+| Die ratio, starting utilization, macros and their halos, rows clear of the pin edges, pins, chains, routing layers, spares | `make check-layout` (final layout), floorplan check in CI | pass on run final-6 and on the respin layouts of runs respin-6 and respin-7 |
 | Clock insertion delay and skew per corner and mode | `make clock-figures` | table above, run final-6 |
 | Cells, flip-flops and area per unit at synthesis | `make unit-cells` | runs/cell_count.rst |
 | Two runs compared stage by stage | `scripts/compare_runs.py` | runs/final_6.rst, Repetition |
-| Respin: layers below Metal1 against the base, spare cells per change | `make respin-xor`, `make respin-spares` | pass on run respin-6: every layer below Metal1 XORs to zero against the base; 16 and 3 spare cells, each change under 30 |
+| Respin: layers below Metal1 against the base, spare cells per change | `make respin-xor`, `make respin-spares` | pass on run respin-7: every layer below Metal1 XORs to zero against the base; 14 and 3 spare cells, each change under 30 (run respin-6: 16 and 3) |
 | Clock slew at every clock-tree pin | none | does not apply: the SDC sets no clock-path transition limit |
 
 Each check was seen to fail once on a bad input.
