@@ -8,9 +8,14 @@ straps, and the chip reaches the block from outside its edges and from
 TopMetal2 above it. The two instances are the same layout and use the same
 views, and they differ only in orientation.
 
-The figures in this document come from run final-6, the closing layout,
-which carries the 1.6:1 floorplan of the frozen RTL and passed the whole
-sign-off. The views that the chip takes are those of run final-6.
+The figures in this document come from run final-7, the layout of release
+1.0, which carries the 1.6:1 floorplan of the frozen RTL and passed the
+whole sign-off and the release bars. The views that the chip takes are
+those built by ``make`` from that run's final database. Run final-7 repeats
+the earlier signed layout, run final-6, exactly up to the clock tree and its
+hold repair (outline, macros, pins, supply grid, placement, scan chains and
+tree are the same, and so is the abstract, byte for byte); its routing and
+ECO rounds differ slightly.
 
 Outline and orientation
 -----------------------
@@ -19,7 +24,7 @@ Outline and orientation
    :header-rows: 1
 
    * - Item
-     - Run final-6 (current views)
+     - Run final-7 (current views)
    * - Die, the block's outline
      - 2,509.92 x 1,568.70 um (1.6000:1), 3,937,312 um2
    * - Core, lower left to upper right
@@ -81,7 +86,7 @@ Macros
 ~~~~~~
 
 The SRAMs sit along the north and south edges of the core (the
-Coleraine-RXEQ specification, Macros). Their positions in run final-6 are
+Coleraine-RXEQ specification, Macros). Their positions in run final-7 are
 given below for reference, in R0 coordinates.
 
 .. list-table::
@@ -123,7 +128,7 @@ Each interface is one group of pins in port order, and every bus runs from
 its most significant bit. Along the west and east edges the order runs from
 south to north, and along the south and north edges from west to east (R0).
 Every signal pin is a rectangle on the outline, 0.20 um wide and 0.72 um
-deep into the block. The pins below are those of run final-6.
+deep into the block. The pins below are those of run final-7.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +228,7 @@ instances.
    :header-rows: 1
 
    * - Item
-     - Value (run final-6, R0)
+     - Value (run final-7, R0)
    * - Strap layer and direction
      - TopMetal1, north to south
    * - Strap width
@@ -243,7 +248,7 @@ instances.
      - Metal1 rails on every row, joined to the straps by stacked vias, and
        Metal5 straps over the SRAMs
 
-The IR-drop analysis of run final-6 held every TopMetal1 pin shape at the
+The IR-drop analysis of run final-7 held every TopMetal1 pin shape at the
 ideal supply over its whole length, with the power of the workload at the
 typical corner (140.9 mW at 1.20 V). The figures are therefore the block's
 own share, from the straps down to the cells.
@@ -256,7 +261,7 @@ own share, from the straps down to the cells.
      - Share of the supply
      - The specification's limit
    * - VDD
-     - 5.62 mV
+     - 5.65 mV
      - 0.47%
      - 3%
    * - VSS
@@ -271,7 +276,7 @@ supply on VDD and 2.7% on VSS, the cells stay within 3% in total.
 .. list-table::
    :header-rows: 1
 
-   * - Power of one instance (run final-6, workload, typical corner)
+   * - Power of one instance (run final-7, workload, typical corner)
      - mW
    * - Total
      - 140.9
@@ -318,54 +323,55 @@ in their periods and case analysis.
    * - slow
      - ``clk``
      - 11,315 flops, 11 SRAM pins
-     - 1.086
-     - 2.088
-     - 2.418
-     - 1.332
-     - 1.188
+     - 1.108
+     - 2.091
+     - 2.425
+     - 1.317
+     - 1.164
    * - slow
      - ``reg_clk``
      - 60 flops
-     - 0.813
-     - 0.844
-     - 0.871
-     - 0.058
+     - 0.807
+     - 0.837
+     - 0.864
+     - 0.057
      - 0.481
    * - typical
      - ``clk``
      - 11,315 flops, 11 SRAM pins
-     - 0.708
-     - 1.332
-     - 1.609
-     - 0.901
-     - 0.746
+     - 0.722
+     - 1.333
+     - 1.600
+     - 0.878
+     - 0.730
    * - typical
      - ``reg_clk``
      - 60 flops
-     - 0.513
-     - 0.536
-     - 0.558
-     - 0.044
-     - 0.304
+     - 0.510
+     - 0.533
+     - 0.553
+     - 0.043
+     - 0.305
    * - fast
      - ``clk``
      - 11,315 flops, 11 SRAM pins
-     - 0.489
+     - 0.498
      - 0.911
-     - 1.148
-     - 0.659
-     - 0.510
+     - 1.142
+     - 0.644
+     - 0.499
    * - fast
      - ``reg_clk``
      - 60 flops
-     - 0.347
-     - 0.360
-     - 0.373
-     - 0.026
-     - 0.210
+     - 0.345
+     - 0.358
+     - 0.369
+     - 0.024
+     - 0.211
 
-These are the figures of run final-6 in both modes. The worst clock slew at a
-register clock pin was 54.1 ps at the typical corner.
+These are the figures of run final-7 in both modes (``make clock-figures``).
+The worst clock slew at a register clock pin was 53.8 ps at the typical
+corner.
 
 The timing models carry the insertion delay as clock-tree paths of the clock
 pins, which a chip clock-tree builder reads to balance the block against the
@@ -380,16 +386,16 @@ down.
      - ``clk`` min, max (ns)
      - ``reg_clk`` min, max (ns)
    * - slow
-     - 0.838, 2.167
+     - 0.854, 2.171
      - 0.655, 0.714
    * - typical
-     - 0.570, 1.468
-     - 0.421, 0.466
+     - 0.580, 1.457
+     - 0.421, 0.464
    * - fast
-     - 0.414, 1.072
-     - 0.296, 0.322
+     - 0.421, 1.064
+     - 0.296, 0.320
 
-Rising edges are given. The values are those of the run final-6 views.
+Rising edges are given. The values are those of the run final-7 views.
 
 Port timing
 -----------
@@ -399,8 +405,10 @@ Each budget is the share of the clock period given to the logic outside the
 block, as an input delay on inputs and an output delay on outputs, and the
 minimum delay is 0 ns. The delays count from the mean clock arrival at the
 block's registers, which the written constraints express through a reference
-register clock pin (``u_ffe.operand_tap_i_reg[44]`` for ``clk`` and
-``u_regs.reg_rdata_reg[23]`` for ``reg_clk`` in run final-6). Every input is
+register clock pin (``u_ffe_coef.working_i_reg[381]`` for ``clk`` and
+``u_regs.reg_rdata_reg[7]`` for ``reg_clk`` in run final-7; run final-6
+named two other registers, so the pins can change from one layout to the
+next). Every input is
 driven by ``sg13g2_buf_4`` and every output drives 20 fF.
 
 .. list-table::
@@ -459,7 +467,7 @@ are not timed to a clock:
      - not read by the block
 
 The Liberty views model the functional mode at each corner. The worst values
-of their arcs at a 20 fF load are summarized below (run final-6 views).
+of their arcs at a 20 fF load are summarized below (run final-7 views).
 Setup and hold are taken at the clock pin, so they include the insertion
 delay. In the views they are single values, independent of the input
 transition, and the clock-to-output delays were read at 20 fF by linear
@@ -474,30 +482,30 @@ interpolation between the tables' load points of 1 fF and 46.8 fF.
      - Clock to output, slow max (ns)
      - Clock to output, fast min (ns)
    * - Samples
-     - 2.076
-     - 1.310 (slow)
-     - 2.476
-     - 1.105
+     - 2.084
+     - 1.306 (slow)
+     - 2.473
+     - 1.103
    * - Decisions
-     - 1.262
-     - 0.818 (slow)
-     - 3.232
-     - 1.133
+     - 1.344
+     - 0.755 (slow)
+     - 3.268
+     - 1.127
    * - Frame header
-     - 1.240
-     - 1.183 (slow)
-     - 2.508
-     - 1.095
+     - 1.145
+     - 1.153 (slow)
+     - 2.499
+     - 1.091
    * - Tap messages
-     - 0.465
-     - 1.217 (slow)
-     - 3.299
-     - 1.139
+     - 0.498
+     - 1.207 (slow)
+     - 3.330
+     - 1.135
    * - Register port
-     - 0.290
-     - 0.324 (slow)
-     - 1.708
-     - 0.545
+     - 0.292
+     - 0.317 (slow)
+     - 1.674
+     - 0.552
 
 Each model holds setup and hold arcs for the 58 timed inputs, setup arcs
 alone for ``rst_n``, ``reg_rst_n`` and ``scan_in`` (from their bounds), a
@@ -507,12 +515,12 @@ corner's voltage. ``test_mode``, ``scan_en`` and ``reg_wdata[31:12]`` have no
 arc. The models hold no power data, and their area attribute is not the
 outline's area, so the outline must be taken from the abstract.
 
-Timing of the last signed layout (run final-6) is given below for the
+Timing of the released layout (run final-7) is given below for the
 functional mode. Its sign-off ended with the verdict PASS: no endpoint
 misses setup or hold at any corner in either mode, and no pin is over its
 slew, capacitance or fanout limit (the worst slew, at an SRAM address pin, is
-0.522 ns against 0.595 ns at the slow corner). The base is signed off by run
-final-6.
+0.526 ns against 0.595 ns at the slow corner). The base is signed off by run
+final-7.
 
 .. list-table::
    :header-rows: 1
@@ -521,14 +529,14 @@ final-6.
      - Worst setup slack (ns)
      - Worst hold slack (ns)
    * - slow
-     - +0.072
-     - +0.096
+     - +0.085
+     - +0.073
    * - typical
-     - +1.441
-     - +0.078
+     - +1.423
+     - +0.059
    * - fast
-     - +2.023
-     - +0.027
+     - +2.012
+     - +0.032
 
 Resets
 ------
@@ -558,7 +566,7 @@ Every flip-flop is a scan flop, and the spare flops are in the chains. Scan
 shift runs with ``test_mode`` and ``scan_en`` high and both clocks at 40 ns.
 Chains 0 to 7 take the ``clk`` flops in eight columns by position, from
 the west end of the core (chain 0) to the east end (chain 7), and chain 8
-takes the ``reg_clk`` flops. The counts below are those of run final-6.
+takes the ``reg_clk`` flops. The counts below are those of run final-7.
 
 .. list-table::
    :header-rows: 1
@@ -585,7 +593,7 @@ takes the ``reg_clk`` flops. The counts below are those of run final-6.
      - ``scan_out[8]``
 
 The Coleraine-RXEQ specification (Scan) lists five flops fewer in each
-``clk`` chain. The stitched layout of run final-6 has the counts above.
+``clk`` chain. The stitched layout of run final-7 has the counts above.
 
 Each chain starts at the flop nearest its ``scan_out`` pin and is ordered
 back from there by nearest neighbour, so the long wire from the south edge
@@ -656,8 +664,8 @@ file only in its capacitance unit.
 The timing models cover the functional mode only. The shift mode is
 delivered as constraints, so shift-mode timing at chip level is run on the
 netlist and parasitics views with ``rxeq_shift.sdc``. The views in
-``build/flow/views`` today are those of run final-6, made from its final
-database, and the check of every view passed.
+``build/flow/views`` of the release are those of run final-7, made by
+``make views`` from its final database, and the check of every view passed.
 
 Metal-only respin
 -----------------
@@ -697,19 +705,18 @@ the respin. The behaviour of both changes is given in the Coleraine-RXEQ
 interface specification (Respin changes) and the Coleraine-RXEQ
 specification (Metal-only respin).
 
-The respin was built on the base of run final-6 (run respin-7,
-runs/respin_7.rst) and signed off against it: SIGNOFF PASS, with the
-placement, the layers below Metal1, the clock tree, the ports, the pins,
-the pin order and the outline of the base kept, setup +0.072 ns and hold
-+0.027 ns, DRC 0 and LVS matching; its layers below Metal1 XOR clean against
-the base GDS. The release bars have not yet been judged on it. Six held
-signal nets beside changed pins were routed again by the respin, so their
-wires differ from the base's. The views of an earlier respin layout of the
-same base (run respin-6) were built by ``make respin-views``: its abstract
-is byte for byte the base's ``rxeq.lef``, and its Liberty views at the three
-corners have the same pins and the same 253 timing arcs as the base's, with
-values from the respin's own extraction; the views of respin-7 have not
-been built.
+The respin of release 1.0 is run respin-8, built on the base of run
+final-7 in the same ``make signoff`` (runs/final_7.rst), and signed off
+against it: SIGNOFF PASS, with the placement, the layers below Metal1, the
+clock tree, the ports, the pins, the pin order and the outline of the base
+kept, setup +0.085 ns and hold +0.032 ns, DRC 0 and LVS matching; its
+layers below Metal1 XOR clean against the base GDS, and its release bars
+pass. Three held signal nets beside changed pins were routed again by the
+respin, so their wires differ from the base's. Its views were built by
+``make respin-views`` from its final database: its abstract is byte for
+byte the base's ``rxeq.lef``, and its Liberty views at the three corners
+have the same pins and the same 253 timing arcs as the base's, with values
+from the respin's own extraction.
 
 Open points
 -----------
@@ -724,5 +731,5 @@ The following have not been established and are open for the integration.
 - The spacing between the block's edge shapes and the chip's shapes, and a
   mirrored instance as a whole, are checked only by the chip's DRC and LVS.
 - No shift-mode timing models are delivered.
-- Release 1.0 has not been declared: the respin's release bars and one
-  ``make signoff`` of both layouts from a clean checkout are outstanding.
+- The respin's timing models were not compared arc by arc with the
+  base's; only their pins and the number of arcs were.

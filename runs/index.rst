@@ -231,3 +231,23 @@ design without the macros.
      - 2 (router, not in the GDS), 0 (DRC deck)
      - 1,760,554
      - `Respin on the closed base, signed off <respin_7.rst>`_
+   * - final-7
+     - d2a7ba8, from an empty build folder
+     - ``make signoff SIGNOFF_ARGS=--record``: synthesis to GDS, whole sign-off and own checks, SIGNOFF PASS; release bars pass; release 1.0
+     - +0.085 (sign-off)
+     - 0.0
+     - +0.032 (fast)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 1,760,385
+     - `Release run <final_7.rst>`_
+   * - respin-8
+     - d2a7ba8, on the final database of final-7, in the same ``make signoff``
+     - metal-only respin: 18 spare cells counted, 47 nets routed, 3 held nets released, 0 router markers; whole sign-off and own checks, SIGNOFF PASS; release bars pass; release 1.0
+     - +0.085 (sign-off)
+     - 0.0
+     - +0.032 (fast)
+     -
+     - 0 (router), 0 (DRC deck)
+     - 1,760,385
+     - `Release run <final_7.rst>`_

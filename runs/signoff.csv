@@ -2,36 +2,36 @@ name,figure,value
 rxeq-base,bench_mac_units,3
 rxeq-base,bench_resend_cycles,4
 rxeq-base,bench_symbol_cycles,7
-rxeq-base,cell_area_um2,1.76055e+06
+rxeq-base,cell_area_um2,1.76039e+06
 rxeq-base,core_area_um2,3.72882e+06
 rxeq-base,die_area_um2,3.93731e+06
 rxeq-base,excepted_endpoints,18204
 rxeq-base,exceptions,18
-rxeq-base,hold_slack_ns,0.026982
+rxeq-base,hold_slack_ns,0.032032
 rxeq-base,max_delays_ns,18.18
 rxeq-base,period_ns,7.272
-rxeq-base,power_mw,140.887
-rxeq-base,setup_slack_ns,0.071767
+rxeq-base,power_mw,140.91
+rxeq-base,setup_slack_ns,0.085196
 rxeq-base,symbol_cycles_over_plan,0
 rxeq-base,symbol_rate_mbaud,19.6429
 rxeq-base,synth_cells,203114
 rxeq-base,timed_endpoints,63034
-rxeq-base,wire_length_um,5.44659e+06
+rxeq-base,wire_length_um,5.44609e+06
 rxeq-respin,bench_mac_units,3
 rxeq-respin,bench_resend_cycles,4
 rxeq-respin,bench_symbol_cycles,7
-rxeq-respin,cell_area_um2,1.76055e+06
+rxeq-respin,cell_area_um2,1.76039e+06
 rxeq-respin,core_area_um2,3.72882e+06
 rxeq-respin,die_area_um2,3.93731e+06
 rxeq-respin,excepted_endpoints,18208
 rxeq-respin,exceptions,18
-rxeq-respin,hold_slack_ns,0.026891
+rxeq-respin,hold_slack_ns,0.031921
 rxeq-respin,max_delays_ns,18.18
 rxeq-respin,period_ns,7.272
-rxeq-respin,power_mw,141.012
-rxeq-respin,setup_slack_ns,0.071766
+rxeq-respin,power_mw,141.037
+rxeq-respin,setup_slack_ns,0.085195
 rxeq-respin,symbol_cycles_over_plan,0
 rxeq-respin,symbol_rate_mbaud,19.6429
 rxeq-respin,synth_cells,204068
 rxeq-respin,timed_endpoints,63042
-rxeq-respin,wire_length_um,5.45393e+06
+rxeq-respin,wire_length_um,5.45221e+06
