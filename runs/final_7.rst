@@ -188,6 +188,49 @@ Own checks on the respin, in the same command:
 
 The command ended with exit status 0 at 14:34.
 
+Report excerpts of respin-8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Equivalence and frozen items of the sign-off (``report.json`` of
+``build/signoff/rxeq-respin``)::
+
+    equiv ports      the same port bits as the synthesised netlist
+    equiv outputs    113 of 113 outputs proved equal to the synthesised netlist
+    equiv registers  10658 of 10658 registers' next states proved equal
+    equiv clocks     10657 of 10657 registers' clocks and edges proved equal
+    equiv resets     10657 of 10657 registers' resets and sets proved equal
+    equiv macros     1822 of 1822 macro inputs proved equal
+    frozen placement, base_layers, clock_tree, ports, pins, pin_order,
+      outline: 0 changes each
+
+``make respin-xor`` (``scripts/gds_xor.py``, the layers below Metal1 of
+the respin GDS against this run's base GDS; areas in the tool's units)::
+
+    layer                      base       respin      xor
+    Activ 1/0               4377907      4377907        0
+    GatPoly 5/0             3431737      3431737        0
+    Cont 6/0               12128078     12128078        0
+    pSD 14/0                1050342      1050342        0
+    DigiBnd 16/0             250124       250124        0
+    SRAM 25/0                199008       199008        0
+    NWell 31/0               696778       696778        0
+    TEXT 63/0               2841168      2841168        0
+    Recog 99/31                 370          370        0
+    prBoundary 189/4         266333       266333        0
+    PASS base layers
+
+``make respin-spares`` (``scripts/spare_count.tcl``), the cells per
+change::
+
+    range_select: 15 spare cells used (3 flops, 12 gates, 0 tie cells), limit under 30
+      spare_089_ao21 spare_089_flop_0 spare_089_inverter spare_089_mux
+      spare_089_xor spare_115_mux spare_124_mux spare_230_flop_0
+      spare_230_flop_1 spare_230_mux spare_230_nand spare_230_nor
+      spare_230_xor spare_231_nor spare_231_xor
+    resend_alarm: 3 spare cells used (0 flops, 3 gates, 0 tie cells), limit under 30
+      spare_071_ao21 spare_121_ao21 spare_130_mux
+    PASS metal-only comparison, 0 failure(s)
+
 Views
 -----
 
