@@ -4,8 +4,10 @@ SIGNOFF_CONFIG := signoff/rxeq.toml
 
 .PHONY: all bench mutants coverage ci ci-signoff ci-early model vectors model-test picture signoff signoff-base release clean
 
-# the hand-off views of the base layout and of the respin
+# the hand-off views of the base layout and of the respin, and the respin's
+# timing models compared with the base's
 all: views respin-views
+	$(MAKE) --no-print-directory respin-lib-compare
 
 # function
 bench:

@@ -687,9 +687,9 @@ so it follows the outline of whichever base is taped out.
    * - Supply straps and ring
      - unchanged
    * - Timing models
-     - expected to keep the same pins and the same set of arcs, because the
-       port registers, the clock tree and the cells stay, with the values
-       renewed from the respin's extraction
+     - the same pins and the same 748 tables at each corner; the frame
+       header's setup and hold values grow (below), every other arc moves by
+       16 ps or less
    * - FLAGS bit 3
      - RESEND_ALARM, write 1 to clear, sticky, cleared by the core reset
        and kept by the register reset (reads as zero in the base)
@@ -718,6 +718,55 @@ byte the base's ``rxeq.lef``, and its Liberty views at the three corners
 have the same pins and the same 253 timing arcs as the base's, with values
 from the respin's own extraction.
 
+``make respin-lib-compare`` (``scripts/lib_compare.py``) compares the
+respin's Liberty views with the base's table by table at each corner, on
+the views of run final-7 and respin-8: the same 215 pins and 748 tables at
+every corner, and the largest changes (respin minus base) below. The range
+select puts new logic behind ``hdr_valid`` and ``hdr_mod``, so the frame
+header's input setup grows by up to 0.236 ns at the slow corner; the
+worst setup of the interface becomes 1.349 ns at ``hdr_valid`` (base 1.145
+ns at ``hdr_ver[1]``), and its worst hold 1.165 ns at ``hdr_ver[2]`` at the
+slow corner (base 1.153 ns). The other interfaces' figures of the table in
+Port timing stay within 1 ps at 20 fF. The clock-tree paths are unchanged
+(0.07 ps at most). A chip timed on the base's views must be timed again on
+the respin's before the respin is taped out; the respin was signed off
+against the same port budgets as the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc kind
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+     - Worst port
+   * - Input setup
+     - +0.236
+     - +0.119
+     - +0.079
+     - ``hdr_valid``; next ``hdr_mod[2]`` (+0.172) and ``smp_sof``
+       (+0.140), at slow
+   * - Input hold
+     - +0.134
+     - +0.087
+     - +0.047
+     - ``hdr_valid``
+   * - Clock to output
+     - -0.016
+     - -0.009
+     - -0.005
+     - ``tap_data[23]``
+   * - Output transition
+     - -0.0008
+     - -0.0004
+     - -0.0003
+     - ``tap_data[23]``
+   * - Pin capacitance (pF)
+     - +0.0004
+     - +0.0003
+     - +0.0002
+     - ``hdr_valid``
+
 Open points
 -----------
 
@@ -731,5 +780,3 @@ The following have not been established and are open for the integration.
 - The spacing between the block's edge shapes and the chip's shapes, and a
   mirrored instance as a whole, are checked only by the chip's DRC and LVS.
 - No shift-mode timing models are delivered.
-- The respin's timing models were not compared arc by arc with the
-  base's; only their pins and the number of arcs were.

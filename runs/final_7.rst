@@ -243,6 +243,40 @@ three corners have the same pins and the same 253 arcs as the base's.
 ``make clock-figures`` gave the clock table of the README and the
 integration notes; ``make picture`` the layout picture.
 
+Timing models of respin-8 against final-7
+-----------------------------------------
+
+Added after the release, on the views above: ``make respin-lib-compare
+FLOW_BUILD=<build>/flow RESPIN_FLOW=<build>/respin/flow`` (commit after
+7da0536; ``scripts/lib_compare.py`` on the Liberty views of each corner).
+Every corner passed: the same 215 pins and 748 tables. The slow corner's
+report (``lib_compare_slow.rpt``; paths shortened)::
+
+    pins 215 and 215, tables 748 and 748
+    largest pin capacitance difference 0.0004 pF at hdr_valid
+    largest value difference per timing type and table, second file minus first (ns):
+      hold_rising            fall_constraint    +0.13371  hdr_valid from clk
+      hold_rising            rise_constraint    +0.05328  hdr_valid from clk
+      max_clock_tree_path    cell_fall          +0.00000  clk from -
+      max_clock_tree_path    cell_rise          -0.00007  clk from -
+      min_clock_tree_path    cell_fall          +0.00000  clk from -
+      min_clock_tree_path    cell_rise          +0.00000  clk from -
+      rising_edge            cell_fall          -0.01316  tap_data[23] from clk
+      rising_edge            cell_rise          -0.01575  tap_data[23] from clk
+      rising_edge            fall_transition    -0.00055  tap_data[23] from clk
+      rising_edge            rise_transition    -0.00077  tap_data[23] from clk
+      setup_rising           fall_constraint    +0.17186  hdr_mod[2] from clk
+      setup_rising           rise_constraint    +0.23595  hdr_valid from clk
+    PASS timing models final-7/rxeq_slow.lib against respin-8/rxeq_slow.lib
+
+The typical and fast corners give +0.119 and +0.079 ns of setup and +0.087
+and +0.047 ns of hold at ``hdr_valid``. The script was seen to fail
+(status 1) on three bad inputs made from these views: the respin's slow
+view with the hold arc of ``dec_ready`` removed (two tables reported
+missing), the same view with one line replaced by text it cannot parse,
+and the base's slow view with one clock-to-output value moved by 0.1 ns,
+compared with ``--limit 0.05``.
+
 Release bars
 ------------
 

@@ -40,7 +40,7 @@ BASE_GDS ?= $(FLOW_BUILD)/6_final.gds
 BASE_DB ?= $(FLOW_BUILD)/6_final.odb
 ECO_NETS ?=
 
-.PHONY: respin-xor respin-spares
+.PHONY: respin-xor respin-spares respin-lib-compare
 
 # layers below Metal1 of a metal-only respin against the base layout
 respin-xor:
@@ -53,3 +53,14 @@ respin-spares:
 	@test -n "$(RESPIN_DB)" || { echo "RESPIN_DB must name the respin's database"; exit 1; }
 	BASE_DB=$(BASE_DB) ECO_NETS=$(ECO_NETS) ECO_DB=$(RESPIN_DB) SPARE_REPORT=$(RESPIN_BUILD)/spare_count.rpt \
 	  openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS) scripts/spare_count.tcl
+
+# the respin's timing models against the base's, arc by arc at each corner:
+# the same pins and tables, and the largest change of each table kind
+LIB_COMPARE_BASE ?= $(FLOW_DIR)/views
+LIB_COMPARE_RESPIN ?= $(RESPIN_FLOW_DIR)/views
+respin-lib-compare:
+	@mkdir -p $(RESPIN_BUILD)
+	status=0; for corner in slow typ fast; do \
+	  python3 scripts/lib_compare.py $(LIB_COMPARE_BASE)/rxeq_$$corner.lib $(LIB_COMPARE_RESPIN)/rxeq_$$corner.lib \
+	    --report $(RESPIN_BUILD)/lib_compare_$$corner.rpt || status=1; \
+	done; exit $$status

@@ -141,6 +141,7 @@ one flat level.
 | Cells, flip-flops and area per unit at synthesis | `make unit-cells` | runs/cell_count.rst |
 | Two runs compared stage by stage | `scripts/compare_runs.py` | runs/final_6.rst, Repetition; runs/final_7.rst |
 | Respin: layers below Metal1 against the base, spare cells per change | `make respin-xor`, `make respin-spares` | pass on run respin-8: every layer below Metal1 XORs to zero against the base; 15 and 3 spare cells counted, each change under 30 (respin-7: 14 and 3; respin-6: 16 and 3) |
+| Respin: timing models against the base's, table by table at each corner | `make respin-lib-compare` (part of `make`) | pass on the views of runs final-7 and respin-8: the same 215 pins and 748 tables at each corner; the frame header's input setup grows by up to 0.236 ns and its hold by up to 0.134 ns at the slow corner (`hdr_valid`), every other arc moves by 16 ps or less (Coleraine-RXEQ integration, Metal-only respin) |
 | Clock slew at every clock-tree pin | none | does not apply: the SDC sets no clock-path transition limit |
 
 Each check was seen to fail once on a bad input.
@@ -174,7 +175,7 @@ SG13G2 kit in `$PDK_ROOT`.
 | `make ci` | the test command: lock, design, bench, coverage and mutants, the respin's lock, design and bench on the patched copy, the model self-checks, the four-state and LMS latency checks, the flow through scan stitching with the floorplan checks, the early sign-off and the scan-shift check |
 | `make signoff` | synthesis to GDS from this checkout, the whole sign-off and the own checks on the base's final layout, the respin's synthesis and layout beside them, then the respin's sign-off and own checks (about four hours; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `--release` is refused) |
 | `make release` | the release bars (`signoff run --release`) on the base and the respin as built, once their record is committed |
-| `make` | the hand-off views of the base in `build/flow/views` and of the respin in `build/respin/flow/views`: GDS, LEF, netlists, SPEF at each corner, SDC of each mode and Liberty at the slow, typical and fast corners, each corner in a session of its own |
+| `make` | the hand-off views of the base in `build/flow/views` and of the respin in `build/respin/flow/views`: GDS, LEF, netlists, SPEF at each corner, SDC of each mode and Liberty at the slow, typical and fast corners, each corner in a session of its own; then the respin's Liberty views compared with the base's (`make respin-lib-compare`) |
 | `make respin-layout`, `make respin-signoff`, `make respin-judge` | the metal-only respin on the base's final database (spare cells only, changed nets routed, other wires held except the neighbours the stage releases and lists), its sign-off (`signoff/rxeq-respin.toml`) with the spare count, XOR and own checks; `respin-judge` runs these on a respin layout already built |
 | `make respin-bench` | the respin's RTL and bench patches from `eco/` applied to a copy, and its bench |
 | `make bench` | the bench runs through the sign-off command |
