@@ -14,7 +14,11 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist \
               RM_IHPSG13_2P_256x32_c2_bm_bist \
               RM_IHPSG13_1P_256x64_c2_bm_bist
-export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+# The SRAM abstracts are run-time copies whose input pins carry their
+# internal metal in the gate area (flow/scripts/sram_antenna_lef.py), since
+# the antenna check and repair leave a macro pin's own metal out.
+RXEQ_SRAM_LEF_DIR ?= $(error RXEQ_SRAM_LEF_DIR must name the folder of the run-time SRAM abstracts)
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(RXEQ_SRAM_LEF_DIR)/$(m).lef)
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)

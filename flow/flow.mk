@@ -9,9 +9,14 @@ FLOW_ORFS_RESULTS := $(FLOW_DIR)/orfs/results/ihp-sg13g2/rxeq/base
 FLOW_SCRIPTS := flow/scripts
 FLOW_SDC := flow/constraints/rxeq.sdc
 
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+FLOW_SRAM_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+FLOW_SRAM_LEFS = $(FLOW_SRAM_MACROS:%=$(FLOW_DIR)/sram_lef/%.lef)
+
 # ORFS runs synthesis only
 FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk RXEQ_ROOT=$(CURDIR) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk RXEQ_ROOT=$(CURDIR) RXEQ_SRAM_LEF_DIR=$(FLOW_DIR)/sram_lef \
   WORK_HOME=$(FLOW_DIR)/orfs NUM_CORES=$(FLOW_THREADS) \
   $(if $(FLOW_RTL),RXEQ_RTL="$(FLOW_RTL)")
 
@@ -36,7 +41,12 @@ endef
 
 synth: $(FLOW_DIR)/1_synth.odb
 
-$(FLOW_DIR)/1_synth.odb: flow/config.mk flow/scripts/synth.tcl $(FLOW_SDC) $(if $(FLOW_RTL),$(FLOW_RTL),$(wildcard rtl/*.sv))
+# 200 is the cumulative area ratio of every metal layer in the technology LEF
+$(FLOW_DIR)/sram_lef/%.lef: $(FLOW_SRAM_DIR)/lef/%.lef flow/scripts/sram_antenna_lef.py
+	@mkdir -p $(dir $@)
+	python3 flow/scripts/sram_antenna_lef.py $< $@ --limit 200
+
+$(FLOW_DIR)/1_synth.odb: flow/config.mk flow/scripts/synth.tcl $(FLOW_SDC) $(if $(FLOW_RTL),$(FLOW_RTL),$(wildcard rtl/*.sv)) $(FLOW_SRAM_LEFS)
 	@mkdir -p $(FLOW_DIR)/logs
 	$(FLOW_ORFS) clean_synth
 	set -o pipefail; $(FLOW_ORFS) synth 2>&1 | tee $(FLOW_DIR)/logs/1_synth.log
@@ -137,10 +147,6 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_1_fill.odb $(FLOW_SCRIPTS)/6_final.tcl $(
 # The layout is streamed by KLayout with a technology file written into the
 # build folder, because its LEF paths count from the DEF's folder and the
 # GDS loses its vias, with only a warning, when they do not resolve.
-FLOW_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
-FLOW_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-FLOW_SRAM_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
-
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(FLOW_PLATFORM)/sg13g2.lyt --output $(FLOW_DIR)/klayout.lyt \

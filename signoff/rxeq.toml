@@ -12,14 +12,18 @@ synth = "$flow/1_synth.v"
 odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
 
+# the flow's run-time abstracts, with each pin's internal metal in its gate area
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+lef = "$flow/sram_lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+lef = "$flow/sram_lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lef = "$flow/sram_lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
 
 # functional mode; test_mode and scan_en are held low by the constraints
 [[mode]]

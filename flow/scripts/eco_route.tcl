@@ -63,14 +63,14 @@ proc eco_route_changed_nets {snapshot} {
 
 proc eco_route_lefs {} {
   set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-  set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+  set sram_dir $::env(FLOW_BUILD)/sram_lef
   set lefs [list $platform/lef/sg13g2_tech.lef]
   foreach lib [[ord::get_db] getLibs] {
     set name [$lib getName]
     if {$name eq "sg13g2_stdcell"} {
       lappend lefs $platform/lef/sg13g2_stdcell.lef
-    } elseif {[file exists $sram_dir/lef/$name.lef]} {
-      lappend lefs $sram_dir/lef/$name.lef
+    } elseif {[file exists $sram_dir/$name.lef]} {
+      lappend lefs $sram_dir/$name.lef
     } else {
       error "eco_route: no LEF found for library $name"
     }
