@@ -41,10 +41,12 @@ endef
 
 synth: $(FLOW_DIR)/1_synth.odb
 
-# 200 is the cumulative area ratio of every metal layer in the technology LEF
+# 200 is the cumulative area ratio of every metal layer in the technology
+# LEF; on run final-7 the kit's antenna deck counted SRAM address nets up to
+# 8.5 points above check_antennas, so 10 points are kept free
 $(FLOW_DIR)/sram_lef/%.lef: $(FLOW_SRAM_DIR)/lef/%.lef flow/scripts/sram_antenna_lef.py
 	@mkdir -p $(dir $@)
-	python3 flow/scripts/sram_antenna_lef.py $< $@ --limit 200
+	python3 flow/scripts/sram_antenna_lef.py $< $@ --limit 200 --margin 10
 
 $(FLOW_DIR)/1_synth.odb: flow/config.mk flow/scripts/synth.tcl $(FLOW_SDC) $(if $(FLOW_RTL),$(FLOW_RTL),$(wildcard rtl/*.sv)) $(FLOW_SRAM_LEFS)
 	@mkdir -p $(FLOW_DIR)/logs

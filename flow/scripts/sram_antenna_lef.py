@@ -4,7 +4,8 @@
 # counted. The cumulative ratio above the pin is the routed wires' ratio plus
 # the pin's internal ratio c, so it meets the limit R when the wires alone
 # meet R - c. Scaling the pin's gate area by (R - c) / R makes the check and
-# the repair hold the wires to that.
+# the repair hold the wires to that, less a margin for the kit's deck, which
+# counts the same nets a few points higher.
 
 import argparse
 import re
@@ -17,6 +18,8 @@ def main():
     parser.add_argument('target')
     parser.add_argument('--limit', type=float, default=200.0,
                         help='cumulative area ratio of the routing layers')
+    parser.add_argument('--margin', type=float, default=0.0,
+                        help='ratio points kept free below the limit')
     args = parser.parse_args()
 
     with open(args.source) as handle:
@@ -45,9 +48,10 @@ def main():
         match = re.match(r'(\s*ANTENNAGATEAREA\s+)([0-9.eE+-]+)(\s+LAYER.*)$', line)
         if match and pin in internal:
             ratio = internal[pin]
-            if ratio >= args.limit:
-                sys.exit(f'{args.source}: pin {pin} has an internal ratio {ratio} at or over the limit')
-            area = float(match.group(2)) * (args.limit - ratio) / args.limit
+            allowed = args.limit - args.margin - ratio
+            if allowed <= 0:
+                sys.exit(f'{args.source}: pin {pin} has an internal ratio {ratio} that leaves the wires nothing')
+            area = float(match.group(2)) * allowed / args.limit
             line = f'{match.group(1)}{area:.6f}{match.group(3)}'
             scaled += 1
         out.append(line)
