@@ -277,6 +277,61 @@ missing), the same view with one line replaced by text it cannot parse,
 and the base's slow view with one clock-to-output value moved by 0.1 ns,
 compared with ``--limit 0.05``.
 
+Antennas at the SRAM pins
+-------------------------
+
+Found after the release. The kit's antenna deck was run on both GDS in a
+stricter form, in which a driver's diffusion protects a gate only on the
+layers that already join them (the change that the sign-off command's
+closing notes give for the IHP kit, written to a scratch folder, not
+committed): ``klayout -b -r strict.drc -rd input=6_final.gds -rd
+topcell=rxeq -rd threads=4``, 25 minutes each. The base and the respin
+give the same markers, rule Ant.b (cumulative ratio without a protection
+diode, limit 200) from Metal4 to TopMetal2, at three gates inside SRAMs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM pin
+     - Net
+     - Deck, Metal1 to Metal4
+     - check_antennas, Metal4
+   * - version store ``A_ADDR[5]``
+     - ``net32154``
+     - 249.6
+     - 182.3
+   * - history tap 2 ``A_ADDR[7]``
+     - ``net35144``
+     - 214.4
+     - 143.2
+   * - history tap 2 ``A_ADDR[0]``
+     - ``net35170``
+     - 200.3
+     - 154.7
+
+The nets reach the pin on Metal2 to Metal4, and the driver joins them only
+on Metal5. Per layer, check_antennas and the deck agree on Metal3 (116.93)
+and Metal4 (56.58) at ``A_ADDR[5]``, but on Metal2 check_antennas reads
+8.77 where the deck reads 75.17: it leaves out the SRAM's own metal behind
+the pin, which the abstract states (``ANTENNAPARTIALMETALAREA 13.2691``,
+``ANTENNAMAXAREACAR 66.97`` on Metal2, for a gate of 0.20085 um2). Counted
+with it, the cumulative ratio is 249.3. The sign-off's antenna check is
+check_antennas on the final database, so it passed these nets, and so did
+the flow's repair. The kit's deck unchanged was not run; it counts the
+driver as a diode on every layer.
+
+Fix (commits becfb0b and dfc1b9c): the flow reads run-time copies of the
+SRAM abstracts in which each input pin's gate area is scaled by (200 - 10 -
+c) / 200, c being the pin's internal ratio, so that check_antennas and
+repair_antennas hold the routed wires to what the SRAM leaves of the limit,
+less 10 points for the deck's higher count (214.4 against 206.0 by the
+abstract's figures at ``A_ADDR[7]``). The sign-off names the same copies.
+Read with these copies, the DEF of final-7 has four violating nets:
+``net32154`` (296.3 in the scaled units), ``net35144`` (222.6),
+``net35170`` (204.4) and ``net37057`` (210.3, ``A_DIN[1]`` of history taps
+0 and 4). The layouts of release 1.0 therefore keep these antenna
+violations; run final-8 rebuilds both with the copies.
+
 Release bars
 ------------
 

@@ -35,6 +35,18 @@ a clean checkout: while the base's sign-off ran, the clone was
 fast-forwarded to commit a46409a, which changed only documents and the
 respin's rows of the record (runs/final_7.rst, Tool lines).
 
+**Open after the release: antennas at four SRAM input nets.** The kit's
+antenna deck, run in a stricter form on both GDS of release 1.0, marks three
+SRAM address nets over the cumulative limit of 200 (249.6, 214.4 and 200.3),
+which the sign-off and the flow passed. Their check, check_antennas, leaves
+out the SRAM's own metal behind each pin, although the SRAM abstract states
+it (runs/final_7.rst, Antennas at the SRAM pins). The layouts of release 1.0
+keep these violations, so they are not fit for tape-out as they stand. The
+flow now reads run-time SRAM abstracts that carry that metal in the pins'
+gate area (commit dfc1b9c), which names four nets on the final-7 layout;
+run final-8, `make signoff SIGNOFF_ARGS=--record` from a clean clone of
+dfc1b9c, rebuilds base and respin with them.
+
 The respin takes 18 spare cells as counted by `make respin-spares` (15 for
 the range select, one of them a spare flop counted only because its scan
 input lies on the reused neighbour's output; 3 for the re-send alarm); no
