@@ -6,6 +6,8 @@ working from the requirements and the plan alone. They worked concrete cases
 through it and recomputed its budgets. The plan was then fixed, and the
 specification carries each fix. A second review of the plan added the cases
 R2-1 to R2-6, and the Murphi models of the tap handoff added M-1 and M-2.
+A measurement of the decision margin in 1024-QAM after the layout runs added
+P-1, which is still open.
 Each row names the bench run or flow run that covers it. The
 bench runs are described in the testbench plan.
 
@@ -212,4 +214,17 @@ a cycle at three to five units, and the replica loop at five units.
      - Port B reads tap j at s + 1 + j, ahead of any port A write of a
        version issued at s or later.
      - Murphi pipeline model
+   * - P-1
+     - A switch to 1024-QAM about 1,400 symbols after reset sends a set
+       averaged over about 21 history entries, some from the convergence,
+       82 to 183 LSB from the estimate. With four times the 64-QAM symbol
+       size the residual precoder error crosses the decision boundary, and
+       the wrong decisions feed the replica and the estimator, which can
+       lose lock.
+     - high
+     - None yet. Neither the requirements nor the specification set a
+       decision error rate. A settled history before a dense profile, or a
+       loss-of-lock detector, is for the next change of the architecture.
+     - bench run ``history`` (fails at 8 of 30 seeds); ``make
+       history-margin``
 

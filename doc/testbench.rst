@@ -371,6 +371,15 @@ The following rules are not checked, or only in part:
   40-cycle bound on recomputing the averages is internal. The history is
   filled only in the history run, with one held estimate, so a wrong
   subtraction shows only as a set that differs from that estimate.
+- The history run checks every profile-10 decision, and the block fails it
+  at about one seed in four (8 of 30 on the RTL), because it switches to
+  1024-QAM while the sent set still lags the estimate. One of those seeds
+  loses lock. The gate-level runs of the sign-off reseed the bench at each
+  start, so they fail it at some starts (run record History run margin in
+  1024-QAM). The run is kept as written and its miss is listed.
+- The RTL's assertions are disabled only while the synchronized reset is
+  low. From a random start they can fire in the first cycles, before the
+  bench's first reset has acted, and so they are read only from zero starts.
 - Scan is held at zero. ``test_mode`` is raised only while the resets run
   times the release of each domain, with no traffic.
 - A register that is loaded in every cycle from a register that the core

@@ -18,6 +18,11 @@ scan-shift:
 lms-latency:
 	LMS_LATENCY_BUILD=$(CHECKS_BUILD)/lms_latency LMS_LATENCY_THREADS=$(CHECKS_THREADS) scripts/lms_latency.sh
 
+# decision margin of the history run in 1024-QAM over many seeds, a measurement
+.PHONY: history-margin
+history-margin:
+	HISTORY_MARGIN_BUILD=$(CHECKS_BUILD)/history_margin HISTORY_MARGIN_THREADS=$(CHECKS_THREADS) scripts/history_margin.sh
+
 UNIT_CELLS_BUILD ?= build/unit_cells
 CLOCK_FIGURES_BUILD ?= build/clock_figures
 

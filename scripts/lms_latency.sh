@@ -2,46 +2,19 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
+check=lms-latency
 work=${LMS_LATENCY_BUILD:-$root/build/checks/lms_latency}
 threads=${LMS_LATENCY_THREADS:-4}
-limit=${LMS_LATENCY_TIMEOUT:-300}
+build_limit=${LMS_LATENCY_TIMEOUT:-300}
 run_limit=60
 latency_limit=12
+source "$root/scripts/bench_common.sh"
 
-fail() {
-  echo "lms-latency: fail: $*" >&2
-  exit 1
-}
-
-# tools and kit files
-for tool in verilator python3 timeout make; do
-  command -v "$tool" >/dev/null || fail "missing tool $tool"
-done
-[[ -n "${PDK_ROOT:-}" ]] || fail "PDK_ROOT is not set"
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-models=()
-for macro in RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist; do
-  models+=("$sram/$macro.v")
-done
-models+=("$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-         "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-         "$root/scripts/scan_shift_cells.v")
+require_tools verilator python3 timeout make
+bench_models
 checker=$root/tb/rxeq_update_check.sv
-
-# sources, runs and clock period as the sign-off bench has them
 cd "$root"
-design() {
-  python3 -c "import json, sys; design = json.load(open('design.json')); $1" || fail "cannot read design.json"
-}
-mapfile -t rtl < <(design 'print(*design["files"], sep="\n")')
-mapfile -t bench < <(design 'print(*design["bench"]["files"], sep="\n")')
-mapfile -t plusargs < <(design 'print(*design["bench"]["plusargs"], sep="\n")')
-top=$(design 'print(design["bench"]["top"])')
-period=$(design 'print(design["clocks"][0]["period_ns"])')
-[[ ${#rtl[@]} -gt 0 && ${#bench[@]} -gt 0 && -n $top && -n $period ]] || fail "incomplete design.json"
-for file in "${models[@]}" "$checker" "${rtl[@]}" "${bench[@]}"; do
-  [[ -f $file ]] || fail "missing file $file"
-done
+read_design
 
 runs=()
 for wanted in +test=workload +test=stalls +gaps; do
@@ -63,14 +36,8 @@ mkdir -p "$work"
 # under the define. Its binds reach into the design, which the sign-off
 # bench forbids, so it is built only here.
 sources=("${models[@]}" "${rtl[@]}" "${bench[@]:0:${#bench[@]}-1}" "$checker" "${bench[-1]}")
-timeout "$limit" verilator --binary --timing --timescale 1ns/1ps \
-  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-  -DFUNCTIONAL -DUNIT_DELAY= +define+RXEQ_UPDATE_CHECK --x-initial unique --x-assign unique \
-  --output-groups "$threads" --output-split-cfuncs 1000 --build-jobs "$threads" \
-  -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1 \
-  --top-module "$top" --Mdir "$work/obj" -o bench -I"$root/tb" -I"$root/rtl" -I"$root" \
-  "${sources[@]}" >"$work/build.log" 2>&1 \
-  || { grep "%Error" "$work/build.log" | head -20 >&2; fail "build failed, see $work/build.log"; }
+verilator_options=(+define+RXEQ_UPDATE_CHECK --x-initial unique --x-assign unique)
+verilate_bench "$work/obj" "$root/tb" "${sources[@]}"
 
 # runs
 failures=0

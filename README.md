@@ -18,34 +18,33 @@ south edge.
 
 ## Status
 
-**Release 1.0 is declared** on the layouts of run final-7 (base) and
-respin-8 (metal-only respin on that base), from commit d2a7ba8
-(runs/final_7.rst). `make signoff SIGNOFF_ARGS=--record` from a clean clone
-of d2a7ba8 with an empty build folder built both and read **SIGNOFF PASS
-for `rxeq-base`** (29 checks) and **SIGNOFF PASS for `rxeq-respin`** (30
-checks, against the base of the same run); the own checks passed on both
-(four-state, LMS latency, scan shift, layout check on the base; XOR of the
-layers below Metal1, spare counts, four-state on the patched RTL, scan
-shift and layout check on the respin), and the command ended with status
-0. The release bars, `make release` (`signoff run --release` on both
-layouts of that build folder, against the record committed with this
-README), read SIGNOFF PASS for both (30 and 31 checks, lock
-and record included; exit status 0). One step of the run is not literally
-a clean checkout: while the base's sign-off ran, the clone was
-fast-forwarded to commit a46409a, which changed only documents and the
-respin's rows of the record (runs/final_7.rst, Tool lines).
+**The block is not signed off.** Release 1.0 was declared on the layouts of
+run final-7 (base) and respin-8 (metal-only respin on that base), from
+commit d2a7ba8 (run record Run final-7), where `make signoff
+SIGNOFF_ARGS=--record` read SIGNOFF PASS for `rxeq-base` (29 checks) and
+`rxeq-respin` (30 checks) and `make release` passed on both. Two findings
+since then withdraw it:
 
-**Open after the release: antennas at four SRAM input nets.** The kit's
-antenna deck, run in a stricter form on both GDS of release 1.0, marks three
-SRAM address nets over the cumulative limit of 200 (249.6, 214.4 and 200.3),
-which the sign-off and the flow passed. Their check, check_antennas, leaves
-out the SRAM's own metal behind each pin, although the SRAM abstract states
-it (runs/final_7.rst, Antennas at the SRAM pins). The layouts of release 1.0
-keep these violations, so they are not fit for tape-out as they stand. The
-flow now reads run-time SRAM abstracts that carry that metal in the pins'
-gate area (commit dfc1b9c), which names four nets on the final-7 layout;
-run final-8, `make signoff SIGNOFF_ARGS=--record` from a clean clone of
-dfc1b9c, rebuilds base and respin with them.
+- **Antennas at SRAM input nets.** The kit's antenna deck, run in a stricter
+  form on both GDS of release 1.0, marks three SRAM address nets over the
+  cumulative limit of 200 (249.6, 214.4 and 200.3), which the sign-off and
+  the flow passed. Their check, check_antennas, leaves out the SRAM's own
+  metal behind each pin, although the SRAM abstract states it (run record
+  Run final-7, Antennas at the SRAM pins). The flow now reads run-time SRAM
+  abstracts that carry that metal in the pins' gate area (commit dfc1b9c).
+- **Decision errors in the history run.** The bench's history run fails on
+  the RTL at 8 of 30 seeds, and one of them loses lock, because it switches
+  to 1024-QAM while the set sent to the far end still lags the block's
+  estimate (run record History run margin in 1024-QAM; design review row
+  P-1). The sign-off's gate-level runs reseed the bench at each start, so
+  they pass or fail this run by the start: run final-8 failed it on its
+  final netlist, and release 1.0 passed it only on its own starts. The run
+  stays as written, and the design has no fix yet.
+
+Run final-9, `make signoff SIGNOFF_ARGS=--record` from a clean clone of
+commit 191475c with an empty build folder, rebuilds base and respin with the
+corrected abstracts; run final-8, the same from commit dfc1b9c, was lost
+with its machine before its sign-off ended.
 
 The respin takes 18 spare cells as counted by `make respin-spares` (15 for
 the range select, one of them a spare flop counted only because its scan
@@ -124,14 +123,13 @@ Closed: the specification, interface and design review; the Murphi models of
 the tap handoff; the bit-exact reference model; the RTL at full size with
 `MAC_UNITS` = 3; the closed-loop testbench (twelve runs); the constraints for
 both modes; the flow from synthesis to GDS with three ECO rounds, each
-routing only the nets whose pins changed; the base's sign-off and release
-bars; the metal-only respin with its sign-off, release bars, equivalence,
-frozen-layer, XOR and spare-count checks; the hand-off views of both
-layouts (`make`; the respin's abstract is the base's byte for byte); the
-integration notes (doc/integration.rst, figures of run final-7); release
-1.0.
+routing only the nets whose pins changed; the metal-only respin with its
+equivalence, frozen-layer, XOR and spare-count checks; the hand-off views of
+both layouts (`make`; the respin's abstract is the base's byte for byte);
+the integration notes (doc/integration.rst, figures of run final-7).
 
-Open and listed, none of them a failing check: the respin stage releases
+Open: the two findings above, which keep the block from being signed off
+and release 1.0 from standing. Listed weaknesses besides: the respin stage releases
 held signal nets beside changed pins (three in respin-8), so not every
 other wire is held as built; its router can leave markers that the layout
 does not show (two in respin-7, none in respin-8), which the stage then
@@ -154,6 +152,7 @@ one flat level.
 | Two runs compared stage by stage | `scripts/compare_runs.py` | runs/final_6.rst, Repetition; runs/final_7.rst |
 | Respin: layers below Metal1 against the base, spare cells per change | `make respin-xor`, `make respin-spares` | pass on run respin-8: every layer below Metal1 XORs to zero against the base; 15 and 3 spare cells counted, each change under 30 (respin-7: 14 and 3; respin-6: 16 and 3) |
 | Respin: timing models against the base's, table by table at each corner | `make respin-lib-compare` (part of `make`) | pass on the views of runs final-7 and respin-8: the same 215 pins and 748 tables at each corner; the frame header's input setup grows by up to 0.236 ns and its hold by up to 0.134 ns at the slow corner (`hdr_valid`), every other arc moves by 16 ps or less (Coleraine-RXEQ integration, Metal-only respin) |
+| Decision margin of the history run in 1024-QAM, 30 seeds, at two more steps and with the switch delayed (a measurement) | `make history-margin` | run record History run margin in 1024-QAM: errors at 8 of 30 seeds at the bench's schedule, one seed loses lock |
 | Clock slew at every clock-tree pin | none | does not apply: the SDC sets no clock-path transition limit |
 
 Each check was seen to fail once on a bad input.
