@@ -38,6 +38,10 @@ puts [exec cat $out/${tag}_start_design_rules.txt]
 set block [ord::get_db_block]
 set start_snapshot [eco_route_cell_snapshot]
 
+# On the saved guides the resizer's incremental routes stopped with RSZ-0074
+# in run final-9, on a net whose route reached one of its five pins. Every
+# net gets new guides first, as in the third round; the wires stay.
+global_route -congestion_report_file $out/${tag}_global_congestion.rpt
 global_route -start_incremental
 
 # slew, capacitance and fanout, then setup and hold
