@@ -38,15 +38,14 @@ puts [exec cat $out/${tag}_start_design_rules.txt]
 set block [ord::get_db_block]
 set start_snapshot [eco_route_cell_snapshot]
 
-# On the saved guides the resizer's incremental routes stopped with RSZ-0074
-# in run final-9, on a net whose route reached one of its five pins. Every
-# net gets new guides first, as in the third round; the wires stay.
-global_route -congestion_report_file $out/${tag}_global_congestion.rpt
 global_route -start_incremental
 
 # slew, capacitance and fanout, then setup and hold
+# Rebuffering builds its trees from the incremental global routes, and in run
+# final-9 it stopped with RSZ-0074 on a net whose route reached one of its
+# five pins, with fresh guides too. This round repairs setup without it.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.08 -skip_last_gasp -skip_buffer_removal
+repair_timing -setup -setup_margin 0.08 -skip_last_gasp -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin 0.03
 source flow/scripts/macro_drivers.tcl
 keep_macro_drivers_in_front [[ord::get_db] findMaster sg13g2_buf_4] macro_front_$tag $out/${tag}_macro_drivers.txt
