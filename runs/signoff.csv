@@ -2,21 +2,21 @@ name,figure,value
 rxeq-base,bench_mac_units,3
 rxeq-base,bench_resend_cycles,4
 rxeq-base,bench_symbol_cycles,7
-rxeq-base,cell_area_um2,1.76039e+06
+rxeq-base,cell_area_um2,1.76012e+06
 rxeq-base,core_area_um2,3.72882e+06
 rxeq-base,die_area_um2,3.93731e+06
 rxeq-base,excepted_endpoints,18204
 rxeq-base,exceptions,18
-rxeq-base,hold_slack_ns,0.032032
+rxeq-base,hold_slack_ns,0.02523
 rxeq-base,max_delays_ns,18.18
 rxeq-base,period_ns,7.272
-rxeq-base,power_mw,140.91
-rxeq-base,setup_slack_ns,0.085196
+rxeq-base,power_mw,140.896
+rxeq-base,setup_slack_ns,0.009608
 rxeq-base,symbol_cycles_over_plan,0
 rxeq-base,symbol_rate_mbaud,19.6429
 rxeq-base,synth_cells,203114
 rxeq-base,timed_endpoints,63034
-rxeq-base,wire_length_um,5.44609e+06
+rxeq-base,wire_length_um,5.44383e+06
 rxeq-respin,bench_mac_units,3
 rxeq-respin,bench_resend_cycles,4
 rxeq-respin,bench_symbol_cycles,7
