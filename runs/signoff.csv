@@ -20,18 +20,18 @@ rxeq-base,wire_length_um,5.44383e+06
 rxeq-respin,bench_mac_units,3
 rxeq-respin,bench_resend_cycles,4
 rxeq-respin,bench_symbol_cycles,7
-rxeq-respin,cell_area_um2,1.76039e+06
+rxeq-respin,cell_area_um2,1.76012e+06
 rxeq-respin,core_area_um2,3.72882e+06
 rxeq-respin,die_area_um2,3.93731e+06
 rxeq-respin,excepted_endpoints,18208
 rxeq-respin,exceptions,18
-rxeq-respin,hold_slack_ns,0.031921
+rxeq-respin,hold_slack_ns,0.02523
 rxeq-respin,max_delays_ns,18.18
 rxeq-respin,period_ns,7.272
-rxeq-respin,power_mw,141.037
-rxeq-respin,setup_slack_ns,0.085195
+rxeq-respin,power_mw,141.023
+rxeq-respin,setup_slack_ns,0.00955
 rxeq-respin,symbol_cycles_over_plan,0
 rxeq-respin,symbol_rate_mbaud,19.6429
 rxeq-respin,synth_cells,204068
 rxeq-respin,timed_endpoints,63042
-rxeq-respin,wire_length_um,5.45221e+06
+rxeq-respin,wire_length_um,5.45168e+06
