@@ -91,8 +91,9 @@ a cycle at three to five units, and the replica loop at five units.
        final-6 (SIGNOFF PASS) constrained, crossings and clocks pass, with
        ``reg_clk`` port skew 0.031 ns at the slow corner in ``func`` (limit
        0.6) and every path between the clocks timed or bounded; the same
-       on the release layout of run final-7 (``reg_clk`` port skew 0.031 ns,
-       ``clk`` 0.056 ns, at the slow corner in ``func``)
+       on the layout of run final-7 (``reg_clk`` port skew 0.031 ns,
+       ``clk`` 0.056 ns, at the slow corner in ``func``), and on the release
+       layout of run final-9 (``reg_clk`` 0.028 ns, ``clk`` 0.058 ns)
    * - DR-8
      - A profile change during a message either delays the new message past
        the limit or produces a twelve-word message with one ``tap_last``.
@@ -113,7 +114,7 @@ a cycle at three to five units, and the replica loop at five units.
        the same spare groups in run final-5); on the closed layout of run
        final-6, 240 groups, 3.69% of the cell area and no site over 92.8 um
        (``make check-layout`` on its final database); the same figures on
-       the release layout of run final-7
+       the layouts of runs final-7 and final-9
    * - DR-10
      - The lane adder tree, accumulator and a carry-propagate add do not fit
        one cycle at the slow corner.
@@ -126,7 +127,8 @@ a cycle at three to five units, and the replica loop at five units.
        three of run final-4; run final-5 has no failing endpoint (setup
        +0.097 ns at the slow corner), nor has the closed layout of run
        final-6 (setup +0.072 ns at the slow corner, on a history operand
-       path) or the release layout of run final-7 (setup +0.085 ns)
+       path), the layout of run final-7 (setup +0.085 ns) or the release
+       layout of run final-9 (setup +0.010 ns)
    * - DR-11
      - A 60 um history channel is half full before any arithmetic and has one
        exit for 372 pins.
@@ -144,8 +146,8 @@ a cycle at three to five units, and the replica loop at five units.
        the channel the pins face; on the closed layout of run final-6 a
        channel of 100.46 um with cells on 49.4% (west) and 50.8% (east) of
        its area, no overflow at global route, no router violation and DRC
-       0; on the release layout of run final-7 (the same placement up to
-       hold repair) no overflow at global route (Metal2 58.1%, Metal3
+       0; on the layouts of runs final-7 and final-9 (the same placement up
+       to hold repair) no overflow at global route (Metal2 58.1%, Metal3
        59.7%), no router violation and DRC 0
    * - DR-12
      - A last-sent register that updates two cycles after the header makes

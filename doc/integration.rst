@@ -8,14 +8,16 @@ straps, and the chip reaches the block from outside its edges and from
 TopMetal2 above it. The two instances are the same layout and use the same
 views, and they differ only in orientation.
 
-The figures in this document come from run final-7, the layout of release
-1.0, which carries the 1.6:1 floorplan of the frozen RTL and passed the
-whole sign-off and the release bars. The views that the chip takes are
-those built by ``make`` from that run's final database. Run final-7 repeats
-the earlier signed layout, run final-6, exactly up to the clock tree and its
-hold repair (outline, macros, pins, supply grid, placement, scan chains and
-tree are the same, and so is the abstract, byte for byte); its routing and
-ECO rounds differ slightly.
+The figures in this document come from run final-9, the base layout of
+release 1.0, which carries the 1.6:1 floorplan of the frozen RTL and passed
+the whole sign-off and the release bars. The views that the chip takes are
+those built by ``make`` from that run's final database. Up to the clock
+tree and its hold repair, run final-9 reads the same inputs as the earlier
+signed layouts, runs final-6 and final-7, apart from the antenna areas of
+the SRAM abstracts, which no stage before global routing reads. Outline,
+macros, pins, supply grid and scan chains are therefore theirs, and the
+floorplan and layout checks read the same values on all three. Routing and
+the ECO rounds differ slightly.
 
 Outline and orientation
 -----------------------
@@ -24,7 +26,7 @@ Outline and orientation
    :header-rows: 1
 
    * - Item
-     - Run final-7 (current views)
+     - Run final-9 (current views)
    * - Die, the block's outline
      - 2,509.92 x 1,568.70 um (1.6000:1), 3,937,312 um2
    * - Core, lower left to upper right
@@ -86,7 +88,7 @@ Macros
 ~~~~~~
 
 The SRAMs sit along the north and south edges of the core (the
-Coleraine-RXEQ specification, Macros). Their positions in run final-7 are
+Coleraine-RXEQ specification, Macros). Their positions in run final-9 are
 given below for reference, in R0 coordinates.
 
 .. list-table::
@@ -128,7 +130,7 @@ Each interface is one group of pins in port order, and every bus runs from
 its most significant bit. Along the west and east edges the order runs from
 south to north, and along the south and north edges from west to east (R0).
 Every signal pin is a rectangle on the outline, 0.20 um wide and 0.72 um
-deep into the block. The pins below are those of run final-7.
+deep into the block. The pins below are those of run final-9.
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +230,7 @@ instances.
    :header-rows: 1
 
    * - Item
-     - Value (run final-7, R0)
+     - Value (run final-9, R0)
    * - Strap layer and direction
      - TopMetal1, north to south
    * - Strap width
@@ -248,7 +250,7 @@ instances.
      - Metal1 rails on every row, joined to the straps by stacked vias, and
        Metal5 straps over the SRAMs
 
-The IR-drop analysis of run final-7 held every TopMetal1 pin shape at the
+The IR-drop analysis of run final-9 held every TopMetal1 pin shape at the
 ideal supply over its whole length, with the power of the workload at the
 typical corner (140.9 mW at 1.20 V). The figures are therefore the block's
 own share, from the straps down to the cells.
@@ -261,7 +263,7 @@ own share, from the straps down to the cells.
      - Share of the supply
      - The specification's limit
    * - VDD
-     - 5.65 mV
+     - 5.68 mV
      - 0.47%
      - 3%
    * - VSS
@@ -276,7 +278,7 @@ supply on VDD and 2.7% on VSS, the cells stay within 3% in total.
 .. list-table::
    :header-rows: 1
 
-   * - Power of one instance (run final-7, workload, typical corner)
+   * - Power of one instance (run final-9, workload, typical corner)
      - mW
    * - Total
      - 140.9
@@ -323,54 +325,54 @@ in their periods and case analysis.
    * - slow
      - ``clk``
      - 11,315 flops, 11 SRAM pins
-     - 1.108
-     - 2.091
+     - 1.101
+     - 2.090
      - 2.425
-     - 1.317
-     - 1.164
+     - 1.324
+     - 1.169
    * - slow
      - ``reg_clk``
      - 60 flops
-     - 0.807
-     - 0.837
-     - 0.864
-     - 0.057
-     - 0.481
+     - 0.796
+     - 0.824
+     - 0.848
+     - 0.052
+     - 0.486
    * - typical
      - ``clk``
      - 11,315 flops, 11 SRAM pins
-     - 0.722
-     - 1.333
-     - 1.600
-     - 0.878
-     - 0.730
+     - 0.717
+     - 1.332
+     - 1.612
+     - 0.895
+     - 0.734
    * - typical
      - ``reg_clk``
      - 60 flops
-     - 0.510
-     - 0.533
-     - 0.553
-     - 0.043
-     - 0.305
+     - 0.504
+     - 0.525
+     - 0.544
+     - 0.039
+     - 0.308
    * - fast
      - ``clk``
      - 11,315 flops, 11 SRAM pins
-     - 0.498
-     - 0.911
-     - 1.142
-     - 0.644
-     - 0.499
+     - 0.494
+     - 0.910
+     - 1.152
+     - 0.657
+     - 0.502
    * - fast
      - ``reg_clk``
      - 60 flops
-     - 0.345
-     - 0.358
-     - 0.369
-     - 0.024
-     - 0.211
+     - 0.343
+     - 0.354
+     - 0.365
+     - 0.021
+     - 0.213
 
-These are the figures of run final-7 in both modes (``make clock-figures``).
-The worst clock slew at a register clock pin was 53.8 ps at the typical
+These are the figures of run final-9 in both modes (``make clock-figures``).
+The worst clock slew at a register clock pin was 55.0 ps at the typical
 corner.
 
 The timing models carry the insertion delay as clock-tree paths of the clock
@@ -386,16 +388,16 @@ down.
      - ``clk`` min, max (ns)
      - ``reg_clk`` min, max (ns)
    * - slow
-     - 0.854, 2.171
-     - 0.655, 0.714
+     - 0.850, 2.173
+     - 0.657, 0.710
    * - typical
-     - 0.580, 1.457
-     - 0.421, 0.464
+     - 0.577, 1.470
+     - 0.423, 0.463
    * - fast
-     - 0.421, 1.064
-     - 0.296, 0.320
+     - 0.417, 1.074
+     - 0.298, 0.319
 
-Rising edges are given. The values are those of the run final-7 views.
+Rising edges are given. The values are those of the run final-9 views.
 
 Port timing
 -----------
@@ -405,10 +407,10 @@ Each budget is the share of the clock period given to the logic outside the
 block, as an input delay on inputs and an output delay on outputs, and the
 minimum delay is 0 ns. The delays count from the mean clock arrival at the
 block's registers, which the written constraints express through a reference
-register clock pin (``u_ffe_coef.working_i_reg[381]`` for ``clk`` and
-``u_regs.reg_rdata_reg[7]`` for ``reg_clk`` in run final-7; run final-6
-named two other registers, so the pins can change from one layout to the
-next). Every input is
+register clock pin (``u_ffe_coef.working_i_reg[61]`` for ``clk`` and
+``u_regs.u_completion_sync.q_reg`` for ``reg_clk`` in run final-9; runs
+final-6 and final-7 named other registers, so the pins can change from one
+layout to the next). Every input is
 driven by ``sg13g2_buf_4`` and every output drives 20 fF.
 
 .. list-table::
@@ -467,7 +469,8 @@ are not timed to a clock:
      - not read by the block
 
 The Liberty views model the functional mode at each corner. The worst values
-of their arcs at a 20 fF load are summarized below (run final-7 views).
+of their arcs at a 20 fF load are summarized below (run final-9 views,
+``scripts/lib_summary.py``).
 Setup and hold are taken at the clock pin, so they include the insertion
 delay. In the views they are single values, independent of the input
 transition, and the clock-to-output delays were read at 20 fF by linear
@@ -482,30 +485,30 @@ interpolation between the tables' load points of 1 fF and 46.8 fF.
      - Clock to output, slow max (ns)
      - Clock to output, fast min (ns)
    * - Samples
-     - 2.084
-     - 1.306 (slow)
-     - 2.473
-     - 1.103
+     - 2.087
+     - 1.299 (slow)
+     - 2.462
+     - 1.096
    * - Decisions
-     - 1.344
-     - 0.755 (slow)
-     - 3.268
-     - 1.127
+     - 1.562
+     - 0.469 (slow)
+     - 3.197
+     - 1.128
    * - Frame header
-     - 1.145
-     - 1.153 (slow)
-     - 2.499
-     - 1.091
+     - 1.164
+     - 1.161 (slow)
+     - 2.466
+     - 1.081
    * - Tap messages
-     - 0.498
-     - 1.207 (slow)
-     - 3.330
-     - 1.135
+     - 0.485
+     - 1.202 (slow)
+     - 3.343
+     - 1.139
    * - Register port
-     - 0.292
-     - 0.317 (slow)
-     - 1.674
-     - 0.552
+     - 0.288
+     - 0.322 (slow)
+     - 1.681
+     - 0.542
 
 Each model holds setup and hold arcs for the 58 timed inputs, setup arcs
 alone for ``rst_n``, ``reg_rst_n`` and ``scan_in`` (from their bounds), a
@@ -515,12 +518,12 @@ corner's voltage. ``test_mode``, ``scan_en`` and ``reg_wdata[31:12]`` have no
 arc. The models hold no power data, and their area attribute is not the
 outline's area, so the outline must be taken from the abstract.
 
-Timing of the released layout (run final-7) is given below for the
+Timing of the released layout (run final-9) is given below for the
 functional mode. Its sign-off ended with the verdict PASS: no endpoint
 misses setup or hold at any corner in either mode, and no pin is over its
-slew, capacitance or fanout limit (the worst slew, at an SRAM address pin, is
+slew, capacitance or fanout limit (the worst slew, at an SRAM data input, is
 0.526 ns against 0.595 ns at the slow corner). The base is signed off by run
-final-7.
+final-9.
 
 .. list-table::
    :header-rows: 1
@@ -529,14 +532,14 @@ final-7.
      - Worst setup slack (ns)
      - Worst hold slack (ns)
    * - slow
-     - +0.085
-     - +0.073
+     - +0.010
+     - +0.063
    * - typical
-     - +1.423
-     - +0.059
+     - +1.431
+     - +0.061
    * - fast
-     - +2.012
-     - +0.032
+     - +2.019
+     - +0.025
 
 Resets
 ------
@@ -566,7 +569,7 @@ Every flip-flop is a scan flop, and the spare flops are in the chains. Scan
 shift runs with ``test_mode`` and ``scan_en`` high and both clocks at 40 ns.
 Chains 0 to 7 take the ``clk`` flops in eight columns by position, from
 the west end of the core (chain 0) to the east end (chain 7), and chain 8
-takes the ``reg_clk`` flops. The counts below are those of run final-7.
+takes the ``reg_clk`` flops. The counts below are those of run final-9.
 
 .. list-table::
    :header-rows: 1
@@ -593,7 +596,7 @@ takes the ``reg_clk`` flops. The counts below are those of run final-7.
      - ``scan_out[8]``
 
 The Coleraine-RXEQ specification (Scan) lists five flops fewer in each
-``clk`` chain. The stitched layout of run final-7 has the counts above.
+``clk`` chain. The stitched layout of run final-9 has the counts above.
 
 Each chain starts at the flop nearest its ``scan_out`` pin and is ordered
 back from there by nearest neighbour, so the long wire from the south edge
@@ -664,7 +667,7 @@ file only in its capacitance unit.
 The timing models cover the functional mode only. The shift mode is
 delivered as constraints, so shift-mode timing at chip level is run on the
 netlist and parasitics views with ``rxeq_shift.sdc``. The views in
-``build/flow/views`` of the release are those of run final-7, made by
+``build/flow/views`` of the release are those of run final-9, made by
 ``make views`` from its final database, and the check of every view passed.
 
 Metal-only respin
@@ -687,9 +690,8 @@ so it follows the outline of whichever base is taped out.
    * - Supply straps and ring
      - unchanged
    * - Timing models
-     - the same pins and the same 748 tables at each corner; the frame
-       header's setup and hold values grow (below), every other arc moves by
-       16 ps or less
+     - the same pins and the same 748 tables at each corner; setup, hold
+       and clock-to-output values move by up to 0.202 ns (below)
    * - FLAGS bit 3
      - RESEND_ALARM, write 1 to clear, sticky, cleared by the core reset
        and kept by the register reset (reads as zero in the base)
@@ -705,32 +707,33 @@ the respin. The behaviour of both changes is given in the Coleraine-RXEQ
 interface specification (Respin changes) and the Coleraine-RXEQ
 specification (Metal-only respin).
 
-The respin of release 1.0 is run respin-8, built on the base of run
-final-7 in the same ``make signoff`` (runs/final_7.rst), and signed off
-against it: SIGNOFF PASS, with the placement, the layers below Metal1, the
-clock tree, the ports, the pins, the pin order and the outline of the base
-kept, setup +0.085 ns and hold +0.032 ns, DRC 0 and LVS matching; its
-layers below Metal1 XOR clean against the base GDS, and its release bars
-pass. Three held signal nets beside changed pins were routed again by the
-respin, so their wires differ from the base's. Its views were built by
-``make respin-views`` from its final database: its abstract is byte for
-byte the base's ``rxeq.lef``, and its Liberty views at the three corners
-have the same pins and the same 253 timing arcs as the base's, with values
-from the respin's own extraction.
+The respin of release 1.0 is run respin-9, built on the base of run
+final-9 in the same ``make signoff`` (run record Release run: final-9 and
+respin-9), and signed off against it: SIGNOFF PASS, with the placement, the
+layers below Metal1, the clock tree, the ports, the pins, the pin order and
+the outline of the base kept, DRC 0 and LVS matching; its layers below
+Metal1 XOR clean against the base GDS, and its release bars pass. Eleven
+held signal nets beside changed pins were routed again by the respin, so
+their wires differ from the base's. Its views were built by ``make
+respin-views`` from its final database: its abstract is byte for byte the
+base's ``rxeq.lef``, and its Liberty views at the three corners have the
+same pins and the same 253 timing arcs as the base's, with values from the
+respin's own extraction.
 
 ``make respin-lib-compare`` (``scripts/lib_compare.py``) compares the
 respin's Liberty views with the base's table by table at each corner, on
-the views of run final-7 and respin-8: the same 215 pins and 748 tables at
+the views of run final-9 and respin-9: the same 215 pins and 748 tables at
 every corner, and the largest changes (respin minus base) below. The range
-select puts new logic behind ``hdr_valid`` and ``hdr_mod``, so the frame
-header's input setup grows by up to 0.236 ns at the slow corner; the
-worst setup of the interface becomes 1.349 ns at ``hdr_valid`` (base 1.145
-ns at ``hdr_ver[1]``), and its worst hold 1.165 ns at ``hdr_ver[2]`` at the
-slow corner (base 1.153 ns). The other interfaces' figures of the table in
-Port timing stay within 1 ps at 20 fF. The clock-tree paths are unchanged
-(0.07 ps at most). A chip timed on the base's views must be timed again on
-the respin's before the respin is taped out; the respin was signed off
-against the same port budgets as the base.
+select puts new logic behind ``hdr_valid`` and ``hdr_mod``, and the respin
+reroutes the nets around it, so input setup grows by up to 0.202 ns at the
+slow corner (at ``smp_sof``) and the frame header's worst setup becomes
+1.240 ns (base 1.164 ns); its worst hold is 1.146 ns (base 1.161 ns), both
+at the slow corner. The other interfaces' figures of the table in Port
+timing stay within 1 ps at 20 fF, although single outputs of the tap
+messages move by up to 0.092 ns. The clock-tree paths are unchanged (0.07
+ps at most). A chip timed on the base's views must be timed again on the
+respin's before the respin is taped out; the respin was signed off against
+the same port budgets as the base.
 
 .. list-table::
    :header-rows: 1
@@ -741,26 +744,25 @@ against the same port budgets as the base.
      - Fast (ns)
      - Worst port
    * - Input setup
-     - +0.236
-     - +0.119
-     - +0.079
-     - ``hdr_valid``; next ``hdr_mod[2]`` (+0.172) and ``smp_sof``
-       (+0.140), at slow
+     - +0.202
+     - +0.114
+     - +0.070
+     - ``smp_sof`` (slow, typical), ``hdr_mod[2]`` (fast)
    * - Input hold
-     - +0.134
-     - +0.087
-     - +0.047
+     - +0.170
+     - +0.108
+     - +0.059
      - ``hdr_valid``
    * - Clock to output
-     - -0.016
-     - -0.009
-     - -0.005
-     - ``tap_data[23]``
+     - +0.092
+     - +0.051
+     - +0.028
+     - ``tap_data[16]``
    * - Output transition
-     - -0.0008
-     - -0.0004
-     - -0.0003
-     - ``tap_data[23]``
+     - +0.0044
+     - +0.0024
+     - +0.0012
+     - ``tap_data[16]``
    * - Pin capacitance (pF)
      - +0.0004
      - +0.0003

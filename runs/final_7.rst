@@ -247,8 +247,8 @@ Timing models of respin-8 against final-7
 -----------------------------------------
 
 Added after the release, on the views above: ``make respin-lib-compare
-FLOW_BUILD=<build>/flow RESPIN_FLOW=<build>/respin/flow`` (commit after
-7da0536; ``scripts/lib_compare.py`` on the Liberty views of each corner).
+FLOW_BUILD=<build>/flow RESPIN_FLOW=<build>/respin/flow`` (commit
+6e0ddb1; ``scripts/lib_compare.py`` on the Liberty views of each corner).
 Every corner passed: the same 215 pins and 748 tables. The slow corner's
 report (``lib_compare_slow.rpt``; paths shortened)::
 
@@ -329,8 +329,10 @@ abstract's figures at ``A_ADDR[7]``). The sign-off names the same copies.
 Read with these copies, the DEF of final-7 has four violating nets:
 ``net32154`` (296.3 in the scaled units), ``net35144`` (222.6),
 ``net35170`` (204.4) and ``net37057`` (210.3, ``A_DIN[1]`` of history taps
-0 and 4). The layouts of release 1.0 therefore keep these antenna
-violations; run final-8 rebuilds both with the copies.
+0 and 4). The layouts of this run therefore keep these antenna
+violations, and the declaration of release 1.0 on them is withdrawn. Run
+final-9 rebuilt both with the copies, and the stricter deck finds no marker
+on its GDS (run record Release run: final-9 and respin-9).
 
 Release bars
 ------------

@@ -233,7 +233,7 @@ design without the macros.
      - `Respin on the closed base, signed off <respin_7.rst>`_
    * - final-7
      - d2a7ba8, from an empty build folder
-     - ``make signoff SIGNOFF_ARGS=--record``: synthesis to GDS, whole sign-off and own checks, SIGNOFF PASS; release bars pass; release 1.0
+     - ``make signoff SIGNOFF_ARGS=--record``: synthesis to GDS, whole sign-off and own checks, SIGNOFF PASS; release bars pass; release 1.0, withdrawn (antennas at SRAM pins)
      - +0.085 (sign-off)
      - 0.0
      - +0.032 (fast)
@@ -243,7 +243,7 @@ design without the macros.
      - `Release run <final_7.rst>`_
    * - respin-8
      - d2a7ba8, on the final database of final-7, in the same ``make signoff``
-     - metal-only respin: 18 spare cells counted, 47 nets routed, 3 held nets released, 0 router markers; whole sign-off and own checks, SIGNOFF PASS; release bars pass; release 1.0
+     - metal-only respin: 18 spare cells counted, 47 nets routed, 3 held nets released, 0 router markers; whole sign-off and own checks, SIGNOFF PASS; release bars pass; release 1.0, withdrawn (antennas at SRAM pins)
      - +0.085 (sign-off)
      - 0.0
      - +0.032 (fast)
@@ -251,3 +251,43 @@ design without the macros.
      - 0 (router), 0 (DRC deck)
      - 1,760,385
      - `Release run <final_7.rst>`_
+   * - final-8
+     - dfc1b9c, from an empty build folder
+     - ``make signoff SIGNOFF_ARGS=--record`` with the SRAM abstracts carrying their pins' internal metal; lost with its machine during the sign-off, whose gate-level history run had failed from one start
+     -
+     -
+     -
+     -
+     -
+     -
+     - `History run margin in 1024-QAM <history_margin.rst>`_
+   * - history-margin
+     - RTL 973fb65, bench dc20c74
+     - ``make history-margin``: the history run over 30 seeds with its profile-10 decisions counted, at MU_FFE 8, 10 and 12 and with the switch delayed; errors at 8 seeds, one loss of lock
+     -
+     -
+     -
+     -
+     -
+     -
+     - `History run margin in 1024-QAM <history_margin.rst>`_
+   * - final-9
+     - 191475c, from an empty build folder; 5_4 onwards from 83992bf
+     - ``make signoff SIGNOFF_ARGS=--record``: synthesis to GDS with the second ECO round's setup repair without rebuffering, whole sign-off and own checks, SIGNOFF PASS; stricter antenna deck 0 markers; release bars pass; release 1.0
+     - +0.010 (sign-off)
+     - 0.0
+     - +0.025 (fast)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 1,760,117
+     - `Release run final-9 <final_9.rst>`_
+   * - respin-9
+     - 191475c and 83992bf, on the final database of final-9, in the same ``make signoff``
+     - metal-only respin: 17 spare cells counted, 45 nets routed, 11 held nets released, 2 router markers left to the DRC; whole sign-off and own checks, SIGNOFF PASS; release bars pass; release 1.0
+     - +0.010 (sign-off)
+     - 0.0
+     - +0.025 (fast)
+     -
+     - 2 (router, not in the GDS), 0 (DRC deck)
+     - 1,760,117
+     - `Release run final-9 <final_9.rst>`_

@@ -11,61 +11,69 @@ ten SRAM macros.
 
 ![Routed layout of rxeq](doc/images/layout.png)
 
-The picture is the routed layout of run final-7 (runs/final_7.rst), drawn by
+The picture is the routed layout of run final-9 (runs/final_9.rst), drawn by
 `make picture` from the final database: the version store (north-west), the
 capture SRAM (north-east) and the eight history SRAMs in two rows along the
 south edge.
 
 ## Status
 
-**The block is not signed off.** Release 1.0 was declared on the layouts of
-run final-7 (base) and respin-8 (metal-only respin on that base), from
-commit d2a7ba8 (run record Run final-7), where `make signoff
-SIGNOFF_ARGS=--record` read SIGNOFF PASS for `rxeq-base` (29 checks) and
-`rxeq-respin` (30 checks) and `make release` passed on both. Two findings
-since then withdraw it:
+**Release 1.0 is declared** on the layouts of run final-9 (base) and
+respin-9 (metal-only respin on that base), with the records of commit
+347631e (run record Release run: final-9 and respin-9). `make signoff
+SIGNOFF_ARGS=--record` from a clean clone with an empty build folder built
+both and read **SIGNOFF PASS for `rxeq-base`** (29 checks) and **SIGNOFF
+PASS for `rxeq-respin`** (30 checks, against the base of the same run). The
+own checks passed on both (four-state, LMS latency, scan shift and layout
+check on the base; XOR of the layers below Metal1, spare counts, four-state
+on the patched RTL, scan shift and layout check on the respin). The release
+bars (`signoff run --release` on both layouts, against the record committed
+here) read SIGNOFF PASS for both (30 and 31 checks, lock and record
+included). The kit's antenna deck in its stricter form finds no marker on
+either GDS.
 
-- **Antennas at SRAM input nets.** The kit's antenna deck, run in a stricter
-  form on both GDS of release 1.0, marks three SRAM address nets over the
-  cumulative limit of 200 (249.6, 214.4 and 200.3), which the sign-off and
-  the flow passed. Their check, check_antennas, leaves out the SRAM's own
-  metal behind each pin, although the SRAM abstract states it (run record
-  Run final-7, Antennas at the SRAM pins). The flow now reads run-time SRAM
-  abstracts that carry that metal in the pins' gate area (commit dfc1b9c).
-- **Decision errors in the history run.** The bench's history run fails on
-  the RTL at 8 of 30 seeds, and one of them loses lock, because it switches
-  to 1024-QAM while the set sent to the far end still lags the block's
-  estimate (run record History run margin in 1024-QAM; design review row
-  P-1). The sign-off's gate-level runs reseed the bench at each start, so
-  they pass or fail this run by the start: run final-8 failed it on its
-  final netlist, and release 1.0 passed it only on its own starts. The run
+The run is not literally one clean run. It started from commit 191475c, and
+its second ECO round stopped twice in `repair_timing` with RSZ-0074. The
+clone was fast-forwarded to the fix (commit 83992bf, setup repair of that
+round without rebuffering) and make went on in the same build folder, so
+stages 1_synth to 5_3 are those of 191475c, whose inputs 83992bf does not
+change, and 5_4 onwards are those of 83992bf. A new run from this commit
+repeats the stages up to the clock tree and its hold repair exactly; from
+global routing on, the stages do not repeat exactly between runs, so its
+layout would differ slightly.
+
+**The earlier declaration is withdrawn.** Release 1.0 was first declared on
+run final-7 and respin-8 (commit d2a7ba8). The stricter antenna deck marks
+three SRAM address nets of both layouts over the cumulative limit of 200
+(249.6, 214.4 and 200.3), which the sign-off and the flow passed, because
+check_antennas leaves out the SRAM's own metal behind each pin (run record
+Run final-7, Antennas at the SRAM pins). The flow now reads run-time SRAM
+abstracts that carry that metal in the pins' gate area (commit dfc1b9c),
+and final-9 is the first whole run with them.
+
+**Listed weaknesses.**
+
+- Decision margin in 1024-QAM (design review row P-1). The bench's history
+  run fails on the RTL at 8 of 30 seeds, and at one of them the loop loses
+  lock, because it switches to 1024-QAM while the set sent to the far end
+  still lags the block's estimate (run record History run margin in
+  1024-QAM). The sign-off's gate-level runs reseed the bench at each start,
+  so they pass or fail this run by the start. Final-9 passed it from all
+  four starts on both netlists; run final-8 failed it from one. The run
   stays as written, and the design has no fix yet.
+- The setup margin of final-9 is +0.010 ns at the slow corner, the thinnest
+  of the signed-off runs (final-7: +0.085 ns).
+- The respin stage released eleven held signal nets beside changed pins and
+  routed them again, so those are not held as built. It also left two
+  router markers to the sign-off's DRC, which finds none in the GDS.
 
-Run final-9, `make signoff SIGNOFF_ARGS=--record` from a clean clone of
-commit 191475c with an empty build folder, rebuilds base and respin with the
-corrected abstracts; run final-8, the same from commit dfc1b9c, was lost
-with its machine before its sign-off ended.
+Earlier layouts: run final-7 and respin-8 (withdrawn, runs/final_7.rst),
+run final-6 (the first signed-off base, runs/final_6.rst), respin-7 on it
+(runs/respin_7.rst), and respin-6 and -6b (a setup miss of 0.382 ns and its
+fix, runs/respin_6.rst).
 
-The respin takes 18 spare cells as counted by `make respin-spares` (15 for
-the range select, one of them a spare flop counted only because its scan
-input lies on the reused neighbour's output; 3 for the re-send alarm); no
-cell is added, moved, removed or resized, and its ECO stage routed clean
-(no router marker). Weakness that stays and is listed: to route, the stage
-released three held signal nets beside changed pins and routed them again,
-so those three are not held as built; every other wire is (the stage's
-comparison of held wires).
-
-Earlier layouts: run final-6 (the first signed-off base, runs/final_6.rst),
-respin-7 on it (SIGNOFF PASS, whose route ended with two router markers
-that the GDS and the sign-off's DRC do not show, runs/respin_7.rst), and
-respin-6 and -6b (a setup miss of 0.382 ns and its fix, runs/respin_6.rst).
-Two runs of the same base scripts repeat exactly up to the clock tree and
-its hold repair and differ slightly from global routing on
-(runs/final_6.rst, Repetition; runs/final_7.rst, stages against run
-final-6).
-
-The figures below are from run final-7 and respin-8, commit d2a7ba8, unless
-a row names another run.
+The figures below are from run final-9 and respin-9, unless a row names
+another run.
 
 **RTL freeze.** The RTL is frozen at commit 973fb65 (the RTL of the
 synthesized netlist of commit 9c263e2, unchanged since). Later RTL changes
@@ -77,34 +85,35 @@ utilization this RTL gives a 1.6:1 die of 2,509.92 x 1,568.70 um (3.937
 mm2) around a core of 2,460.00 x 1,515.78 um, derived in the specification
 (Floorplan, Outline).
 
-| Target | Specification | Base, run final-7 | Respin-8 on final-7 |
+| Target | Specification | Base, run final-9 | Respin-9 on final-9 |
 |---|---|---|---|
-| Core clock, slow corner | 137.5 MHz (7.272 ns) | setup +0.085 ns worst (slow); hold +0.032 ns worst (fast) | setup +0.085 ns worst (slow), the base's own worst path; hold +0.032 ns (fast) |
+| Core clock, slow corner | 137.5 MHz (7.272 ns) | setup +0.010 ns worst (slow); hold +0.025 ns worst (fast) | setup +0.010 ns worst (slow); hold +0.025 ns (fast) |
 | MAC units, symbol rate | 3 to 5, at least 19.6 Mbaud | 3 units, 7 cycles a symbol, 19.64 Mbaud | same bench figures on the patched RTL (bench passes) |
 | First re-sent tap word | within 8 cycles | 4 cycles | 4 cycles (bench goal) |
 | LMS update | within 12 cycles of the last sample | 10 cycles in the FFE taps (assertion in the tap unit) and in the feedback estimate (`make lms-latency`) | unchanged unit (the patches leave the estimator as it is) |
-| Cells | 92,000 logic cells at synthesis (first estimate about 32,000 placed) | 92,432 logic cells at synthesis, 112,578 placed | no cell added, moved, removed or resized (sign-off goals and frozen placement pass) |
+| Cells | 92,000 logic cells at synthesis (first estimate about 32,000 placed) | 92,432 logic cells at synthesis, 112,551 placed | no cell added, moved, removed or resized (sign-off goals and frozen placement pass) |
 | Utilization | 56% at the floorplan | 56.17% as the floorplan check counts it; 62.9% on the routed layout | as the base |
 | Outline | 1.6:1, die 3.860 to 3.945 mm2 | die 2,509.92 x 1,568.70 um (1.6000:1, 3.937 mm2) | as the base |
-| Spares | at least 3% of cell area, no site over 100 um from a group | 240 groups, 3.69% of the cell area, no site over 92.8 um (`make check-layout` on the final layout) | 15 spare cells counted for the range select, 3 for the re-send alarm, each under 30 (`make respin-spares`) |
+| Spares | at least 3% of cell area, no site over 100 um from a group | 240 groups, 3.69% of the cell area, no site over 92.8 um (`make check-layout` on the final layout) | 14 spare cells for the range select, 3 for the re-send alarm, each under 30 (`make respin-spares`) |
 | Static IR drop | within 3% per rail | 0.47% VDD, 0.23% VSS | 0.47% VDD, 0.24% VSS |
 | Power | | 140.9 mW on the workload at the typical corner | 141.0 mW |
-| Clock slew | at most 150 ps at typical | 53.8 ps worst register clock pin | 53.8 ps; clock tree unchanged (frozen check) |
-| Capacitance, slew, fanout | Liberty limits | met; worst SRAM output 60.71 fF against 64, worst SRAM input slew 0.526 ns against 0.595 | met (the sign-off's electrical check, 19 items) |
-| Routing, DRC, LVS | clean | router 0 violations; DRC 0; LVS matches | ECO stage's router 0 markers; sign-off routing check passes, DRC 0, LVS matches |
+| Clock slew | at most 150 ps at typical | 55.0 ps worst register clock pin | 55.0 ps; clock tree unchanged (frozen check) |
+| Capacitance, slew, fanout | Liberty limits | met; worst SRAM output 58.33 fF against 64, worst SRAM input slew 0.526 ns against 0.595 | met (the sign-off's electrical check, 19 items) |
+| Routing, DRC, LVS | clean | router 0 violations; DRC 0; LVS matches | ECO stage's router 2 markers, which the sign-off's DRC of the GDS does not find; sign-off routing check passes, DRC 0, LVS matches |
+| Antennas | the kit's rules | check_antennas 0; the stricter form of the kit's antenna deck 0 markers | the same |
 
-Clock insertion delay and skew of the final layout of run final-7, from the
+Clock insertion delay and skew of the final layout of run final-9, from the
 clock port to the register and SRAM clock pins (`make clock-figures`,
 nominal, without the derates; the two modes give the same figures):
 
 | Clock | Corner | Sinks | Insertion min / mean / max (ns) | Arrival spread (ns) | Worst local skew (ns) |
 |---|---|---|---|---|---|
-| clk | slow | 11,315 flops, 11 SRAM pins | 1.108 / 2.091 / 2.425 | 1.317 | 1.164 |
-| clk | typical | same | 0.722 / 1.333 / 1.600 | 0.878 | 0.730 |
-| clk | fast | same | 0.498 / 0.911 / 1.142 | 0.644 | 0.499 |
-| reg_clk | slow | 60 flops | 0.807 / 0.837 / 0.864 | 0.057 | 0.481 |
-| reg_clk | typical | same | 0.510 / 0.533 / 0.553 | 0.043 | 0.305 |
-| reg_clk | fast | same | 0.345 / 0.358 / 0.369 | 0.024 | 0.211 |
+| clk | slow | 11,315 flops, 11 SRAM pins | 1.101 / 2.090 / 2.425 | 1.324 | 1.169 |
+| clk | typical | same | 0.717 / 1.332 / 1.612 | 0.895 | 0.734 |
+| clk | fast | same | 0.494 / 0.910 / 1.152 | 0.657 | 0.502 |
+| reg_clk | slow | 60 flops | 0.796 / 0.824 / 0.848 | 0.052 | 0.486 |
+| reg_clk | typical | same | 0.504 / 0.525 / 0.544 | 0.039 | 0.308 |
+| reg_clk | fast | same | 0.343 / 0.354 / 0.365 | 0.021 | 0.213 |
 
 For `clk` the earliest sink is the capture SRAM's clock pin and the latest a
 history register (slow) or a spare flop (typical, fast), so the spread over all sinks is larger than any skew a timed path
@@ -113,11 +122,12 @@ setup paths, clock-gating checks included, which is why it exceeds the
 spread for `reg_clk`.
 
 Sign-off records: `runs/signoff.csv` holds the recorded figures of
-`rxeq-base` (run final-7) and of `rxeq-respin` (run respin-8), both written
+`rxeq-base` (run final-9) and of `rxeq-respin` (run respin-9), both written
 by the release run's `--record` sign-offs. The records of the runs are in
-`runs/` (runs/index.rst lists them): the release run in runs/final_7.rst,
-the earlier base in runs/final_6.rst, the earlier respin layouts in
-runs/respin_7.rst and runs/respin_6.rst.
+`runs/` (runs/index.rst lists them): the release run in runs/final_9.rst,
+the margin of the history run in runs/history_margin.rst, the withdrawn
+release run in runs/final_7.rst, the earlier base in runs/final_6.rst and
+the earlier respin layouts in runs/respin_7.rst and runs/respin_6.rst.
 
 Closed: the specification, interface and design review; the Murphi models of
 the tap handoff; the bit-exact reference model; the RTL at full size with
@@ -126,14 +136,15 @@ both modes; the flow from synthesis to GDS with three ECO rounds, each
 routing only the nets whose pins changed; the metal-only respin with its
 equivalence, frozen-layer, XOR and spare-count checks; the hand-off views of
 both layouts (`make`; the respin's abstract is the base's byte for byte);
-the integration notes (doc/integration.rst, figures of run final-7).
+the integration notes (doc/integration.rst, figures of run final-9); the
+base's and the respin's sign-off and release bars; release 1.0.
 
-Open: the two findings above, which keep the block from being signed off
-and release 1.0 from standing. Listed weaknesses besides: the respin stage releases
-held signal nets beside changed pins (three in respin-8), so not every
-other wire is held as built; its router can leave markers that the layout
-does not show (two in respin-7, none in respin-8), which the stage then
-leaves to the sign-off's DRC; stages 5_1 onwards do not repeat exactly
+Open: the decision margin in 1024-QAM (design review row P-1), which needs a
+change of the architecture. Listed weaknesses besides those above: the
+respin stage releases held signal nets beside changed pins (eleven in
+respin-9), so not every other wire is held as built; its router can leave
+markers that the layout does not show (two in respin-7 and respin-9, none
+in respin-8), which the stage then leaves to the sign-off's DRC; stages 5_1 onwards do not repeat exactly
 between two runs at the same thread counts (runs/final_6.rst, Repetition);
 the survivors of the mutation runs listed in the sign-off reports (bars
 met). Flat timing across a hierarchy does not apply, because the block is
@@ -143,15 +154,16 @@ one flat level.
 
 | Check | Command | Result |
 |---|---|---|
-| No control output unknown after reset (Icarus, four-state) | `make four-state` | pass, in CI and in runs final-6 and final-7; on the patched RTL in runs respin-6, respin-7 and respin-8 |
-| A pattern through every scan chain | `make scan-shift` | pass on the stitched netlist in CI, on the final layouts of runs final-6 and final-7 and on the respin layouts of runs respin-6, respin-7 and respin-8 |
-| Feedback estimator LMS latency | `make lms-latency` | at most 10 cycles, limit 12, in CI and in runs final-6 and final-7 |
-| Die ratio, starting utilization, macros and their halos, rows clear of the pin edges, pins, chains, routing layers, spares | `make check-layout` (final layout), floorplan check in CI | pass on runs final-6 and final-7 and on the respin layouts of runs respin-6, respin-7 and respin-8 |
-| Clock insertion delay and skew per corner and mode | `make clock-figures` | table above, run final-7 |
+| No control output unknown after reset (Icarus, four-state) | `make four-state` | pass, in CI and in runs final-6, final-7 and final-9; on the patched RTL in runs respin-6, respin-7, respin-8 and respin-9 |
+| A pattern through every scan chain | `make scan-shift` | pass on the stitched netlist in CI, on the final layouts of runs final-6, final-7 and final-9 and on the respin layouts of runs respin-6, respin-7, respin-8 and respin-9 |
+| Feedback estimator LMS latency | `make lms-latency` | at most 10 cycles, limit 12, in CI and in runs final-6, final-7 and final-9 |
+| Die ratio, starting utilization, macros and their halos, rows clear of the pin edges, pins, chains, routing layers, spares | `make check-layout` (final layout), floorplan check in CI | pass on runs final-6, final-7 and final-9 and on the respin layouts of runs respin-6, respin-7, respin-8 and respin-9 |
+| Clock insertion delay and skew per corner and mode | `make clock-figures` | table above, run final-9 |
 | Cells, flip-flops and area per unit at synthesis | `make unit-cells` | runs/cell_count.rst |
 | Two runs compared stage by stage | `scripts/compare_runs.py` | runs/final_6.rst, Repetition; runs/final_7.rst |
-| Respin: layers below Metal1 against the base, spare cells per change | `make respin-xor`, `make respin-spares` | pass on run respin-8: every layer below Metal1 XORs to zero against the base; 15 and 3 spare cells counted, each change under 30 (respin-7: 14 and 3; respin-6: 16 and 3) |
-| Respin: timing models against the base's, table by table at each corner | `make respin-lib-compare` (part of `make`) | pass on the views of runs final-7 and respin-8: the same 215 pins and 748 tables at each corner; the frame header's input setup grows by up to 0.236 ns and its hold by up to 0.134 ns at the slow corner (`hdr_valid`), every other arc moves by 16 ps or less (Coleraine-RXEQ integration, Metal-only respin) |
+| Respin: layers below Metal1 against the base, spare cells per change | `make respin-xor`, `make respin-spares` | pass on run respin-9: every layer below Metal1 XORs to zero against the base; 14 and 3 spare cells counted, each change under 30 (respin-8: 15 and 3; respin-7: 14 and 3; respin-6: 16 and 3) |
+| Respin: timing models against the base's, table by table at each corner | `make respin-lib-compare` (part of `make`) | pass on the views of runs final-9 and respin-9: the same 215 pins and 748 tables at each corner; input setup grows by up to 0.202 ns (`smp_sof`) and hold by up to 0.170 ns (`hdr_valid`) at the slow corner, clock to output by up to 0.092 ns (`tap_data[16]`) (Coleraine-RXEQ integration, Metal-only respin) |
+| Worst arcs of the timing models per interface | `scripts/lib_summary.py` | Coleraine-RXEQ integration, Port timing, on the views of run final-9 |
 | Decision margin of the history run in 1024-QAM, 30 seeds, at two more steps and with the switch delayed (a measurement) | `make history-margin` | run record History run margin in 1024-QAM: errors at 8 of 30 seeds at the bench's schedule, one seed loses lock |
 | Clock slew at every clock-tree pin | none | does not apply: the SDC sets no clock-path transition limit |
 
