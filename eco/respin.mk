@@ -77,7 +77,7 @@ respin-layout:
 	rm -f $(RESPIN_FLOW_DIR)/logs/respin_eco*.log $(RESPIN_FLOW_DIR)/reports/respin_attempts.txt
 	set -o pipefail; avoid="$(strip $(RESPIN_AVOID_GROUPS))"; attempt=1; \
 	while :; do \
-	  rm -rf $(RESPIN_FLOW_DIR)/6_final.odb $(RESPIN_FLOW_DIR)/6_final.def $(RESPIN_FLOW_DIR)/6_final.gds $(RESPIN_FLOW_DIR)/stage.failed $(RESPIN_FLOW_DIR)/reports/respin_markers.txt \
+	  rm -rf $(RESPIN_FLOW_DIR)/6_final.odb $(RESPIN_FLOW_DIR)/6_final.def $(RESPIN_FLOW_DIR)/6_final.gds $(RESPIN_FLOW_DIR)/6_final.fingerprint $(RESPIN_FLOW_DIR)/stage.failed $(RESPIN_FLOW_DIR)/reports/respin_markers.txt \
 	    $(RESPIN_FLOW_DIR)/eco_route $(RESPIN_FLOW_DIR)/eco_route_antenna $(RESPIN_FLOW_DIR)/reports/respin_avoid_next.txt; \
 	  echo "attempt $$attempt: spare groups passed over by request: $${avoid:-none}" | tee -a $(RESPIN_FLOW_DIR)/reports/respin_attempts.txt; \
 	  FLOW_BUILD=$(FLOW_DIR) RESPIN_FLOW=$(RESPIN_FLOW_DIR) FLOW_THREADS=$(RESPIN_THREADS) QT_QPA_PLATFORM=offscreen \
@@ -110,6 +110,8 @@ respin-layout:
 	  -rd seal_file="" -rd out_file=$(RESPIN_FLOW_DIR)/6_final.gds -rd tech_file=$(RESPIN_FLOW_DIR)/klayout.lyt \
 	  -rd layer_map=$(FLOW_PLATFORM)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py \
 	  2>&1 | tee $(RESPIN_FLOW_DIR)/logs/6_gds.log
+	$(PYTHON_EXE) scripts/layout_fingerprint.py $(RESPIN_FLOW_DIR)/6_final.gds $(RESPIN_FLOW_DIR)/6_final.def \
+	  -o $(RESPIN_FLOW_DIR)/6_final.fingerprint
 	@test ! -f $(RESPIN_FLOW_DIR)/stage.failed || { echo "respin-layout: the stage failed, see $(RESPIN_FLOW_DIR)/logs/respin_eco.log"; exit 1; }
 
 # sign-off of the respin against the base, with the spare count, the XOR of

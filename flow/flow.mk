@@ -48,12 +48,16 @@ $(FLOW_DIR)/sram_lef/%.lef: $(FLOW_SRAM_DIR)/lef/%.lef flow/scripts/sram_antenna
 	@mkdir -p $(dir $@)
 	python3 flow/scripts/sram_antenna_lef.py $< $@ --limit 200 --margin 10
 
-$(FLOW_DIR)/1_synth.odb: flow/config.mk flow/scripts/synth.tcl $(FLOW_SDC) $(if $(FLOW_RTL),$(FLOW_RTL),$(wildcard rtl/*.sv)) $(FLOW_SRAM_LEFS)
+# the database is linked again from the netlist as OpenROAD writes it
+$(FLOW_DIR)/1_synth.odb: flow/config.mk flow/scripts/synth.tcl $(FLOW_SDC) $(if $(FLOW_RTL),$(FLOW_RTL),$(wildcard rtl/*.sv)) $(FLOW_SRAM_LEFS) \
+    $(FLOW_SCRIPTS)/1_2_netlist.tcl $(FLOW_SCRIPTS)/1_3_link.tcl $(FLOW_LOAD)
 	@mkdir -p $(FLOW_DIR)/logs
 	$(FLOW_ORFS) clean_synth
 	set -o pipefail; $(FLOW_ORFS) synth 2>&1 | tee $(FLOW_DIR)/logs/1_synth.log
 	cp $(FLOW_ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/1_synth.v
-	cp $(FLOW_ORFS_RESULTS)/1_synth.odb $@
+	cp $(FLOW_ORFS_RESULTS)/1_synth.odb $(FLOW_DIR)/1_1_yosys.odb
+	$(call flow_stage,1_2_netlist)
+	$(call flow_stage,1_3_link)
 
 # Each stage depends on the scripts that it sources, so that a change to one
 # of them redoes only the stages that read it.
@@ -162,6 +166,10 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 	  -rd layer_map=$(FLOW_PLATFORM)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py \
 	  2>&1 | tee $(FLOW_DIR)/logs/6_gds.log
 
+# hashes of the final layout, which the sign-off compares with the release's
+$(FLOW_DIR)/6_final.fingerprint: $(FLOW_DIR)/6_final.gds scripts/layout_fingerprint.py
+	$(PYTHON_EXE) scripts/layout_fingerprint.py $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.def -o $@
+
 .PHONY: cts route final check-layout
 
 # the floorplan, scan, spare and wiring checks on the final layout
@@ -174,4 +182,4 @@ cts: $(FLOW_DIR)/4_2_hold.odb
 
 route: $(FLOW_DIR)/5_2_detail_route.odb
 
-final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
+final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.fingerprint

@@ -51,6 +51,15 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 lef = "$flow/sram_lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
 
 # functional mode; test_mode and scan_en are held low by the constraints
+# the released base and the respin built on it
+[[rebuilt]]
+committed = "runs/fingerprints/rxeq-base.txt"
+built = "$flow/6_final.fingerprint"
+
+[[rebuilt]]
+committed = "runs/fingerprints/rxeq-respin.txt"
+built = "$respin/6_final.fingerprint"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/rxeq.sdc"]

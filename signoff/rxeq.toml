@@ -26,6 +26,11 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 lef = "$flow/sram_lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
 
 # functional mode; test_mode and scan_en are held low by the constraints
+# the release's layout, so that a rebuild that differs fails
+[[rebuilt]]
+committed = "runs/fingerprints/rxeq-base.txt"
+built = "$flow/6_final.fingerprint"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/rxeq.sdc"]
