@@ -278,6 +278,8 @@ proc enable_root {title registers data_pattern {gated 0}} {
       if {$iterm in $data_pins} {
         set frontier 1
       }
+      # a register's other inputs, such as its scan data, are no data path
+      if {[sequential_inst [$iterm getInst]]} continue
       foreach output [[$iterm getInst] getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"
             && [dict exists $cone [[$output getNet] getName]]
