@@ -75,7 +75,8 @@ def main():
         if not path.is_file():
             raise SystemExit(f"layout_fingerprint: {path} is missing")
     lines = [def_line(args.def_file)] + gds_lines(args.gds)
-    args.output.write_text("".join(line + "\n" for line in lines))
+    header = "# written by scripts/layout_fingerprint.py from the final GDS and DEF\n"
+    args.output.write_text(header + "".join(line + "\n" for line in lines))
     print(f"layout_fingerprint: {len(lines) - 2} GDS layers, written to {args.output}")
 
 
