@@ -22,7 +22,8 @@ Structure
        the random generator, the far-end log and the block-side state that
        every part of the bench shares
    * - ``tb/rxeq_far_end.sv``
-     - far-end transmitter, channel, header sender and tap message receiver
+     - far-end transmitter, channel, header sender and tap message receiver,
+       and the profile controller that the far end follows
    * - ``tb/rxeq_monitor.sv``
      - checks of the sample, header, decision and tap message ports, and the
        replica and capture model
@@ -114,8 +115,70 @@ cursor sits on the second sample of each symbol. The closed-loop channel is:
 
 The noise is 0.02 grid units per component. The boundary test raises the
 precursor to 0.2 + 0.05j. With this channel the loop converges in about 800
-symbols when it starts in QPSK with MU_FFE = MU_FB = 2, continues in 16-QAM at
-the reset step, and is held at MU_FFE = MU_FB = 8 for the profiles above 64-QAM.
+symbols when it starts in QPSK with MU_FFE = MU_FB = 2 and continues in 16-QAM
+at the reset step. The runs that go above 64-QAM take their profiles and steps
+from the profile controller.
+
+Profile controller
+~~~~~~~~~~~~~~~~~~
+
+The modem's profile controller chooses the profile that the far end sends.
+The bench models it in ``rxeq_profile_rule``, which keeps the operating rule
+for dense profiles and uses only what the block gives: the decision port,
+the tap messages, and STATUS, CONTROL, HISTORY_COUNT and FB_TAP1 to FB_TAP8,
+which the bench reads for it through the register master. The far end never
+sends a profile above the controller's ceiling and lowers any planned
+profile above it to the ceiling. The ceiling is ``RULE_DENSE`` (P_dense)
+until the rule lets the controller step up. The values of the rule's
+constants in ``rxeq_tb_pkg`` and the figures that chose them are in the run
+record Operating rule for dense profiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - What the controller takes
+   * - decision error
+     - root mean square, over the last 64 decisions and both components, of
+       the soft value's distance from the decided point, in Q8.8 units
+   * - its limit
+     - ``RULE_LIMIT`` of the profile that STATUS last showed
+   * - window
+     - decisions since the decision error last reached its limit, since the
+       last step down and since the last core reset seen
+   * - set distance
+     - root of the sum of squares, over the eight complex taps, of the tap
+       words of the last whole message less FB_TAP1 to FB_TAP8, in LSBs of
+       Q3.13
+   * - core reset
+     - STATUS state not ADAPTING, CONTROL at 0x0000_0443 and HISTORY_COUNT 0,
+       after STATUS has shown ADAPTING
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - What the controller does
+   * - start, or a core reset seen
+     - ceiling at ``RULE_DENSE``, window and decision error cleared; 4-QAM at
+       CONTROL 0x0000_0223, 16-QAM for 400 decisions at that value and 800
+       more at the reset value, then 64-QAM at ``RULE_ENTRY``
+   * - a test asks for a profile above ``RULE_DENSE``
+     - writes ``RULE_CONTROL`` (the tracking steps) and reads it back, waits
+       until the window holds ``RULE_WINDOW`` decisions and the set distance
+       is at most ``RULE_DISTANCE``, then raises the ceiling
+   * - decision error at its limit with the ceiling above ``RULE_DENSE``
+     - steps down: ceiling at ``RULE_DENSE``
+   * - STATUS range back at or below ``RULE_DENSE``
+     - ceiling at ``RULE_DENSE``, so that the next step up needs the rule
+       again
+
+The controller reads STATUS at every ``dec_sof`` while a test lets it share
+the register port, in the profiles and history runs. The register master
+serves one access at a time to the test and the controller. Each event
+prints a line that begins with ``rule:``, and every run ends with the
+controller's largest decision error in each profile and its counts of step
+ups, step downs and core resets seen.
 
 Block-side model
 ~~~~~~~~~~~~~~~~
@@ -219,6 +282,13 @@ Checks
    * - HISTORY_COUNT reads 256, and a set issued after 256 entries of a held
        estimate equals that estimate exactly at profile 10
      - Tap history, Quantization
+   * - CONTROL reads the tracking steps after their write; the profile sweep
+       steps up once by the rule and never down; the history run steps down
+       once in its channel drift, steps up again by the rule, and sees a core
+       reset in the registers
+     - operating rule for dense profiles (run record)
+   * - no decision above ``RULE_DENSE`` in the messages run
+     - operating rule for dense profiles (run record)
 
 Runs
 ----
@@ -245,18 +315,24 @@ Runs
        cycles six times, which fills the decision FIFO. The results must not
        change.
    * - ``+test=profiles +seed=1``
-     - After convergence, two frames in each profile from 8-QAM to 1024-QAM
-       and back, each header at an exact lead cycling from 1 to 20 cycles,
-       then a header in the cycle of a frame's first sample and headers one
-       and three cycles after it. Every profile must have at least 32 checked
-       decisions and every lead must have occurred.
+     - After the controller's acquisition, two frames in each profile from
+       8-QAM to 64-QAM, then, once the controller's rule lets it step up, two
+       frames in each profile from 128-QAM to 1024-QAM and down to 4-QAM,
+       each header at an exact lead cycling from 1 to 20 cycles, then a header
+       in the cycle of a frame's first sample and headers one and three cycles
+       after it. Every profile must have at least 32 checked decisions, every
+       lead must have occurred, and the controller must have stepped up once
+       and never down. Each profile of the descent is held for two frames,
+       because the respin's far end follows a profile only on a header that
+       repeats it.
    * - ``+test=messages +seed=2``
      - A set for profile 10 is issued and cut at each of its nine words by a
        second profile change, with ``tap_ready`` high and then toggling. A
        message closed on its ninth word must carry the old b_8, which is
        checked by requantizing the old set for the new profile. Then the far
        end stops applying, the version window fills, and WINDOW_FULL_COUNT is
-       read, cleared, and swept against a write.
+       read, cleared, and swept against a write. The far end sends no profile
+       above 64-QAM, and no decision may fall in one.
    * - ``+test=resets +seed=3``
      - Both resets at their minimum of 160 ns from the start, then each alone
        and both together in traffic, with a header held through the core
@@ -290,11 +366,17 @@ Runs
        capture check. After convergence ``dec_ready`` is held low for 160
        cycles twice, and every decision of the full FIFO is checked.
    * - ``+test=history +seed=9``
-     - Converges, moves to 1024-QAM with 120- to 128-symbol frames, then
-       clears ADAPT_FB and reads FB_TAP1 to FB_TAP8. After 258 entries'
-       worth of adapting symbols (16,512), HISTORY_COUNT must read 256 and
-       the next version issued must carry exactly the estimate that was
-       read. This is about 130,000 cycles.
+     - With 120- to 128-symbol frames, acquires and steps up to 1024-QAM by
+       the controller's rule. The first post-cursor then drifts by 24/1024,
+       one step every 400 decisions. The sent set lags b', and the controller
+       must step down to 64-QAM during the drift, before any decision is
+       wrong, and then step up again by the rule. Then the run clears
+       ADAPT_FB and reads FB_TAP1 to FB_TAP8. After 258 entries' worth of
+       adapting symbols (16,512), HISTORY_COUNT must read 256 and the next
+       version issued must carry exactly the estimate that was read. Last, a
+       core reset in 1024-QAM: the controller must see it in the registers,
+       acquire again from QPSK and step up by the rule. This is about 310,000
+       cycles.
    * - ``+test=fine_step +seed=10``
      - Writes CONTROL to 0x0000_0AE3 (MU_FFE = 14, MU_FB = 10) after the
        reset, reads it back, and then replays the ``step_`` vectors as the
@@ -303,7 +385,8 @@ Runs
        so the floor remainder is exercised over bits 0 to 5. The 1,200
        symbols take about 0.2 s.
 
-The runs take about 8 s together, of which the history run takes 2.2 s.
+The runs take about 8 s together in the sign-off's bench check, of which
+the history run takes 4.4 s.
 
 Every run also ends by draining the block and checking that every accepted
 symbol gave exactly one decision. A run fails when fewer checks than its
@@ -371,12 +454,24 @@ The following rules are not checked, or only in part:
   40-cycle bound on recomputing the averages is internal. The history is
   filled only in the history run, with one held estimate, so a wrong
   subtraction shows only as a set that differs from that estimate.
-- The history run checks every profile-10 decision, and the block fails it
-  at about one seed in four (8 of 30 on the RTL), because it switches to
-  1024-QAM while the sent set still lags the estimate. One of those seeds
-  loses lock. The gate-level runs of the sign-off reseed the bench at each
-  start, so they fail it at some starts (run record History run margin in
-  1024-QAM). The run is kept as written and its miss is listed.
+- The history run of release 1.0 switched to 1024-QAM about 1,400 decisions
+  after the core reset, while the sent set still lagged the estimate. That
+  switch is outside the operating rule and is no longer a bench run. ``make
+  history-margin`` still measures it on a patched copy of the bench (run
+  record History run margin in 1024-QAM): wrong decisions at 8 of 30 seeds,
+  and seed 22 loses lock. This is the outcome when the rule is not kept.
+- The rule is exercised on one channel, with one slow drift of one
+  post-cursor and one core reset. A disturbance that takes the decision
+  error from under its limit to the decision boundary within about a frame
+  is not covered, and the rule has no answer to it.
+- 64-QAM at the reset steps (CONTROL 0x0000_0443) gives isolated wrong
+  decisions, and so does the switch into 64-QAM after 400 decisions of
+  16-QAM (run record Operating rule for dense profiles). The workload,
+  stalls, messages and boundary runs still reach 64-QAM that way. They pass
+  at their seeds, and may fail at others.
+- The controller reads STATUS one register access after each ``dec_sof``, so
+  the first few decisions of a frame are judged against the previous frame's
+  limit.
 - The RTL's assertions are disabled only while the synchronized reset is
   low. From a random start they can fire in the first cycles, before the
   bench's first reset has acted, and so they are read only from zero starts.

@@ -21,7 +21,9 @@ module rxeq_far_end
   input  logic        tap_valid,
   output logic        tap_ready,
   input  logic        tap_last,
-  input  logic [31:0] tap_data
+  input  logic [31:0] tap_data,
+
+  input  int          profile_ceiling
 );
 
   // settings, changed by the test between frames
@@ -123,6 +125,11 @@ module rxeq_far_end
     gain_q[offset + 3] = $rtoi(im * 1024.0 + (im >= 0 ? 0.5 : -0.5));
   endfunction
 
+  function automatic void move_gain(int offset, int step_i, int step_q);
+    gain_i[offset + 3] += step_i;
+    gain_q[offset + 3] += step_q;
+  endfunction
+
   function automatic void clear_channel();
     for (int j = 0; j < 11; j++) begin
       gain_i[j] = 0;
@@ -144,6 +151,7 @@ module rxeq_far_end
       lead = queue_lead.pop_front();
       lie = queue_lie.pop_front();
     end
+    if (valid_profile(code) && code > profile_ceiling) code = profile_ceiling;
     plan_length[slot] = random_range(frame_min, frame_max);
     plan_mode[slot] = mode;
     plan_lead[slot] = lead;
@@ -440,5 +448,174 @@ module rxeq_far_end
     queue_lead.push_back(lead);
     queue_lie.push_back(lie);
   endtask
+
+endmodule
+
+// The modem's profile controller, which the far end follows. It sees the decision port, the tap messages and the
+// registers that the bench reads for it, and nothing inside the block.
+module rxeq_profile_rule
+  import rxeq_tb_pkg::*;
+(
+  input  logic        clk,
+
+  input  logic        dec_valid,
+  input  logic        dec_ready,
+  input  logic        dec_sof,
+  input  logic [4:0]  dec_sym_i,
+  input  logic [4:0]  dec_sym_q,
+  input  logic [15:0] dec_soft_i,
+  input  logic [15:0] dec_soft_q,
+
+  input  logic        tap_valid,
+  input  logic        tap_ready,
+  input  logic        tap_last,
+  input  logic [31:0] tap_data,
+
+  output int          ceiling
+);
+
+  localparam int SPAN = 64;
+
+  int dense = RULE_DENSE;
+  int distance_limit = RULE_DISTANCE;
+  int window = RULE_WINDOW;
+  int limit [11] = RULE_LIMIT;
+  logic [31:0] dense_control = RULE_CONTROL;
+
+  // decision error over the last SPAN decisions, squares of both components
+  int square [SPAN] = '{default: 0};
+  longint square_sum = 0;
+  int filled = 0;
+  int slot = 0;
+  int decisions = 0;
+  int frames = 0;
+  int clean = 0;
+
+  // what the registers showed at the last poll
+  int range = 2;
+  bit polled = 0;
+  bit adapting = 0;
+  bit above = 0;
+
+  // the last whole message
+  logic [31:0] words [9];
+  int word_count = 0;
+  logic [255:0] last_set = '0;
+  bit last_set_valid = 0;
+
+  int step_ups = 0;
+  int step_downs = 0;
+  int resets_seen = 0;
+
+  // largest decision error in each profile, for the run's report
+  int range_decisions [11] = '{default: 0};
+  real range_worst [11] = '{default: 0.0};
+
+  initial ceiling = RULE_DENSE;
+
+  function automatic real error_rms();
+    return filled > 0 ? $sqrt(real'(square_sum) / real'(2 * filled)) : 0.0;
+  endfunction
+
+  function automatic bit over_limit();
+    return square_sum >= longint'(2 * filled) * limit[range] * limit[range];
+  endfunction
+
+  always @(posedge clk) begin
+    if (tap_valid && tap_ready) begin
+      if (word_count < 9) words[word_count] = tap_data;
+      word_count++;
+      if (tap_last) begin
+        if (word_count == 9) begin
+          for (int j = 1; j <= 8; j++) last_set[32 * (j - 1) +: 32] = words[j];
+          last_set_valid = 1;
+        end
+        word_count = 0;
+      end
+    end
+    if (dec_valid && dec_ready) decision();
+  end
+
+  function automatic void decision();
+    int deviation_i, deviation_q, s;
+    deviation_i = int'(signed'(dec_soft_i)) - (512 * int'(signed'(dec_sym_i)) + 256);
+    deviation_q = int'(signed'(dec_soft_q)) - (512 * int'(signed'(dec_sym_q)) + 256);
+    s = deviation_i * deviation_i + deviation_q * deviation_q;
+    square_sum += s - square[slot];
+    square[slot] = s;
+    slot = (slot + 1) % SPAN;
+    if (filled < SPAN) filled++;
+    decisions++;
+    if (dec_sof) frames++;
+    if (polled) begin
+      range_decisions[range]++;
+      if (filled == SPAN && error_rms() > range_worst[range]) range_worst[range] = error_rms();
+    end
+
+    if (over_limit()) begin
+      clean = 0;
+      if (ceiling > dense) step_down();
+    end else clean++;
+  endfunction
+
+  function automatic void step_down();
+    $display("rule: step down from profile %0d to %0d at decision %0d, decision error %0.1f over %0d decisions, limit %0d",
+             range, dense, decisions, error_rms(), filled, limit[range]);
+    ceiling = dense;
+    step_downs++;
+  endfunction
+
+  function automatic void report();
+    for (int p = 2; p <= 10; p++)
+      if (range_decisions[p] > 0)
+        $display("rule: profile %0d: %0d decisions, decision error up to %0.1f, limit %0d", p, range_decisions[p],
+                 range_worst[p], limit[p]);
+    $display("rule: %0d step ups, %0d step downs, %0d core resets seen", step_ups, step_downs, resets_seen);
+  endfunction
+
+  // root of the sum of squares over the eight complex taps, in LSBs of Q3.13
+  function automatic real distance(logic [31:0] estimate [8]);
+    real squares;
+    int delta_i, delta_q;
+    squares = 0.0;
+    for (int j = 1; j <= 8; j++) begin
+      delta_i = word_i(set_word(last_set, j)) - word_i(estimate[j - 1]);
+      delta_q = word_q(set_word(last_set, j)) - word_q(estimate[j - 1]);
+      squares += real'(delta_i * delta_i + delta_q * delta_q);
+    end
+    return $sqrt(squares);
+  endfunction
+
+  function automatic void step_up(int profile, real set_distance, logic [31:0] control);
+    $display("rule: step up from profile %0d to %0d at decision %0d, set distance %0.1f LSB, %0d decisions under the limit, CONTROL %h",
+             range, profile, decisions, set_distance, clean, control);
+    ceiling = profile;
+    step_ups++;
+  endfunction
+
+  // STATUS, and CONTROL and HISTORY_COUNT when STATUS shows that the block does not adapt
+  function automatic void poll(logic [31:0] status, logic [31:0] control, logic [31:0] count, bit full);
+    range = int'(status[3:0]);
+    polled = 1;
+
+    // back at or below the dense limit, a new step up needs the rule again
+    if (range > dense) above = 1;
+    else if (above) begin
+      above = 0;
+      ceiling = dense;
+    end
+
+    if (int'(status[13:12]) == ST_ADAPTING) adapting = 1;
+    else if (full && adapting && control == CONTROL_RESET && count == 0) begin
+      $display("rule: core reset seen at decision %0d, STATUS %h", decisions, status);
+      adapting = 0;
+      ceiling = dense;
+      clean = 0;
+      square_sum = 0;
+      filled = 0;
+      for (int i = 0; i < SPAN; i++) square[i] = 0;
+      resets_seen++;
+    end
+  endfunction
 
 endmodule

@@ -129,6 +129,9 @@ module rxeq_monitor
   int messages_resent = 0;
 
   int profile_checks [11] = '{default: 0};
+  int profile_decisions [11] = '{default: 0};
+  real profile_square [11] = '{default: 0.0};
+  int profile_peak [11] = '{default: 0};
 
   // timing
   int issue_timing_checks = 0;
@@ -434,9 +437,11 @@ module rxeq_monitor
 
     after_cut = 0;
 
-    // a history entry may issue a version in the cycles before a header issues the next, and only the newer is sent
+    // a history entry may issue a version in the cycles before a header issues the next, and only the newer is sent;
+    // with two headers pending, the same numbers mean that the second header superseded the first, whose profile
+    // differs from this message's
     if (seen_any && v == (seen_newest + 2) % 8 && pending_issues > 0 && handoff_state == ST_ADAPTING
-        && cycle - last_header_cycle <= 8) begin
+        && cycle - last_header_cycle <= 8 && (pending_issues == 1 || profile == first_pending_profile())) begin
       version_issued[v] = 1;
       zero_required[v] = 0;
       for (int w = 0; w < 9; w++) version_known[v][w] = 0;
@@ -487,6 +492,12 @@ module rxeq_monitor
       zero_required[v] = 0;
       for (int w = 0; w < 9; w++) version_known[v][w] = 0;
     end
+  endfunction
+
+  function automatic int first_pending_profile();
+    for (int p = 0; p < predict_cycle.size(); p++)
+      if (!predict_version_seen[p]) return predict_profile[p];
+    return -1;
   endfunction
 
   function automatic bit early_for_prediction();
@@ -594,6 +605,7 @@ module rxeq_monitor
     profile = (k >= 0) ? dut_profile[k & LOG_MASK] : 2;
     `RXEQ_CHECK(dec_sof == sof_expected, $sformatf("decision %0d dec_sof %b, expected %b", d, dec_sof, sof_expected))
 
+    profile_decisions[profile]++;
     s_i = int'(signed'(dec_sym_i));
     s_q = int'(signed'(dec_sym_q));
     `RXEQ_CHECK(s_i >= -(1 << (range_i(profile) - 1)) && s_i < (1 << (range_i(profile) - 1))
@@ -672,6 +684,8 @@ module rxeq_monitor
                                 fe_symbol_i[g & LOG_MASK], fe_symbol_q[g & LOG_MASK], profile))
           symbol_checks++;
           profile_checks[profile]++;
+          note_deviation(profile, int'(signed'(dec_soft_i)) - (512 * s_i + 256),
+                         int'(signed'(dec_soft_q)) - (512 * s_q + 256));
         end
         if (!record_correct[d & LOG_MASK]) symbol_errors++;
 
@@ -690,6 +704,22 @@ module rxeq_monitor
     end else far_match_run = 0;
 
     last_decision_cycle = cycle;
+  endfunction
+
+  // distance of a checked decision's soft value from its point, 256 at the decision boundary
+  function automatic void note_deviation(int profile, int deviation_i, int deviation_q);
+    profile_square[profile] += real'(deviation_i * deviation_i + deviation_q * deviation_q) / 2.0;
+    if (deviation_i < 0) deviation_i = -deviation_i;
+    if (deviation_q < 0) deviation_q = -deviation_q;
+    if (deviation_i > profile_peak[profile]) profile_peak[profile] = deviation_i;
+    if (deviation_q > profile_peak[profile]) profile_peak[profile] = deviation_q;
+  endfunction
+
+  function automatic void report_profiles();
+    for (int p = 2; p <= 10; p++)
+      if (profile_checks[p] > 0)
+        $display("profile %0d: %0d decisions checked, deviation rms %0.1f peak %0d", p, profile_checks[p],
+                 $sqrt(profile_square[p] / real'(profile_checks[p])), profile_peak[p]);
   endfunction
 
   // capture word check: y folds to the decision's soft value, x is the replica's

@@ -25,6 +25,7 @@ module rxeq_reg_master
   int ack_timeout = 200;
   realtime ack_time = 0;
   bit hold_through_reset = 0;
+  bit busy = 0;
 
   // the access that a task asks for; the port itself is driven from the clocked block below, because a task
   // resumed by a clock edge may already see the block's outputs of that edge in Verilator
@@ -129,6 +130,9 @@ module rxeq_reg_master
   // one four-phase access; ok is low when a register reset ended it
   task automatic access(input bit write, input logic [7:0] address, input logic [31:0] data,
                         output logic [31:0] read_data, output bit ok, input bit immediate = 0);
+    // the test and the profile controller share the port: one access at a time, up to the result's read
+    while (busy) @(negedge reg_clk);
+    busy = 1;
     while (start || state != IDLE) @(negedge reg_clk);
     start_write = write;
     start_address = address;
@@ -139,6 +143,7 @@ module rxeq_reg_master
     while (!finished) @(negedge reg_clk);
     read_data = result_data;
     ok = result_ok;
+    busy = 0;
   endtask
 
   task automatic read(input logic [7:0] address, output logic [31:0] data);

@@ -44,6 +44,7 @@ module rxeq_tb;
 
   int dec_stall_percent = 0;
   bit dec_hold = 0;
+  int profile_ceiling;
 
   rxeq dut (
     .clk(clk), .rst_n(rst_n), .reg_clk(reg_clk), .reg_rst_n(reg_rst_n),
@@ -62,7 +63,16 @@ module rxeq_tb;
     .smp_valid(smp_valid), .smp_ready(smp_ready), .smp_sof(smp_sof), .smp_i(smp_i), .smp_q(smp_q),
     .offered_sample(offered_sample),
     .hdr_valid(hdr_valid), .hdr_ready(hdr_ready), .hdr_mod(hdr_mod), .hdr_ver(hdr_ver),
-    .tap_valid(tap_valid), .tap_ready(tap_ready), .tap_last(tap_last), .tap_data(tap_data)
+    .tap_valid(tap_valid), .tap_ready(tap_ready), .tap_last(tap_last), .tap_data(tap_data),
+    .profile_ceiling(profile_ceiling)
+  );
+
+  rxeq_profile_rule rule (
+    .clk(clk),
+    .dec_valid(dec_valid), .dec_ready(dec_ready), .dec_sof(dec_sof),
+    .dec_sym_i(dec_sym_i), .dec_sym_q(dec_sym_q), .dec_soft_i(dec_soft_i), .dec_soft_q(dec_soft_q),
+    .tap_valid(tap_valid), .tap_ready(tap_ready), .tap_last(tap_last), .tap_data(tap_data),
+    .ceiling(profile_ceiling)
   );
 
   rxeq_monitor monitor (
@@ -207,6 +217,58 @@ module rxeq_tb;
       end
     join
     while (!core_up || !reg_up) @(negedge clk);
+  endtask
+
+  // the profile controller reads STATUS once a frame while the test shares the register port with it
+  bit rule_watch = 0;
+
+  initial begin
+    int polled;
+    logic [31:0] status, control, count;
+    bit idle;
+    polled = 0;
+    forever begin
+      @(negedge clk);
+      if (rule_watch && rule.frames != polled) begin
+        polled = rule.frames;
+        rd(REG_STATUS, status);
+        idle = int'(status[13:12]) != ST_ADAPTING;
+        control = 0;
+        count = 0;
+        if (idle) begin
+          rd(REG_CONTROL, control);
+          rd(REG_HISTORY_COUNT, count);
+        end
+        rule.poll(status, control, count, idle);
+      end
+    end
+  end
+
+  // above RULE_DENSE only once the last set sent is near b' and the decision error has stayed under its limit
+  task automatic rule_step_up(int profile, int limit = 40000);
+    logic [31:0] estimate [8];
+    logic [31:0] control;
+    real set_distance;
+    int start;
+
+    // tracking steps of the dense profiles, written and read back
+    wr(REG_CONTROL, rule.dense_control);
+    rd(REG_CONTROL, control);
+    `RXEQ_CHECK(control == rule.dense_control, $sformatf("rule: CONTROL reads %h after a write of %h", control,
+                                                        rule.dense_control))
+
+    start = rule.decisions;
+    forever begin
+      while (rule.clean < rule.window && rule.decisions - start <= limit) wait_decisions(16);
+      for (int j = 0; j < FB_TAPS; j++) rd(REG_FB_TAP1 + 8'(j), estimate[j]);
+      set_distance = rule.distance(estimate);
+      if (rule.last_set_valid && set_distance <= real'(rule.distance_limit) && rule.clean >= rule.window) break;
+      if (rule.decisions - start > limit)
+        fail($sformatf("rule: no step up to profile %0d in %0d decisions, set distance %0.1f LSB, %0d decisions under the limit",
+                       profile, limit, set_distance, rule.clean));
+      wait_decisions(64);
+    end
+    rule.step_up(profile, set_distance, control);
   endtask
 
   // STATUS against the fields that the bench can tell at this moment
@@ -373,6 +435,8 @@ module rxeq_tb;
     $display("messages %0d whole %0d cut %0d closed whole %0d, re-sent %0d, far end kept %0d discarded %0d",
              monitor.messages_seen, monitor.messages_whole, monitor.messages_cut, monitor.messages_closed_whole,
              monitor.messages_resent, far_end.whole_messages, far_end.discarded_messages);
+    monitor.report_profiles();
+    rule.report();
 `ifdef RXEQ_UPDATE_CHECK
     rxeq_update_check_pkg::report(monitor.adapting_symbols);
 `endif
@@ -410,6 +474,30 @@ module rxeq_tb;
       far_end.next_profile = 6;
       wait_decisions(300);
     end
+  endtask
+
+  // acquisition as the operating rule has it: QPSK, then 16-QAM at the reset step long enough for the sent set to
+  // follow, then 64-QAM at MU_FFE = MU_FB = 6, since 64-QAM at the reset step gives isolated wrong decisions
+  task automatic acquire();
+    converge(0);
+    wait_decisions(800);
+    wr(REG_CONTROL, RULE_ENTRY);
+    far_end.next_profile = 6;
+    wait_decisions(300);
+  endtask
+
+  // after a core reset the controller sees STATUS not adapting, CONTROL at its reset value and an empty history,
+  // and acquires again from QPSK
+  task automatic rule_recover(int limit = 4000);
+    int seen;
+    longint start;
+    seen = rule.resets_seen;
+    start = cycle;
+    while (rule.resets_seen == seen) begin
+      @(negedge clk);
+      if (cycle - start > limit) fail("rule: core reset not seen in the registers");
+    end
+    acquire();
   endtask
 
   // register values after a core reset, before the block adapts
@@ -614,13 +702,18 @@ module rxeq_tb;
     order = '{3, 4, 5, 6, 7, 8, 9, 10, 8, 6, 4, 2};
     default_channel();
     start_up();
-    converge();
-    wr(REG_CONTROL, 32'h0000_0883);
-    wait_decisions(200);
+    rule_watch = 1;
+    acquire();
 
     lead = 1;
     foreach (order[s]) begin
-      repeat (s < 8 ? 2 : 1) begin
+      // above 64-QAM by the operating rule, from 64-QAM
+      if (s > 0 && order[s] > RULE_DENSE && order[s - 1] <= RULE_DENSE) begin
+        far_end.next_profile = order[s - 1];
+        while (far_end.queue_code.size() > 0) @(negedge clk);
+        rule_step_up(10);
+      end
+      repeat (2) begin
         far_end.plan_frame(order[s], HDR_EXACT, lead);
         lead = lead % 20 + 1;
       end
@@ -651,6 +744,8 @@ module rxeq_tb;
     for (int p = 2; p <= 10; p++)
       `RXEQ_CHECK(monitor.profile_checks[p] >= 32, $sformatf("profile %0d: %0d decisions checked", p,
                                                              monitor.profile_checks[p]))
+    `RXEQ_CHECK(rule.step_ups == 1 && rule.step_downs == 0,
+                $sformatf("rule: %0d step ups and %0d step downs in the profile sweep", rule.step_ups, rule.step_downs))
     finish(20000);
   endtask
 
@@ -776,6 +871,11 @@ module rxeq_tb;
     far_end.frame_max = 64;
     wait_frames(4);
     drain();
+
+    // the profile-10 headers only cut messages: no frame is sent or decided above 64-QAM, so no rule applies
+    for (int p = RULE_DENSE + 1; p <= 10; p++)
+      `RXEQ_CHECK(monitor.profile_decisions[p] == 0,
+                  $sformatf("%0d decisions in profile %0d, which the far end never sends here", monitor.profile_decisions[p], p))
     finish(20000);
   endtask
 
@@ -1383,25 +1483,50 @@ module rxeq_tb;
     finish(8000);
   endtask
 
-  // 11: a full history of one held estimate; the issued set must be that estimate exactly
+  // 11: into 1024-QAM by the operating rule, a channel drift that steps it down and the step back up, a full
+  // history of one held estimate, then a core reset in 1024-QAM and the rule again
+  int drift_units = 24;
+  int drift_spacing = 400;
+
   task automatic test_history();
     logic [31:0] held [8];
     logic [31:0] data;
-    int frozen, previous, v;
+    int frozen, previous, v, drift_start, drift_down, downs;
     longint start;
-    cycle_limit = 190000;
+    cycle_limit = 600000;
+    drift_down = -1;
     default_channel();
     far_end.frame_min = 120;
     far_end.frame_max = 128;
     start_up();
-    converge();
-    wr(REG_CONTROL, 32'h0000_0883);
+    rule_watch = 1;
+    acquire();
+    rule_step_up(10);
     far_end.next_profile = 10;
     wait_frames(3);
-    wait_decisions(100);
+    wait_decisions(1000);
+    `RXEQ_CHECK(header_profile == 10 && frame_profile == 10, "rule: not in 1024-QAM after the step up")
+
+    // the first post-cursor drifts; b' follows and the sent set lags, so the decision error must cross its limit
+    drift_start = rule.decisions;
+    for (int u = 0; u < drift_units; u++) begin
+      wait_decisions(drift_spacing);
+      far_end.move_gain(2, 1, 0);
+      if (rule.step_downs == 1 && drift_down < 0) drift_down = u + 1;
+    end
+    `RXEQ_CHECK(rule.step_downs == 1, $sformatf("rule: %0d step downs in a channel drift", rule.step_downs))
+    $display("drift: first post-cursor moved by %0d/1024 over %0d decisions, step down after %0d/1024",
+             drift_units, drift_units * drift_spacing, drift_down);
+    wait_frames(3);
+    `RXEQ_CHECK(header_profile == RULE_DENSE, $sformatf("header profile %0d after the step down", header_profile))
+    rule_step_up(10);
+    far_end.next_profile = 10;
+    wait_frames(3);
+    wait_decisions(500);
+    `RXEQ_CHECK(rule.step_ups == 2 && header_profile == 10, "rule: no step back up into 1024-QAM after the drift")
 
     // hold b' where it is, and read it
-    wr(REG_CONTROL, 32'h0000_0881);
+    wr(REG_CONTROL, RULE_CONTROL & ~32'h2);
     for (int j = 0; j < FB_TAPS; j++) rd(REG_FB_TAP1 + 8'(j), held[j]);
     `RXEQ_CHECK(held[0] != 0, "feedback estimate b'_1 is zero after convergence")
     frozen = monitor.adapting_symbols;
@@ -1432,6 +1557,20 @@ module rxeq_tb;
                             held[j - 1]))
     for (int j = 0; j < FB_TAPS; j++) expect_reg(REG_FB_TAP1 + 8'(j), held[j], '1, "held feedback estimate");
     $display("history: version %0d issued from 256 entries of the held estimate, b'_1 %h", v, held[0]);
+
+    // a core reset in 1024-QAM: the controller acquires again from QPSK and steps up by the rule; the wrong
+    // decisions after the reset may step it down before its poll sees the reset
+    downs = rule.step_downs;
+    symbol_check_enable = 0;
+    reset_at(1, 0, 200.0);
+    rule_recover();
+    rule_step_up(10);
+    far_end.next_profile = 10;
+    wait_frames(3);
+    wait_decisions(500);
+    `RXEQ_CHECK(rule.resets_seen == 1 && rule.step_ups == 3 && rule.step_downs - downs <= 1 && header_profile == 10,
+                $sformatf("rule: %0d core resets seen, %0d step ups, %0d step downs", rule.resets_seen, rule.step_ups,
+                          rule.step_downs))
     drain();
     finish(20000);
   endtask

@@ -48,6 +48,14 @@ package rxeq_tb_pkg;
   localparam logic [31:0] CONTROL_RESET = 32'h0000_0443;
   localparam logic [31:0] STATUS_RESET = 32'h0000_0002;
 
+  // operating rule of the profile controller for the profiles above RULE_DENSE
+  localparam int RULE_DENSE = 6;
+  localparam int RULE_DISTANCE = 40;
+  localparam int RULE_WINDOW = 2048;
+  localparam int RULE_LIMIT [11] = '{0, 0, 20, 20, 16, 16, 16, 40, 40, 40, 40};
+  localparam logic [31:0] RULE_ENTRY = 32'h0000_0663;
+  localparam logic [31:0] RULE_CONTROL = 32'h0000_0bb3;
+
   localparam int FLAG_UNKNOWN_VERSION = 0;
   localparam int FLAG_INVALID_PROFILE = 1;
   localparam int FLAG_SOF_MISALIGNED = 2;
