@@ -39,6 +39,19 @@ read_design() {
   [[ ${#rtl[@]} -gt 0 && ${#bench[@]} -gt 0 && -n $top && -n $period ]] || fail "incomplete design.json"
 }
 
+# bench_copy DIR PATCH: the bench copied to DIR with PATCH applied, and what builds it in sources
+bench_copy() {
+  local copy=$1 patch_file=$2 file
+  rm -rf "$copy"
+  mkdir -p "$copy"
+  cp -r "$root/tb" "$copy/"
+  patch -s -p1 -d "$copy" <"$patch_file" || fail "$(basename "$patch_file") does not apply"
+  sources=("${models[@]}" "${rtl[@]}")
+  for file in "${bench[@]}"; do
+    sources+=("$copy/$file")
+  done
+}
+
 # verilate_bench OBJ_DIR INCLUDE_DIR SOURCE..., with extra options in verilator_options
 verilate_bench() {
   local obj=$1 include=$2 file

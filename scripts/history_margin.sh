@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# A measurement of the history run's decision margin, not a check of the
-# design: it fails only when a run or its summary line fails.
+# A measurement of the decision margin of the history run of release 1.0,
+# whose early switch to 1024-QAM is outside the operating rule; not a check
+# of the design: it fails only when a run or its summary line fails.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -18,13 +19,7 @@ read_design
 
 # the bench copy with the probe's patch
 rm -rf "$work"
-mkdir -p "$work/copy"
-cp -r tb "$work/copy/"
-patch -s -p1 -d "$work/copy" < scripts/history_margin.patch || fail "patch does not apply"
-sources=("${models[@]}" "${rtl[@]}")
-for file in "${bench[@]}"; do
-  sources+=("$work/copy/$file")
-done
+bench_copy "$work/copy" scripts/history_margin.patch
 verilator_options=()
 verilate_bench "$work/obj" "$work/copy/tb" "${sources[@]}"
 
@@ -39,7 +34,7 @@ for setting in "${settings[@]}"; do
   done
 done
 export work period run_limit
-xargs -P "$threads" -L 1 sh -c 'timeout "$run_limit" "$work/obj/bench" +test=history +seed=$3 \
+xargs -P "$threads" -L 1 sh -c 'timeout "$run_limit" "$work/obj/bench" +test=margin +seed=$3 \
   +margin_mu_ffe=$1 +margin_settle=$2 +period_ns="$period" >"$work/run.$1.$2.$3.log" 2>&1 || true' sh <"$jobs"
 
 python3 - "$work" "$seeds" "${settings[@]}" <<'PYTHON'
