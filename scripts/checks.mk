@@ -23,6 +23,17 @@ lms-latency:
 history-margin:
 	HISTORY_MARGIN_BUILD=$(CHECKS_BUILD)/history_margin HISTORY_MARGIN_THREADS=$(CHECKS_THREADS) scripts/history_margin.sh
 
+# the operating rule's figures from the choosing seeds, a measurement
+.PHONY: dense-rule dense-confirm
+dense-rule:
+	DENSE_RULE_BUILD=$(CHECKS_BUILD)/dense_rule DENSE_RULE_THREADS=$(CHECKS_THREADS) scripts/dense_rule.sh
+
+# every bench run that goes above the rule's dense limit, on 3,000 other
+# seeds each, base and respin; hours long, so not in CI, and it goes on from
+# its logs when called again
+dense-confirm: respin-src
+	DENSE_CONFIRM_BUILD=$(CHECKS_BUILD)/dense_confirm DENSE_CONFIRM_THREADS=$(CHECKS_THREADS) scripts/dense_confirm.sh
+
 UNIT_CELLS_BUILD ?= build/unit_cells
 CLOCK_FIGURES_BUILD ?= build/clock_figures
 
