@@ -161,8 +161,8 @@ record Operating rule for dense profiles.
      - What the controller does
    * - start, or a core reset seen
      - ceiling at ``RULE_DENSE``, window and decision error cleared; 4-QAM at
-       CONTROL 0x0000_0223, 16-QAM for 400 decisions at that value and 800
-       more at the reset value, then 64-QAM at ``RULE_ENTRY``
+       CONTROL 0x0000_0223, 16-QAM for 1,200 decisions at the reset value,
+       then 64-QAM at ``RULE_ENTRY``
    * - a test asks for a profile above ``RULE_DENSE``
      - writes ``RULE_CONTROL`` (the tracking steps) and reads it back, waits
        until the window holds ``RULE_WINDOW`` decisions and the set distance
@@ -465,13 +465,18 @@ The following rules are not checked, or only in part:
   error from under its limit to the decision boundary within about a frame
   is not covered, and the rule has no answer to it.
 - 64-QAM at the reset steps (CONTROL 0x0000_0443) gives isolated wrong
-  decisions, and so does the switch into 64-QAM after 400 decisions of
-  16-QAM (run record Operating rule for dense profiles). The workload,
-  stalls, messages and boundary runs still reach 64-QAM that way. They pass
-  at their seeds, and may fail at others.
+  decisions, and so, more rarely, does the switch into 16-QAM at
+  MU_FFE = MU_FB = 2 (run record Operating rule for dense profiles). Every
+  run but profiles and history still reaches 16-QAM that way, and the
+  workload, stalls, messages and boundary runs reach 64-QAM at the reset
+  steps. They pass at their seeds, and may fail at others.
 - The controller reads STATUS one register access after each ``dec_sof``, so
   the first few decisions of a frame are judged against the previous frame's
-  limit.
+  limit. It lowers planned profiles only, so injected headers reach the block
+  as written.
+- Each run has one seed here. ``make dense-confirm``, outside CI, repeats the
+  runs that reach a profile above 64-QAM on 3,000 more seeds each, on the
+  base RTL and on the respin's (run record Dense profile confirmation).
 - The RTL's assertions are disabled only while the synchronized reset is
   low. From a random start they can fire in the first cycles, before the
   bench's first reset has acted, and so they are read only from zero starts.

@@ -51,6 +51,7 @@ settings+=("sweep profiles +test=profiles +rule_limit=1000")
 settings+=("window trace +test=probe +probe_settle=6144 +probe_trace=256 +probe_steps=0bb3 +probe_count=1000")
 settings+=("acquisition former +test=probe +probe_schedule=0 +probe_profile=6 +probe_control=0443 +probe_count=2000")
 settings+=("acquisition entry +test=probe +probe_schedule=2 +probe_profile=6 +probe_control=0663 +probe_count=2000")
+settings+=("acquisition longer +test=probe +probe_schedule=3 +probe_profile=6 +probe_control=0663 +probe_count=2000")
 settings+=("acquisition rule +test=probe +probe_schedule=1 +probe_profile=6 +probe_control=0663 +probe_count=2000")
 
 chosen=()
@@ -205,12 +206,13 @@ wrong = re.compile(r"^BENCH FAIL probe: decision (\d+) is .* in profile (\d+) ")
 if "acquisition" in tables:
     out += ["acquisition into 64-QAM, then 2000 decisions in 64-QAM, seeds %d to %d" % (acquisition_seeds[0],
             acquisition_seeds[-1]), "",
-            "| schedule | runs | wrong decision in the acquisition | seeds with errors after it | "
-            "errors after it | peak first 1000 / later |", "|---|---|---|---|---|---|"]
+            "| schedule | runs | wrong decision in the acquisition | 16-QAM decision error, median / 99.9 % / "
+            "largest | seeds with errors after it | errors after it | peak first 1000 / later |",
+            "|---|---|---|---|---|---|---|"]
     for t_name, name, _ in settings:
         if t_name != "acquisition":
             continue
-        failed, rest = 0, []
+        failed, rest, sixteen = 0, [], []
         for seed in acquisition_seeds:
             log = work / "logs" / f"acquisition.{name}.{seed}.log"
             text = log.read_text() if log.exists() else ""
@@ -219,6 +221,9 @@ if "acquisition" in tables:
             if fails and wrong.match(fails[0]):
                 failed += 1
                 continue
+            found = [worst.match(line) for line in lines if line.startswith("rule: profile 4:")]
+            if len(found) == 1 and found[0]:
+                sixteen.append(float(found[0].group(3)))
             found = [probe.match(line) for line in lines if line.startswith("probe:")]
             if "BENCH PASS" not in lines or len(found) != 1 or not found[0]:
                 problems.append(f"{log.name}: no BENCH PASS, wrong decision or single probe line")
@@ -228,8 +233,13 @@ if "acquisition" in tables:
                              rms=(float(g[7]), float(g[12])), peak=(int(g[8]), int(g[13])),
                              worst=(float(g[9]), float(g[14]))))
         t = totals(rest)
-        out.append("| %s | %d | %d | %d | %d | %d / %d |" % (name, failed + t["runs"], failed, t["seeds"],
-                   sum(t["errors"]), t["peak"][0], t["peak"][1]))
+        if len(sixteen) != t["runs"] or not sixteen:
+            problems.append(f"acquisition {name}: no 16-QAM decision error line in some runs")
+            continue
+        sixteen.sort()
+        out.append("| %s | %d | %d | %.1f / %.1f / %.1f | %d | %d | %d / %d |" % (
+            name, failed + t["runs"], failed, sixteen[len(sixteen) // 2], sixteen[int(len(sixteen) * 0.999)],
+            sixteen[-1], t["seeds"], sum(t["errors"]), t["peak"][0], t["peak"][1]))
 
 report = work / "report.txt"
 report.write_text("\n".join(out) + "\n")

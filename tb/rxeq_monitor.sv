@@ -417,6 +417,8 @@ module rxeq_monitor
 
   // a message begins: a new version, or a re-send of the newest
   function automatic void message_start(int v, int profile);
+    bit history_skipped;
+    history_skipped = 0;
     message_active = 1;
     message_version = v;
     message_profile = profile;
@@ -448,6 +450,11 @@ module rxeq_monitor
       seen_newest = (seen_newest + 1) % 8;
       for (int w = 0; w < 9; w++) version_known[seen_newest][w] = 0;
       skipped_versions++;
+      history_skipped = 1;
+      for (int p = 0; p < predict_cycle.size(); p++) begin
+        predict_idle[p] = 0;
+        predict_cut[p] = 1;
+      end
     end
 
     // a header that issues again before the previous issue's version word is offered supersedes that version
@@ -475,7 +482,9 @@ module rxeq_monitor
                           pending_issues))
     seen_newest = v;
     seen_any = 1;
-    if (pending_issues > 0 && !(handoff_state == ST_ADAPTING && early_for_prediction())) begin
+    // the version that superseded a history entry's is the header's, even when the entry's issue brought its
+    // version word ahead of h + 3
+    if (pending_issues > 0 && (history_skipped || !(handoff_state == ST_ADAPTING && early_for_prediction()))) begin
       pending_issues--;
       take_prediction(v, profile);
     end else begin

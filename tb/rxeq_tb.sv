@@ -459,7 +459,7 @@ module rxeq_tb;
   endtask
 
   // closed loop from reset: QPSK with a large step, then 16-QAM and 64-QAM at the reset step
-  task automatic converge(bit dense = 1);
+  task automatic converge(bit dense = 1, logic [31:0] steps_16qam = 32'h0000_0223);
     far_end.next_profile = 2;
     far_end.running = 1;
     wr(REG_CONTROL, 32'h0000_0223);
@@ -467,6 +467,7 @@ module rxeq_tb;
     wait_decisions(100);
     symbol_check_enable = 1;
     wait_decisions(300);
+    if (steps_16qam != 32'h0000_0223) wr(REG_CONTROL, steps_16qam);
     far_end.next_profile = 4;
     wait_decisions(400);
     wr(REG_CONTROL, CONTROL_RESET);
@@ -476,10 +477,11 @@ module rxeq_tb;
     end
   endtask
 
-  // acquisition as the operating rule has it: QPSK, then 16-QAM at the reset step long enough for the sent set to
-  // follow, then 64-QAM at MU_FFE = MU_FB = 6, since 64-QAM at the reset step gives isolated wrong decisions
+  // acquisition as the operating rule has it: each profile at its own step, QPSK at MU 2, 16-QAM at MU 4 long
+  // enough for the sent set to follow, 64-QAM at MU 6; the bench's other runs keep 16-QAM at MU 2 and 64-QAM at
+  // MU 4, which give rare wrong decisions there
   task automatic acquire();
-    converge(0);
+    converge(0, CONTROL_RESET);
     wait_decisions(800);
     wr(REG_CONTROL, RULE_ENTRY);
     far_end.next_profile = 6;
