@@ -7,7 +7,8 @@ through it and recomputed its budgets. The plan was then fixed, and the
 specification carries each fix. A second review of the plan added the cases
 R2-1 to R2-6, and the Murphi models of the tap handoff added M-1 and M-2.
 A measurement of the decision margin in 1024-QAM after the layout runs added
-P-1, which is still open.
+P-1. A review of the plan for release 1.1 added R11-1 to R11-5, on the
+operating rule for dense profiles and on the rebuild of the layout.
 Each row names the bench run or flow run that covers it. The
 bench runs are described in the testbench plan.
 
@@ -224,9 +225,69 @@ a cycle at three to five units, and the replica loop at five units.
        the wrong decisions feed the replica and the estimator, which can
        lose lock.
      - high
-     - None yet. Neither the requirements nor the specification set a
-       decision error rate. A settled history before a dense profile, or a
-       loss-of-lock detector, is for the next change of the architecture.
-     - bench run ``history`` (fails at 8 of 30 seeds); ``make
-       history-margin``
+     - The profile controller keeps the operating rule for dense profiles
+       (specification, Operating rule for dense profiles), which the
+       requirements do not yet state. The early switch is outside the rule,
+       and its outcome is unchanged: errors at 8 of 30 seeds, loss of lock
+       at seed 22.
+     - bench runs ``profiles`` and ``history`` (the rule); ``make
+       history-margin`` (the early switch); ``make dense-confirm``
+   * - R11-1
+     - HISTORY_COUNT saturates at 256 about 0.83 ms after adaptation starts
+       and only a core reset clears it. After a step-down for errors the
+       disturbed entries stay in the average while the count reads 256, so
+       a rule on the count admits 1024-QAM at once.
+     - high
+     - The rule tests the distance between the last set sent and b', and a
+       window of decisions under the profile's limit counted from the later
+       of the last core reset and the last step-down.
+     - bench run ``history``: a channel drift steps the controller down
+       before any decision is wrong, and it steps up again only by the rule
+   * - R11-2
+     - At MU_FFE = 8 the step noise leaves errors at 4 of 30 seeds whatever
+       the hold-off. 100 clean seeds bound the failure rate only at 3%,
+       while the sign-off draws each run about 32 times.
+     - high
+     - The tracking steps are part of the rule. The criterion is no decision
+       error over at least 3,000 seeds not used to choose the parameters,
+       for each run that reaches a dense profile, on the base and the
+       patched RTL.
+     - ``make dense-confirm`` (run record Confirmation of the operating
+       rule); the gate-level starts of the release run
+   * - R11-3
+     - A core reset sets CONTROL to 0x443 (MU 4), the FFE to its reset value
+       and b' to zero, while the far end stays in its profile. A fall-back
+       to 64-QAM cannot acquire with the reset FFE, and a controller that
+       set the tracking steps before the reset still believes they are set.
+     - high
+     - The controller detects the reset from STATUS, CONTROL and
+       HISTORY_COUNT, re-acquires from 4-QAM, writes and reads back the
+       tracking steps, and starts the rule again.
+     - bench run ``history``: a core reset in 1024-QAM, seen in the
+       registers and followed back up by the rule
+   * - R11-4
+     - The final-9 layout came from two commits in one build folder, and
+       stages from global routing on did not repeat, so a clean ``make
+       signoff`` built another base, against which the respin's frozen check
+       and XOR passed.
+     - high
+     - Synthesis ordered the database by memory address (yosys splitnets),
+       so the database is now linked again from a netlist in name order. The
+       fingerprint of each release's layouts is committed and the sign-off's
+       rebuilt check compares it, so a rebuild that differs fails. The base
+       of release 1.1 replaces final-9 as the base for silicon.
+     - run record Repeatable rebuild: two clean flows at different paths
+       give the same fingerprint; the second clean ``make signoff`` of
+       release 1.1
+   * - R11-5
+     - The requirements set no hold-off before a dense profile, so a
+       controller built to them may switch 1,400 symbols after a reset,
+       where decisions fail at 8 of 30 seeds. No sign-off run shows this
+       under the plan.
+     - medium
+     - In part. The rule is listed as a condition that the requirements do
+       not yet state, for the customer's acceptance, with the early-switch
+       figures. The early switch is not a checked bench run, because its
+       outcome outside the rule is random by seed.
+     - ``make history-margin`` over 30 seeds; README and integration notes
 

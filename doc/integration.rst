@@ -8,6 +8,13 @@ straps, and the chip reaches the block from outside its edges and from
 TopMetal2 above it. The two instances are the same layout and use the same
 views, and they differ only in orientation.
 
+No checkout rebuilds the layout of run final-9, which came from two commits
+in one build folder while the flow did not yet repeat from global routing
+on. The base of release 1.1, which the flow rebuilds exactly from its commit,
+therefore replaces final-9 as the base for silicon (run record Repeatable
+rebuild). Until release 1.1 is signed off and its views are built, the
+figures in this document are those of run final-9.
+
 The figures in this document come from run final-9, the base layout of
 release 1.0, which carries the 1.6:1 floorplan of the frozen RTL and passed
 the whole sign-off and the release bars. The views that the chip takes are
@@ -768,6 +775,29 @@ the same port budgets as the base.
      - +0.0003
      - +0.0002
      - ``hdr_valid``
+
+Profile controller
+------------------
+
+The chip's profile controller must keep the operating rule of the
+specification (Operating rule for dense profiles) for every profile above
+64-QAM. It reads the block's decision port and registers and the tap
+messages that the modem forwards to the far end, and it writes CONTROL. The
+rule is a condition of the block that the customer's requirements do not
+yet state. In short, the controller:
+
+- acquires in 4-QAM after power-up and after every core reset of the block,
+  which it detects from STATUS, CONTROL and HISTORY_COUNT,
+- writes and reads back the tracking steps before the first dense profile,
+- steps up above 64-QAM only when the last set sent lies within the rule's
+  distance of FB_TAP1 to FB_TAP8 and the decision error has stayed under its
+  limit for the rule's window, and
+- steps down to 64-QAM as soon as the decision error reaches its limit.
+
+A controller that does not keep the rule can lose decisions and lock. In the
+testbench's early switch to 1024-QAM, about 1,400 decisions after a core
+reset, decisions failed at 8 of 30 seeds and one seed lost lock (run record
+History run margin in 1024-QAM). The block has no lock detector.
 
 Open points
 -----------

@@ -487,6 +487,71 @@ above.
   second issue during a pending cut leaves it unchanged.
 - The window is counted from the version field of the accepting header.
 
+Operating rule for dense profiles
+---------------------------------
+
+The far end applies the average of the tap history, so the set that it
+applies lags the block's estimate b' until the history has settled. The
+same set error gives a residual precoder error that grows with the number
+of levels, and above 64-QAM it can reach the decision boundary. The block
+cannot refuse a profile, because the modem's profile controller chooses it.
+The controller must keep the following rule, which uses only what the block
+gives: the decision port, the tap messages that the modem forwards, and the
+registers CONTROL, STATUS, HISTORY_COUNT and FB_TAP1 to FB_TAP8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - P_dense, the densest profile open without the rule
+     - 6 (64-QAM)
+   * - decision error
+     - root mean square, over the last 64 decisions and both components, of
+       the soft value's distance from the decided point, in Q8.8 units
+       (256 reaches the decision boundary)
+   * - limit of the decision error
+     - 20 in profiles 2 and 3, 16 in profiles 4 to 6, 40 in profiles 7 to 10
+   * - set distance
+     - root of the sum of squares, over the eight complex taps, of the taps
+       of the last set sent less FB_TAP1 to FB_TAP8, in LSBs of Q3.13
+   * - D_max
+     - 40 LSB
+   * - window
+     - 2,048 decisions under the limit, counted from the later of the last
+       core reset and the last step-down, and restarted whenever the
+       decision error reaches its limit
+   * - steps in 64-QAM before a step up
+     - MU_FFE = MU_FB = 6 (CONTROL 0x0000_0663)
+   * - tracking steps above P_dense
+     - MU_FFE = MU_FB = 11 (CONTROL 0x0000_0BB3)
+
+The controller keeps these steps:
+
+1. After power-up or a core reset, the link acquires in 4-QAM for 400
+   decisions with CONTROL at 0x0000_0223, continues in 16-QAM for 1,200
+   decisions at the reset value 0x0000_0443, and then moves to 64-QAM with
+   CONTROL at 0x0000_0663.
+2. Before the first profile above P_dense, the controller writes the
+   tracking steps into CONTROL and reads them back.
+3. It steps up above P_dense only when the window holds 2,048 decisions and
+   the set distance is at most D_max. HISTORY_COUNT does not show a settled
+   set, because it saturates at 256 and stays there after a step-down.
+4. It steps down to P_dense as soon as the decision error reaches the
+   limit of a profile above P_dense. The next step up needs the rule again.
+5. A core reset shows as the STATUS state leaving ADAPTING, CONTROL back at
+   0x0000_0443 and HISTORY_COUNT at 0. The controller then starts again at
+   step 1, since with the reset FFE a fall-back to 64-QAM cannot acquire.
+
+The block has no lock detector of its own. A controller that steps up
+earlier is outside the rule. The testbench's history run of release 1.0
+switched to 1024-QAM about 1,400 decisions after the core reset, and
+decisions failed at 8 of 30 seeds, one of which lost lock (run record
+History run margin in 1024-QAM). The values above were chosen from
+measurement on seeds 1 to 300 and confirmed on seeds that were not used to
+choose them (run records Operating rule for dense profiles and Confirmation
+of the operating rule).
+
 Resets
 ------
 

@@ -291,3 +291,23 @@ design without the macros.
      - 2 (router, not in the GDS), 0 (DRC deck)
      - 1,760,117
      - `Release run final-9 <final_9.rst>`_
+   * - rebuild-1
+     - b15a408
+     - stage 5_1 six times from final-9's database of 4_2 (same and other paths, address randomization on and off): identical; syntheses at one and at two paths: netlists and databases differ (yosys splitnets)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Repeatable rebuild <rebuild_1.rst>`_
+   * - repeat-1, repeat-2
+     - 635833e, two clean checkouts at different paths, from empty build folders
+     - ``make final`` with the respin's synthesis beside it, side by side; identical stage logs from 1_2_netlist on and identical fingerprints of the final layout and of the respin built on it; sign-off of repeat-1 in two parts: 28 checks pass, electrical fails (2 slew pins, 1 clock-buffer fanout); respin 29 pass, the same electrical items fail
+     - +0.086 (sign-off)
+     - 0.0
+     - +0.031
+     -
+     - 0 (router), 0 (DRC deck)
+     - 1,763,678
+     - `Repeatable rebuild <rebuild_1.rst>`_
