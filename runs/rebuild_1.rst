@@ -210,9 +210,10 @@ cells), the XOR of the layers below Metal1 and the respin's layout check.
 The slew miss is a size-1 o21ai (``_252277_``) that drives a 160 um wire to
 its one load, where final-9 placed the two cells 8 um apart, and no ECO
 round repairs slew on the extracted wires. The fanout miss is the root
-buffer of the tree of ``u_fb_estimator.sum_clk`` (68 sinks), which drives 16
-loads where final-9's drove 8, since the clock-tree stage bounds only its
-leaf clusters at 8 sinks. Both stand in ``signoff/pending`` with their
+buffer of the four-level tree of ``u_fb_estimator.sum_clk`` (68 sinks). The
+tree got no buffer at its upper levels, so the root drives all 16 buffers
+of level 4, where final-9's drove the 8 of level 3, and the clock-tree stage
+bounds only its leaf clusters at 8 sinks. Both stand in ``signoff/pending`` with their
 figures. Their fixes change the layout, so the fingerprints committed here
 are those of the flow as it is and will be written again with the fixes.
 
