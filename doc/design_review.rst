@@ -252,8 +252,8 @@ a cycle at three to five units, and the replica loop at five units.
        error over at least 3,000 seeds not used to choose the parameters,
        for each run that reaches a dense profile, on the base and the
        patched RTL.
-     - ``make dense-confirm`` (run record Confirmation of the operating
-       rule); the gate-level starts of the release run
+     - ``make dense-confirm`` (run record Dense profile confirmation); the
+       gate-level starts of the release run
    * - R11-3
      - A core reset sets CONTROL to 0x443 (MU 4), the FFE to its reset value
        and b' to zero, while the far end stays in its profile. A fall-back

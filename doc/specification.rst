@@ -549,8 +549,8 @@ switched to 1024-QAM about 1,400 decisions after the core reset, and
 decisions failed at 8 of 30 seeds, one of which lost lock (run record
 History run margin in 1024-QAM). The values above were chosen from
 measurement on seeds 1 to 300 and confirmed on seeds that were not used to
-choose them (run records Operating rule for dense profiles and Confirmation
-of the operating rule).
+choose them (run records Operating rule for dense profiles and Dense
+profile confirmation).
 
 Resets
 ------
