@@ -63,18 +63,18 @@ for variant in $variants; do
   fi
 done
 
-# jobs without a finished log
-jobs=$work/jobs.txt
+# jobs without a finished log; a summary alone writes no job list, since a running call reads its own
+jobs=$work/jobs.$$.txt
 : >"$jobs"
 for variant in $variants; do
   for test in $tests; do
     for seed in $(seq "$first" $((first + seeds - 1))); do
       log=$work/logs/$variant.$test.$seed.log
-      grep -qs "^confirm: exit" "$log" || echo "$variant $test $seed" >>"$jobs"
+      [[ $summary_only == 1 ]] || grep -qs "^confirm: exit" "$log" || echo "$variant $test $seed" >>"$jobs"
     done
   done
 done
-if [[ $summary_only != 1 && -s $jobs ]]; then
+if [[ -s $jobs ]]; then
   echo "dense-confirm: $(wc -l <"$jobs") runs to go, $threads at a time"
   start=$(date +%s)
   export work period run_limit
@@ -85,6 +85,7 @@ if [[ $summary_only != 1 && -s $jobs ]]; then
   echo $(( $(date +%s) - start )) >>"$work/wall.txt"
   echo "dense-confirm: $(( $(date +%s) - start )) s for these runs"
 fi
+rm -f "$jobs"
 
 python3 - "$work" "$first" "$seeds" "$variants" "$tests" <<'PYTHON'
 import collections, pathlib, re, sys
