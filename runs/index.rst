@@ -311,3 +311,23 @@ design without the macros.
      - 0 (router), 0 (DRC deck)
      - 1,763,678
      - `Repeatable rebuild <rebuild_1.rst>`_
+   * - dense-rule
+     - RTL 973fb65, bench 15685de and 7a47676
+     - ``make dense-rule``: the operating rule's values chosen on seeds 1 to 300, the acquisition on seeds 1,001 to 5,500; P_dense 6, D_max 40 LSB, window 2,048 decisions, tracking steps MU 11
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Operating rule for dense profiles <dense_rule.rst>`_
+   * - dense-confirm
+     - RTL 973fb65 and its respin patches, bench 7a47676
+     - ``make dense-confirm``: profiles and history runs on seeds 100,001 to 103,000, base and respin RTL; 12,000 of 12,000 runs pass, no wrong decision
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Dense profile confirmation <dense_confirm.rst>`_

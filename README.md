@@ -18,57 +18,97 @@ south edge.
 
 ## Status
 
-**Release 1.0 is declared** on the layouts of run final-9 (base) and
-respin-9 (metal-only respin on that base), with the records of commit
-347631e (run record Release run: final-9 and respin-9). `make signoff
-SIGNOFF_ARGS=--record` from a clean clone with an empty build folder built
-both and read **SIGNOFF PASS for `rxeq-base`** (29 checks) and **SIGNOFF
-PASS for `rxeq-respin`** (30 checks, against the base of the same run). The
-own checks passed on both (four-state, LMS latency, scan shift and layout
-check on the base; XOR of the layers below Metal1, spare counts, four-state
-on the patched RTL, scan shift and layout check on the respin). The release
-bars (`signoff run --release` on both layouts, against the record committed
-here) read SIGNOFF PASS for both (30 and 31 checks, lock and record
-included). The kit's antenna deck in its stricter form finds no marker on
-either GDS.
+**Release 1.1 is not yet declared.** It changes no RTL. It adds an
+operating rule for dense profiles, which the profile controller of the chip
+must keep, and a flow that rebuilds the layout exactly from a clean
+checkout. What stands now, with the commits that gave the figures:
 
-The run is not literally one clean run. It started from commit 191475c, and
-its second ECO round stopped twice in `repair_timing` with RSZ-0074. The
-clone was fast-forwarded to the fix (commit 83992bf, setup repair of that
-round without rebuffering) and make went on in the same build folder, so
-stages 1_synth to 5_3 are those of 191475c, whose inputs 83992bf does not
-change, and 5_4 onwards are those of 83992bf. A new run from this commit
-repeats the stages up to the clock tree and its hold repair exactly; from
-global routing on, the stages do not repeat exactly between runs, so its
-layout would differ slightly.
+- The rule is stated in the specification (Operating rule for dense
+  profiles) and handed to the chip in the integration notes (Profile
+  controller). It is a condition that the customer's requirements do not
+  yet state, and it is put to the customer for acceptance. Outside the rule,
+  the early switch to 1024-QAM of release 1.0's history run still fails at
+  8 of 30 seeds, and one seed loses lock (`make history-margin`).
+- The testbench's far end plays the profile controller and keeps the rule
+  in every run that goes above 64-QAM, checking every decision, with a
+  step-down after a channel drift and a core reset in 1024-QAM.
+  `make dense-confirm` runs the profiles and history runs on 3,000 seeds
+  each from 100,001 on, on the base RTL and on the respin's patched RTL.
+  All 12,000 runs passed with no wrong decision: on the base RTL about
+  133 million decisions were checked in the history runs (78 million of
+  them in 1024-QAM) and 19 million in the profiles runs, and on the patched
+  RTL about 130 and 21 million. Every history run stepped down in its
+  drift and saw its core reset, and every step up came at a set distance of
+  40 LSB or less (run record Dense profile confirmation, bench of commit
+  7a47676). The seeds are those of a first pass that was stopped after two
+  failures, a wrong 16-QAM decision in the acquisition and a monitor fault.
+  The acquisition was then changed, with its steps chosen on seeds 4,001 to
+  5,500, so a confirmation on seeds that no change has seen is still to
+  run.
+- The layout rebuilds exactly. Synthesis had ordered the database by memory
+  address, so stages from global routing on differed between runs (run
+  record Repeatable rebuild). Two clean flows of commit 635833e from
+  checkouts at different paths built the same base, and the respin built on
+  each is the same too. Their fingerprints are committed in
+  `runs/fingerprints/`, and the sign-off's `rebuilt` check compares every
+  rebuild with them.
+- **The base of release 1.1 replaces final-9 as the base for silicon**,
+  because no checkout rebuilds final-9. The rebuilt base (runs repeat-1 and
+  repeat-2, commit 635833e) is a new layout with setup +0.086 ns at the
+  slow corner and hold +0.031 ns. The sign-off, run on repeat-1 in two
+  parts with the bench of commit f2b1991, reads 28 checks as passing, the
+  function checks on the new bench among them. It fails the electrical
+  check at two slew pins (2.593 ns against 2.507) and at one clock buffer's
+  fanout (16 against 8). Both misses stand in `signoff/pending` with their
+  causes. Their fixes in the flow are not yet run, and they will give
+  another layout and new fingerprints (run record Repeatable rebuild,
+  Sign-off of the rebuilt base). The respin built on this base reads 29
+  checks as passing, its frozen layers, both fingerprints, DRC and LVS among
+  them, and fails the same electrical items. The own checks of the layouts
+  pass on both (layout check, scan shift, spare count, XOR below Metal1).
 
-**The earlier declaration is withdrawn.** Release 1.0 was first declared on
-run final-7 and respin-8 (commit d2a7ba8). The stricter antenna deck marks
-three SRAM address nets of both layouts over the cumulative limit of 200
-(249.6, 214.4 and 200.3), which the sign-off and the flow passed, because
-check_antennas leaves out the SRAM's own metal behind each pin (run record
-Run final-7, Antennas at the SRAM pins). The flow now reads run-time SRAM
-abstracts that carry that metal in the pins' gate area (commit dfc1b9c),
-and final-9 is the first whole run with them.
+Open for release 1.1: the two clean `make signoff SIGNOFF_ARGS=--record`
+runs that the release needs (the second from another checkout path, each
+about four hours, neither run yet), the record of their figures, `make
+release` on both layouts, and the views and integration figures of the new
+base. The targets table below and the integration notes still give the
+figures of run final-9.
+
+**Release 1.0** was declared on the layouts of run final-9 (base) and
+respin-9, with the records of commit 347631e (run record Release run:
+final-9 and respin-9): SIGNOFF PASS for `rxeq-base` (29 checks) and
+`rxeq-respin` (30 checks), the own checks and the release bars on both. The
+run was not one clean run: its second ECO round stopped twice with
+RSZ-0074, and make went on in the same build folder after the fix (commit
+83992bf), so no checkout rebuilds its layout, and a clean synthesis of the
+same flow files leads to another layout from global routing on (run record
+Repeatable rebuild). Release 1.0
+was first declared on run final-7 and respin-8 (commit d2a7ba8), a
+declaration withdrawn because the stricter antenna deck marks three SRAM
+address nets of both layouts over the limit (run record Run final-7,
+Antennas at the SRAM pins).
 
 **Listed weaknesses.**
 
-- Decision margin in 1024-QAM (design review row P-1). The bench's history
-  run fails on the RTL at 8 of 30 seeds, and at one of them the loop loses
-  lock, because it switches to 1024-QAM while the set sent to the far end
-  still lags the block's estimate (run record History run margin in
-  1024-QAM). The sign-off's gate-level runs reseed the bench at each start,
-  so they pass or fail this run by the start. Final-9 passed it from all
-  four starts on both netlists; run final-8 failed it from one. The run
-  stays as written, and the design has no fix yet.
-- The setup margin of final-9 is +0.010 ns at the slow corner, the thinnest
-  of the signed-off runs (final-7: +0.085 ns).
-- The respin stage released eleven held signal nets beside changed pins and
-  routed them again, so those are not held as built. It also left two
-  router markers to the sign-off's DRC, which finds none in the GDS.
+- The rule is a condition on the chip's profile controller. The block has
+  no lock detector, and a controller that steps up early loses decisions
+  and can lose lock (design review rows P-1, R11-5).
+- The bench's runs that stay at or below 64-QAM keep release 1.0's
+  schedule, which reaches 64-QAM at the reset steps (MU 4). That step gives
+  rare wrong decisions from step noise (29 of 3,000 seeds over about 2,000
+  decisions each, run record Operating rule for dense profiles), so their
+  gate-level starts can still fail by seed, at a rate that was not
+  measured for those runs.
+- The fingerprints guard the rebuild on machines of this kind. Another
+  machine, with other floating-point library paths, was not tried and
+  could still give another layout.
+- The respin stage releases held signal nets beside changed pins (three
+  on the rebuilt base, eleven in respin-9), so not every other wire is held
+  as built.
 
-Earlier layouts: run final-7 and respin-8 (withdrawn, runs/final_7.rst),
-run final-6 (the first signed-off base, runs/final_6.rst), respin-7 on it
+Earlier layouts: run final-9 and respin-9 (release 1.0, runs/final_9.rst),
+run final-7 and respin-8 (withdrawn, runs/final_7.rst), run final-6 (the
+first signed-off base, runs/final_6.rst), respin-7 on it
 (runs/respin_7.rst), and respin-6 and -6b (a setup miss of 0.382 ns and its
 fix, runs/respin_6.rst).
 
@@ -131,24 +171,21 @@ the earlier respin layouts in runs/respin_7.rst and runs/respin_6.rst.
 
 Closed: the specification, interface and design review; the Murphi models of
 the tap handoff; the bit-exact reference model; the RTL at full size with
-`MAC_UNITS` = 3; the closed-loop testbench (twelve runs); the constraints for
-both modes; the flow from synthesis to GDS with three ECO rounds, each
-routing only the nets whose pins changed; the metal-only respin with its
-equivalence, frozen-layer, XOR and spare-count checks; the hand-off views of
-both layouts (`make`; the respin's abstract is the base's byte for byte);
-the integration notes (doc/integration.rst, figures of run final-9); the
-base's and the respin's sign-off and release bars; release 1.0.
+`MAC_UNITS` = 3; the closed-loop testbench (twelve runs) with the profile
+controller's operating rule; the constraints for both modes; the flow from
+synthesis to GDS with three ECO rounds, each routing only the nets whose
+pins changed, which rebuilds its layout exactly; the metal-only respin with
+its equivalence, frozen-layer, XOR and spare-count checks; the hand-off
+views of both layouts of release 1.0 (`make`; the respin's abstract is the
+base's byte for byte); the integration notes (doc/integration.rst, figures
+of run final-9); release 1.0.
 
-Open: the decision margin in 1024-QAM (design review row P-1), which needs a
-change of the architecture. Listed weaknesses besides those above: the
-respin stage releases held signal nets beside changed pins (eleven in
-respin-9), so not every other wire is held as built; its router can leave
-markers that the layout does not show (two in respin-7 and respin-9, none
-in respin-8), which the stage then leaves to the sign-off's DRC; stages 5_1 onwards do not repeat exactly
-between two runs at the same thread counts (runs/final_6.rst, Repetition);
-the survivors of the mutation runs listed in the sign-off reports (bars
-met). Flat timing across a hierarchy does not apply, because the block is
-one flat level.
+Open: release 1.1 (above). Listed weaknesses besides those above: the
+respin's router can leave markers that the layout does not show (two in
+respin-7 and respin-9, none in respin-8 and on the rebuilt base), which the
+stage then leaves to the sign-off's DRC; the survivors of the mutation runs
+listed in the sign-off reports (bars met). Flat timing across a hierarchy
+does not apply, because the block is one flat level.
 
 ## The project's own checks
 
@@ -161,10 +198,13 @@ one flat level.
 | Clock insertion delay and skew per corner and mode | `make clock-figures` | table above, run final-9 |
 | Cells, flip-flops and area per unit at synthesis | `make unit-cells` | runs/cell_count.rst |
 | Two runs compared stage by stage | `scripts/compare_runs.py` | runs/final_6.rst, Repetition; runs/final_7.rst |
+| Fingerprint of a final layout (SHA-256 of each GDS layer, of the GDS instances and of the DEF), compared by the sign-off's `rebuilt` check | `scripts/layout_fingerprint.py`, run by `make final` and `make respin-layout` | run record Repeatable rebuild: equal for two clean flows at different paths, base and respin; a cell moved by one site fails the check |
 | Respin: layers below Metal1 against the base, spare cells per change | `make respin-xor`, `make respin-spares` | pass on run respin-9: every layer below Metal1 XORs to zero against the base; 14 and 3 spare cells counted, each change under 30 (respin-8: 15 and 3; respin-7: 14 and 3; respin-6: 16 and 3) |
 | Respin: timing models against the base's, table by table at each corner | `make respin-lib-compare` (part of `make`) | pass on the views of runs final-9 and respin-9: the same 215 pins and 748 tables at each corner; input setup grows by up to 0.202 ns (`smp_sof`) and hold by up to 0.170 ns (`hdr_valid`) at the slow corner, clock to output by up to 0.092 ns (`tap_data[16]`) (Coleraine-RXEQ integration, Metal-only respin) |
 | Worst arcs of the timing models per interface | `scripts/lib_summary.py` | Coleraine-RXEQ integration, Port timing, on the views of run final-9 |
-| Decision margin of the history run in 1024-QAM, 30 seeds, at two more steps and with the switch delayed (a measurement) | `make history-margin` | run record History run margin in 1024-QAM: errors at 8 of 30 seeds at the bench's schedule, one seed loses lock |
+| Decision margin of release 1.0's early switch to 1024-QAM, 30 seeds, at two more steps and with the switch delayed (a measurement, outside the operating rule) | `make history-margin` | run record History run margin in 1024-QAM: errors at 8 of 30 seeds, one seed loses lock; unchanged on the new bench |
+| Figures that chose the operating rule's values (a measurement on seeds 1 to 300, 1,001 to 4,000 and 4,001 to 5,500) | `make dense-rule` | run record Operating rule for dense profiles |
+| Every dense-profile bench run on 3,000 seeds on the base and the respin RTL, failing on any wrong decision (outside CI, about two hours at 6 runs at a time) | `make dense-confirm` | run record Dense profile confirmation |
 | Clock slew at every clock-tree pin | none | does not apply: the SDC sets no clock-path transition limit |
 
 Each check was seen to fail once on a bad input.
