@@ -44,12 +44,26 @@ module rxeq_handoff
   localparam logic [1:0] STARTING = 2'd1;
   localparam logic [1:0] ADAPTING = 2'd2;
 
+  // start-up wait
+  // A set that the far end holds whole before a core reset reaches it within
+  // STARTUP_WAIT cycles and is applied at the latest in the frame of the
+  // STARTUP_HEADERS-th header accepted after that (interface, far end's
+  // bound). The start-up set is numbered from the STARTUP_HEADERS-th header
+  // accepted from STARTUP_WAIT cycles after the reset on, so that it comes
+  // past every version that the far end received before the reset.
+  localparam int STARTUP_WAIT = 1024;
+  localparam int STARTUP_HEADERS = 4;
+
+  logic [$clog2(STARTUP_WAIT):0] wait_count;
+  logic                          wait_done;
+  logic [1:0]                    header_count;
+
+  assign wait_done = wait_count[$clog2(STARTUP_WAIT)];
+
   // issue decision, in the cycle of the header or of the entry
-  logic header_seen;
   logic entry_pending;
   logic version_match;
   logic window_full;
-  logic adapting_now;
   logic confirmed_now;
   logic startup_issue;
   logic profile_issue;
@@ -65,12 +79,13 @@ module rxeq_handoff
   assign adapting = (state == ADAPTING);
   assign version_match = (hdr_ver == newest_version);
   assign window_full = (hdr_ver == newest_version + 3'd1);
-  assign adapting_now = adapting | ((state == STARTING) & hdr_accept & version_match);
   assign confirmed_now = hdr_accept ? version_match : (hdr_version == newest_version);
 
-  assign startup_issue = hdr_accept & (state == WAIT) & header_seen;
-  assign profile_issue = hdr_profile_change & adapting_now & ~window_full;
-  assign history_issue = (entry_pending | avg_update) & confirmed_now & adapting_now;
+  // The header that confirms the start-up set is accepted in STARTING, so it
+  // issues nothing, not even for a profile change.
+  assign startup_issue = hdr_accept & (state == WAIT) & wait_done & (header_count == 2'(STARTUP_HEADERS - 1));
+  assign profile_issue = hdr_profile_change & adapting & ~window_full;
+  assign history_issue = (entry_pending | avg_update) & confirmed_now & adapting;
   assign issue = startup_issue | profile_issue | history_issue;
 
   // A message of N counts as being sent from the issuing header on, so a
@@ -81,7 +96,8 @@ module rxeq_handoff
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= WAIT;
-      header_seen <= 1'b0;
+      wait_count <= '0;
+      header_count <= '0;
       newest_version <= '0;
       entry_pending <= 1'b0;
       issue_delayed <= 1'b0;
@@ -89,8 +105,11 @@ module rxeq_handoff
       window_full_event <= 1'b0;
       resend_strobe <= 1'b0;
     end else begin
-      if (hdr_accept) begin
-        header_seen <= 1'b1;
+      if ((state == WAIT) & ~wait_done) begin
+        wait_count <= wait_count + 1'b1;
+      end
+      if ((state == WAIT) & wait_done & hdr_accept) begin
+        header_count <= header_count + 2'd1;
       end
       if (startup_issue) begin
         state <= STARTING;
@@ -105,7 +124,7 @@ module rxeq_handoff
       entry_pending <= ~issue & (entry_pending | avg_update);
       issue_delayed <= issue;
       refill_due <= issue_delayed;
-      window_full_event <= hdr_profile_change & adapting_now & window_full;
+      window_full_event <= hdr_profile_change & adapting & window_full;
       resend_strobe <= resend_request & ~issue & ~send_busy;
     end
   end
@@ -119,7 +138,26 @@ module rxeq_handoff
   assign unconfirmed_count = newest_version - hdr_version;
   assign unconfirmed_predecessor = (unconfirmed_count >= 3'd2);
 
-  // quantization for the header register's profile
+  // profile of the newest issued set
+  // The header register holds the issuing header's profile from h + 1 on,
+  // and a later header can change it even when it issues nothing. The
+  // profile is therefore kept from h + 1, the cycle after the issue. A second
+  // issue at h + 1 has its own profile in the register at the refill at
+  // h + 2, which then takes the register directly.
+  logic [3:0] issue_profile;
+  logic [3:0] refill_profile;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_profile <= '0;
+    end else if (issue_delayed) begin
+      issue_profile <= hdr_profile;
+    end
+  end
+
+  assign refill_profile = issue_delayed ? hdr_profile : issue_profile;
+
+  // quantization for the profile of the newest issued set
   // Round half up is done as ((average | low_ones) + 1) & round_mask, which
   // equals (average + 2^(k-1)) & round_mask for k > 0. The operand then needs
   // no adder input from the profile decode, only an OR, and the add is an
@@ -130,7 +168,7 @@ module rxeq_handoff
   logic        round_up;
 
   always_comb begin
-    round_shift = 4'd10 - hdr_profile;
+    round_shift = 4'd10 - refill_profile;
     round_mask = 17'h1ffff << round_shift;
     round_ones = ~round_mask >> 1;
     round_up = (round_shift != 4'd0);
@@ -211,7 +249,7 @@ module rxeq_handoff
       buffer_i <= '0;
       buffer_q <= '0;
     end else begin
-      buffer_profile <= hdr_profile;
+      buffer_profile <= refill_profile;
       buffer_version <= newest_version;
       for (int tap = 0; tap < FB_TAPS; tap++) begin
         buffer_i[tap] <= quantized_i[tap];
@@ -287,7 +325,7 @@ module rxeq_handoff
       next_index = '0;
       message_start = advance;
       if (refill) begin
-        next_data = {20'd0, hdr_profile, 5'd0, newest_version};
+        next_data = {20'd0, refill_profile, 5'd0, newest_version};
       end else begin
         next_data = {20'd0, buffer_profile, 5'd0, buffer_version};
       end

@@ -35,7 +35,6 @@ module rxeq_regs
 
   // flag and counter events
   input  logic        unknown_version,
-  input  logic        adapting,
   input  logic        invalid_profile,
   input  logic        sof_misaligned,
   input  logic        window_full_event,
@@ -313,7 +312,7 @@ module rxeq_regs
   end
 
   // flags, a set wins over a clear
-  assign flags_set = {sof_misaligned, invalid_profile, unknown_version && adapting};
+  assign flags_set = {sof_misaligned, invalid_profile, unknown_version};
 
   always_comb begin
     if (flags_write) begin

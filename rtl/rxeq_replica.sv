@@ -19,6 +19,7 @@ module rxeq_replica
   // symbol and frame starts
   input  logic         symbol_admit,
   input  logic         frame_start,
+  input  logic         adapting,
   input  logic [2:0]   frame_version,
   input  logic [2:0]   hdr_version,
   input  logic [2:0]   newest_version,
@@ -68,7 +69,7 @@ module rxeq_replica
   logic             pending_loaded;
 
   // pending set load
-  logic        frame_start_seen;
+  logic        frame_start_adapting;
   logic        load_needed;
   logic        load_start;
   logic        active_stale;
@@ -94,7 +95,7 @@ module rxeq_replica
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_start_seen <= 1'b0;
+      frame_start_adapting <= 1'b0;
       unknown_version <= 1'b0;
       loading <= 1'b0;
       load_tap <= '0;
@@ -104,8 +105,11 @@ module rxeq_replica
       store_data_valid <= 1'b0;
       store_data_tap <= '0;
     end else begin
-      frame_start_seen <= frame_start;
-      unknown_version <= frame_start_seen && load_needed && !version_written[frame_version];
+      // UNKNOWN_VERSION concerns a frame that started while adapting: a
+      // header in the frame-start cycle or later changes the state only
+      // from the next frame on
+      frame_start_adapting <= frame_start && adapting;
+      unknown_version <= frame_start_adapting && load_needed && !version_written[frame_version];
       if (load_start) begin
         loading <= 1'b1;
         load_tap <= '0;
