@@ -270,6 +270,19 @@ All other bits of word 0 are zero. The far end keeps a message only when
 ``tap_last`` is on its ninth word. The order of events at this port is given
 in the table of concurrent requests below.
 
+The far end must keep two bounds, on which the block's start-up after a core
+reset rests:
+
+- A word taken on ``tap_data`` reaches the far end within 1,024 ``clk``
+  cycles.
+- A set that the far end holds whole is applied, or passed over for a later
+  version, at the latest in the frame of the fourth header that the block
+  accepts after the set's last word reached the far end. The header of that
+  frame reports the set or the later version.
+
+A far end that applies a set at its next frame keeps both with room to
+spare.
+
 Register port
 -------------
 

@@ -385,19 +385,27 @@ Start-up after a core reset
 
 The far end is not reset with the block, so after a core reset the block
 takes the far end's set as unknown. It holds both updates and the history,
-the replica starts from zeros, and nothing is sent until the second header
-after the reset has been accepted. The far end may have received a whole
-message before the reset and apply it at its next frame, and it reports that
-version in the header that precedes the frame. Waiting for the second header
-makes sure that the block numbers its first set past any such version.
+the replica starts from zeros, and nothing is sent until the start-up set is
+issued. The far end may hold whole messages that it received before the
+reset and apply them at a later frame, reporting each in the header that
+precedes its frame. The interface (Tap messages) bounds how late: a word
+reaches the far end within 1,024 cycles of being taken, and a set held whole
+is applied at the latest in the frame of the fourth header accepted after its
+last word arrived.
 
-With R the version field of that second header, the block issues the
-all-zero start-up set as version R + 1 and sends it. Adaptation starts when a
-header reports the start-up version or any version issued after it. No header
-issues a version in STARTING, so the start-up set stays the newest version
-and is re-sent until the far end reports it. A profile change in STARTING
-only updates the header register, which is safe because every set is zero
-until adaptation starts.
+The block therefore counts the headers accepted from 1,024 cycles after the
+core reset's release on (the start-up wait; headers before it are taken into
+the header register but not counted). By the fourth counted header the far
+end has applied every set that it received before the reset, so that header's
+version field R is at or past all of them. The block issues the all-zero
+start-up set as version R + 1 in that header's cycle and sends it.
+Adaptation starts when a header reports the start-up version. No header
+issues a version in STARTING, the header that reports the start-up version
+included, even when it changes the profile, so the start-up set stays the
+newest version and is re-sent until the far end reports it. A profile change
+in STARTING only updates the header register, which is safe because every
+set is zero until adaptation starts. The first set for a profile taken in
+STARTING is issued in ADAPTING, by the next profile change or history entry.
 
 .. list-table::
    :header-rows: 1
@@ -407,10 +415,11 @@ until adaptation starts.
      - Leaves on
    * - WAIT
      - held
-     - second header after reset: issue start-up set
+     - fourth header accepted from 1,024 cycles after reset: issue start-up
+       set
    * - STARTING
      - held
-     - header reporting a version issued since reset
+     - header reporting the start-up version
    * - ADAPTING
      - applied when enabled in CONTROL
      - core reset
