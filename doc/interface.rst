@@ -438,10 +438,11 @@ Once the block is adapting (STATUS state 2), a header moves the range only
 if it reports the newest version N and changes no profile. Any other header
 keeps the range that STATUS [3:0] shows, from the frame to which the header
 applies. The frame to which a header applies follows the same lead rule as
-in the base. The header that reports the set issued for a new profile moves
-the range to that profile and swaps in the set at the same frame start.
-Before the block adapts, every header with a valid code moves the range, as
-in the base.
+in the base. The first such header after a profile change moves the range
+to the new profile and swaps in N at the same frame start. If the profile
+change was refused with seven versions unconfirmed, N was quantized for an
+earlier profile, and the range moves with it. Before the block adapts, every
+header with a valid code moves the range, as in the base.
 
 FLAGS
 ~~~~~

@@ -363,20 +363,24 @@ loaded into the nine-word send buffer, and port A writes them to the version
 store in the following eight cycles. The version word is offered at h + 3 and
 the first tap word at h + 4 when ``tap_ready`` is high. A version issued by a
 history entry follows the same steps from the cycle in which the entry's
-averages are ready.
+averages are ready. When a version is issued in the cycle after another,
+only the later one is stored and sent, and its version word can come at
+h + 2, counted from the later issue.
 
 Sending, re-sending and cuts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A word that is offered stays on ``tap_data`` until it is accepted. A header
 whose version field is not N requests a re-send of N, which starts a message
-of N unless one is already being sent. When a version is issued while a
-message of an older version is in flight, that message is cut: the next word
-offered after the word in progress carries ``tap_last``. If that closing word
-is the old message's ninth word, it carries the old tap b_8, which the block
-keeps in a holding register when the send buffer is refilled, so the far end
-receives a whole and correct message. Otherwise the closing word is zero and
-the far end discards the short message. The new message follows at once.
+of N unless one is already being sent. With nothing in flight, the version
+word of a re-send requested in cycle h is offered at h + 3. When a version
+is issued while a message of an older version is in flight, that message is
+cut: the next word offered after the word in progress carries
+``tap_last``. If that closing word is the old message's ninth word, it
+carries the old tap b_8, which the block keeps in a holding register when
+the send buffer is refilled, so the far end receives a whole and correct
+message. Otherwise the closing word is zero and the far end discards the
+short message. The new message follows at once.
 With ``tap_ready`` high from the header on, its first tap word is offered at
 h + 4, and at h + 6 at the latest after a cut.
 
@@ -1100,8 +1104,9 @@ Range select
 In the base, the range register loads the frame's profile at every delayed
 frame-start flag. In the respin it loads only when the frame's header
 confirms the last set sent, and otherwise keeps the range it holds. The
-range then changes together with the replica's set, in the frame whose
-header reports the set that was quantized for the new profile.
+range moves at the first header that reports N and changes no profile.
+After a profile change refused with seven versions unconfirmed, N was
+quantized for an earlier profile, and the range moves with it.
 
 The last set sent is the newest issued version N, as it stands when the
 header is accepted. A set counts as sent from its issue, not from the
@@ -1178,8 +1183,8 @@ starts while N - 1 is unconfirmed, that is, while the version field of the
 header that requested the re-send, A, gives (N - A) modulo 8 of 2 or more.
 The re-send that a profile change causes with seven versions unconfirmed
 counts too. A re-send request that starts no message, because a message of
-N is already being sent, does not set the alarm. The bit is set in the cycle
-after the requesting header, one cycle before the version word is offered.
+N is already being sent, does not set the alarm. For a requesting header
+accepted in cycle h, the bit reads as set from h + 2.
 
 The bit is cleared by a FLAGS write with bit 3 set and keeps its value on a
 write with bit 3 clear. A set in the cycle in which a write clears the bit
