@@ -258,7 +258,9 @@ A message is the version word and eight tap words, the ninth marked by
      - version
    * - 0
      - [11:8]
-     - profile code the set was quantized for
+     - profile code the set was quantized for, and for the all-zero
+       start-up set the header register's profile after the header that
+       issues it
    * - 1 to 8
      - [31:16]
      - b_j, I component, Q3.13
@@ -315,7 +317,8 @@ and bits 31 to 12 of ``reg_wdata`` are not stored.
      - CONTROL
      - RW
      - 0x0000_0443
-     - [0] ADAPT_FFE, [1] ADAPT_FB, [7:4] MU_FFE, [11:8] MU_FB
+     - [0] ADAPT_FFE, [1] ADAPT_FB, [7:4] MU_FFE, [11:8] MU_FB, other bits
+       read as zero
    * - 0x02
      - STATUS
      - RO
@@ -344,7 +347,9 @@ and bits 31 to 12 of ``reg_wdata`` are not stored.
      - CAPTURE_CONTROL
      - RW
      - 0
-     - write: [0] 1 re-arms; read: [0] frozen, [15:8] next write address
+     - write: [0] 1 re-arms, keeps the write address, and during the 128
+       symbols ends the count, so the next trigger starts a new one; read:
+       [0] frozen, [15:8] next write address
    * - 0x07
      - CAPTURE_ADDR
      - RW

@@ -223,9 +223,10 @@ feedback estimate is 2^-(MU_FB + 8), both relative to the data.
 A symbol is adapting if the block was in the ADAPTING state (section on the
 tap handoff) when the symbol's first sample was accepted. The flag travels
 with the symbol, so a header that starts adaptation takes effect from the
-next symbol whose first sample is accepted. The updates of symbol k are applied
-only if it is adapting and the field's enable is set in CONTROL. A symbol
-whose update is held leaves its set as it was.
+first symbol whose first sample is accepted after the header's cycle. The
+updates of symbol k are applied only if it is adapting and the field's
+enable is set in CONTROL. A symbol whose update is held leaves its set as it
+was.
 
 Adaptation delay
 ~~~~~~~~~~~~~~~~
@@ -342,9 +343,9 @@ A new version is issued:
 1. once after a core reset, as the start-up set (below),
 2. in ADAPTING, on a header whose profile differs from the header register's
    profile, quantized for the new profile, and
-3. while adapting, as soon as N is confirmed and the history has taken a
-   new entry since N was issued. Such a version is quantized for the profile
-   in the header register.
+3. while adapting, as soon as N is confirmed and a history entry's averages
+   have become ready since N was issued. Such a version is quantized for the
+   profile in the header register.
 
 In WAIT no header issues a version. After reset the header register holds
 profile 2, which is also the reset value of the range register.
@@ -1085,9 +1086,9 @@ Capture
 The capture SRAM is a ring of 64-bit words, one per decided symbol: y(k) I
 in [63:48], y(k) Q in [47:32], x(k) I in [31:16] and x(k) Q in [15:0]. After
 reset it is armed. When the delayed frame-start flag changes the range or the
-active set, the capture writes 128 more symbols and then freezes until a
-write to CAPTURE_CONTROL re-arms it. A change during the 128 symbols does not
-restart the count.
+active set, the capture writes 128 symbols, the first being the one with
+the delayed flag, and then freezes until a write to CAPTURE_CONTROL re-arms
+it. A change during the 128 symbols does not restart the count.
 
 Metal-only respin
 ----------------
@@ -1138,9 +1139,10 @@ of its own keeps the hold bit of the last header. The header lead is the
 same as in the base, one cycle at least, and a header accepted in the cycle
 of a frame's first sample applies to the next frame with its hold bit.
 
-The capture is triggered only by a range load that changes the profile. The
-replica's pending set is loaded and swapped exactly as in the base, so a
-held range does not hold the set.
+A held range does not trigger the capture. A range load that changes the
+profile, or a set swap, does, as in the base. The replica's pending set is
+loaded and swapped exactly as in the base, so a held range does not hold the
+set.
 
 .. list-table::
    :header-rows: 1

@@ -443,9 +443,9 @@ The following rules are not checked, or only in part:
   event counts once and that the outcome changes once across the sweep, but
   a clear that wins in its own cycle followed by a set in the next cycle
   would pass.
-- The capture freezes 127 or 128 words after its trigger word. The bench
-  accepts either, finds the alignment from the soft values and then keeps it
-  for the rest of the run.
+- The capture freezes 127 words after its trigger word, and the bench
+  accepts 127 or 128. It finds the alignment from the soft values and then
+  keeps it for the rest of the run.
 - Verilator simulates two states, so the check that ``tap_data`` is never
   unknown while valid only acts in a four-state simulator. The zero start-up
   set is checked instead.
