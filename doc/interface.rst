@@ -258,7 +258,9 @@ A message is the version word and eight tap words, the ninth marked by
      - version
    * - 0
      - [11:8]
-     - profile code the set was quantized for
+     - profile code the set was quantized for, and for the all-zero
+       start-up set the header register's profile after the header that
+       issues it
    * - 1 to 8
      - [31:16]
      - b_j, I component, Q3.13
@@ -315,7 +317,8 @@ and bits 31 to 12 of ``reg_wdata`` are not stored.
      - CONTROL
      - RW
      - 0x0000_0443
-     - [0] ADAPT_FFE, [1] ADAPT_FB, [7:4] MU_FFE, [11:8] MU_FB
+     - [0] ADAPT_FFE, [1] ADAPT_FB, [7:4] MU_FFE, [11:8] MU_FB, other bits
+       read as zero
    * - 0x02
      - STATUS
      - RO
@@ -344,7 +347,9 @@ and bits 31 to 12 of ``reg_wdata`` are not stored.
      - CAPTURE_CONTROL
      - RW
      - 0
-     - write: [0] 1 re-arms; read: [0] frozen, [15:8] next write address
+     - write: [0] 1 re-arms, keeps the write address, and during the 128
+       symbols ends the count, so the next trigger starts a new one; read:
+       [0] frozen, [15:8] next write address
    * - 0x07
      - CAPTURE_ADDR
      - RW
@@ -438,10 +443,11 @@ Once the block is adapting (STATUS state 2), a header moves the range only
 if it reports the newest version N and changes no profile. Any other header
 keeps the range that STATUS [3:0] shows, from the frame to which the header
 applies. The frame to which a header applies follows the same lead rule as
-in the base. The header that reports the set issued for a new profile moves
-the range to that profile and swaps in the set at the same frame start.
-Before the block adapts, every header with a valid code moves the range, as
-in the base.
+in the base. The first such header after a profile change moves the range
+to the new profile and swaps in N at the same frame start. If the profile
+change was refused with seven versions unconfirmed, N was quantized for an
+earlier profile, and the range moves with it. Before the block adapts, every
+header with a valid code moves the range, as in the base.
 
 FLAGS
 ~~~~~
