@@ -1091,7 +1091,7 @@ the delayed flag, and then freezes until a write to CAPTURE_CONTROL re-arms
 it. A change during the 128 symbols does not restart the count.
 
 Metal-only respin
-----------------
+-----------------
 
 The respin adds two functions to the base without adding, moving or
 resizing any cell. Both are built from the spare groups and from nets that

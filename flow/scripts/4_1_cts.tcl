@@ -29,6 +29,8 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
   -distance_between_buffers 200 -repair_clock_nets -apply_ndr none \
   -dont_use_dummy_load
+source flow/scripts/clock_sinks.tcl
+split_wide_clock_nets {clk reg_clk} 8 clkbuf_split $out/cts_split.txt
 
 proc tree_nets {root} {
   set nets [list $root]
@@ -136,7 +138,6 @@ close $report
 puts [exec cat $out/cts_sram_clocks.txt]
 
 # registers that the builder left on upper tree levels
-source flow/scripts/clock_sinks.tcl
 estimate_parasitics -placement
 buffer_trunk_registers {clk reg_clk} clock_sink $out/cts_clock_sinks.txt
 
@@ -231,6 +232,7 @@ check_placement -verbose
 estimate_parasitics -placement
 read_sdc flow/constraints/rxeq.sdc
 
+check_clock_fanout {clk reg_clk} 8 $out/cts_fanout.txt
 timing_summary $out/cts_timing.txt
 report_clock_skew -setup -digits 3 > $out/cts_skew.txt
 report_clock_skew -hold -digits 3 >> $out/cts_skew.txt

@@ -72,6 +72,46 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   estimate_parasitics -placement
   read_corner_spefs $build/5_5_eco_start.spef
 }
+# slew on the extracted wires
+# The first round repairs slew with a margin of 10%, but the later rounds
+# move and size cells without it. Run repeat-1 left a size-1 o21ai driving
+# 160 um, 2.593 ns at its load against the slow Liberty limit of 2.507, which
+# the flow's extraction read lower. The driver of every pin above 85% of the
+# limit is taken one size up.
+set slew_limit [expr {0.85 * 2.5074}]
+set_max_transition $slew_limit [current_design]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  tee -quiet -variable report {report_check_types -max_slew -violators -scenes slow -digits 3}
+  set changed 0
+  set pins 0
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    incr pins
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+    set inst [$driver getInst]
+    set inst_name [$inst getName]
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "FIRM" || [dict exists $resized $inst_name]} continue
+    set master_name [[$inst getMaster] getName]
+    set bigger [next_size $master_name]
+    if {$bigger eq ""} {
+      puts "eco3: no larger size of $master_name for $inst_name, slew at $pin_name stays"
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $bigger]
+    dict set resized $inst_name "$master_name $bigger for slew at $pin_name"
+    incr changed
+  }
+  puts "eco3: slew pass $pass, $pins pins above [format %.3f $slew_limit] ns, $changed drivers one size up"
+  if {$changed == 0} break
+  estimate_parasitics -placement
+  read_corner_spefs $build/5_5_eco_start.spef
+}
+tee -file $out/eco3_slew.txt {report_check_types -max_slew -violators -scenes slow -digits 3}
+read_sdc flow/constraints/rxeq.sdc
+
 # SRAM outputs near their capacitance limit get a buffer in front of the pin
 # for their loads, since the repair leaves macro pins alone. Run final-5
 # buffered the one pin over the limit here (the version store's B_DOUT[10],
