@@ -560,6 +560,15 @@ domain is in reset, and for the two cycles of its release, no port of that
 domain offers or accepts a transfer. The core's ports come out of reset at
 the third rising edge of ``clk`` after ``rst_n`` rises.
 
+After a core reset the block issues its first set, the all-zero start-up
+set, at the fourth header accepted from 1,024 ``clk`` cycles after the
+release. The path from ``tap_data`` to the far end and the far end itself
+must keep the bounds of the interface (Tap messages): a word reaches the far
+end within 1,024 cycles, and a set received whole is applied by the fourth
+header after it arrived. A far end that holds sets longer can confirm the
+start-up set with a set received before the reset, and the replica then
+differs from the far end's precoder until the next version.
+
 Either reset may be used alone. A core reset keeps the register domain and
 serves a pending register access once afterwards. A register reset keeps the
 configuration and status registers, which lie in the ``clk`` domain. The
