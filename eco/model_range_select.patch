@@ -1,6 +1,6 @@
 --- a/model/rxeq_model.py
 +++ b/model/rxeq_model.py
-@@ -275,6 +275,8 @@
+@@ -284,6 +284,8 @@
          self.header_version = 0
          self.frame_profile = RESET_PROFILE
          self.frame_version = 0
@@ -9,7 +9,7 @@
          self.range_profile = RESET_PROFILE
          self.delayed_frames = {}
          self.symbols = 0
-@@ -290,6 +292,7 @@
+@@ -299,6 +301,7 @@
          else:
              self.flags.add("INVALID_PROFILE")
          self.header_version = version
@@ -17,7 +17,7 @@
          self.handoff.header(version, self.header_profile, changed, self.history.averages())
  
      def symbol(self, first, second, sof=False):
-@@ -301,10 +304,11 @@
+@@ -310,10 +313,11 @@
          if sof:
              self.frame_profile = self.header_profile
              self.frame_version = self.header_version
@@ -30,7 +30,7 @@
  
          self.window.appendleft(first)
          self.window.appendleft(second)
-@@ -313,7 +317,9 @@
+@@ -322,7 +326,9 @@
          # delayed frame flag
          decision_sof = k in self.delayed_frames
          if decision_sof:

@@ -12,10 +12,11 @@ CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 # profile, symbols in that profile
 SCHEDULE = [(4, 1500), (6, 600), (2, 400), (10, 200)]
 
-# versions reported by the first two headers, then the start-up version
-FIRST_VERSION = 2
-SECOND_VERSION = 7
-STARTUP_VERSION = (SECOND_VERSION + 1) % model.VERSIONS
+# versions reported by the headers up to the start-up issue, then the
+# start-up version; the far end applies a set that it held from before the
+# reset at the third header
+EARLY_VERSIONS = (2, 2, 7, 7)
+STARTUP_VERSION = (EARLY_VERSIONS[model.STARTUP_HEADERS - 1] + 1) % model.VERSIONS
 
 # T/2-spaced channel, offsets in half symbols from the main cursor
 CHANNEL = {
@@ -49,7 +50,7 @@ def frame_plan(rng):
 
 
 def header_version(frame):
-    return (FIRST_VERSION, SECOND_VERSION)[frame] if frame < 2 else STARTUP_VERSION
+    return EARLY_VERSIONS[frame] if frame < len(EARLY_VERSIONS) else STARTUP_VERSION
 
 
 def build():
@@ -81,7 +82,7 @@ def build():
     for k in range(symbols):
         sof = frame < len(starts) and starts[frame] == k
         # each header is given just ahead of its frame, so the adapting state
-        # that header 2 sets reaches no symbol of frame 1
+        # that the confirming header sets reaches no symbol of the frame before
         if sof:
             receiver.header(frames[frame][0], header_version(frame))
             frame += 1

@@ -9,6 +9,7 @@ LMS_DELAY = 3
 HISTORY_DEPTH = 256
 HISTORY_PERIOD = 64
 VERSIONS = 8
+STARTUP_HEADERS = 4
 RESET_PROFILE = 2
 CONTROL_RESET = 0x443
 
@@ -181,7 +182,6 @@ class Handoff:
         self.headers = 0
         self.newest = 0
         self.applied = 0
-        self.issued = set()
         self.store = {}
         self.entry_since_issue = False
         self.window_full_count = 0
@@ -192,7 +192,6 @@ class Handoff:
 
     def issue(self, words, profile, version=None):
         self.newest = (self.newest + 1) % VERSIONS if version is None else version
-        self.issued.add(self.newest)
         self.store[self.newest] = list(words)
         self.entry_since_issue = False
         self.messages.append((self.newest, profile, list(words)))
@@ -205,14 +204,24 @@ class Handoff:
         self.headers += 1
         self.applied = version
 
+        # start-up
+        # The model knows no cycles and counts every header. It must be given
+        # only headers that the block accepts 1,024 cycles or more after the
+        # core reset, which the block counts too, so that the fourth header
+        # issues the start-up set in both.
         if self.state == WAIT:
-            if self.headers == 2:
+            if self.headers == STARTUP_HEADERS:
                 self.issue([ZERO] * FB_TAPS, profile, (version + 1) % VERSIONS)
                 self.state = STARTING
             return
 
-        if self.state == STARTING and version in self.issued:
-            self.state = ADAPTING
+        # nothing is issued in STARTING, not even by the confirming header
+        if self.state == STARTING:
+            if version == self.newest:
+                self.state = ADAPTING
+            else:
+                self.resend()
+            return
 
         if profile_changed:
             if self.unconfirmed() >= VERSIONS - 1:

@@ -230,14 +230,61 @@ def test_frames_and_range():
 
 
 def test_adaptation_start():
-    receiver, _ = run_frames([2, 7, 0, 0], [4, 4, 4, 6])
+    receiver, _ = run_frames([2, 7, 5, 7, 0, 0], [4, 4, 4, 4, 4, 6])
     adapting = [t["adapting"] for t in receiver.trace]
-    assert adapting == [False] * 40 + [True] * 40
+    assert adapting == [False] * 80 + [True] * 40
     assert receiver.handoff.messages[0] == (0, 4, [model.ZERO] * model.FB_TAPS)
+    assert receiver.handoff.messages[1][:2] == (1, 6)
 
-    receiver, _ = run_frames([2, 7, 5, 5], [4, 4, 4, 4])
+    # the far end applies version 4, held from before the reset, at the
+    # third header, so the start-up set is numbered past it
+    receiver, _ = run_frames([2, 3, 4, 4, 5], [4, 4, 4, 4, 4])
+    assert [m[0] for m in receiver.handoff.messages] == [5]
+    assert receiver.handoff.state == model.ADAPTING
+    assert not any(t["adapting"] for t in receiver.trace[:80])
+
+    receiver, _ = run_frames([2, 7, 0, 0], [4, 4, 4, 4])
+    assert receiver.handoff.state == model.STARTING
+    assert receiver.handoff.messages == [(1, 4, [model.ZERO] * model.FB_TAPS)]
+
+    receiver, _ = run_frames([2, 7, 5, 5, 5, 5], [4, 4, 4, 4, 4, 4])
     assert not any(t["adapting"] for t in receiver.trace)
     assert receiver.ffe.taps()[model.REF_TAP] == (model.UNIT_TAP, 0)
+
+
+def test_nothing_issued_while_starting():
+    # a profile change in STARTING only re-sends the start-up set
+    receiver, _ = run_frames([2, 7, 5, 7, 7, 7], [4, 4, 4, 4, 6, 8])
+    handoff = receiver.handoff
+    assert handoff.state == model.STARTING and handoff.newest == 0
+    assert handoff.messages == [(0, 4, [model.ZERO] * model.FB_TAPS)] * 3
+
+    # the confirming header changes the profile and still issues nothing
+    receiver, _ = run_frames([2, 7, 5, 7, 0, 0], [4, 4, 4, 4, 6, 6])
+    handoff = receiver.handoff
+    assert handoff.state == model.ADAPTING and handoff.newest == 0
+    assert handoff.messages == [(0, 4, [model.ZERO] * model.FB_TAPS)]
+    assert receiver.header_profile == 6
+
+
+def test_issued_profile():
+    handoff = model.Handoff()
+    averages = [(1000 + 37 * j, -700 - 11 * j) for j in range(model.FB_TAPS)]
+    for version in [2, 7, 5, 7, 0]:
+        handoff.header(version, 4, False, averages)
+    assert handoff.state == model.ADAPTING
+
+    # seven profile changes with nothing confirmed, each set quantized for its header's profile
+    for profile in range(3, 10):
+        handoff.header(0, profile, True, averages)
+        assert handoff.messages[-1] == (handoff.newest, profile, model.quantize_set(averages, profile))
+    assert handoff.newest == 7 and handoff.unconfirmed() == 7
+    assert len({tuple(m[2]) for m in handoff.messages[1:]}) == 7
+
+    # the refused change re-sends version 7 as issued, for profile 9
+    handoff.header(0, 10, True, averages)
+    assert handoff.window_full_count == 1
+    assert handoff.messages[-1] == (7, 9, model.quantize_set(averages, 9))
 
 
 def test_vectors_current():
