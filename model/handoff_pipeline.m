@@ -39,6 +39,8 @@ var
   newest_content: content_t;
   issued_q: boolean;
   refill_q: boolean;
+  newest_profile: profile_t;
+  issue_profile: profile_t;
   entry_since_issue: boolean;
   store: array [version_t] of array [tap_t] of content_t;
   write_busy: boolean;
@@ -169,6 +171,8 @@ begin
   newest_content := issued + 1;
   issued_q := false;
   refill_q := false;
+  undefine newest_profile;
+  undefine issue_profile;
   entry_since_issue := false;
   write_busy := false;
   undefine write_version;
@@ -248,6 +252,7 @@ var issue: boolean;
 var flag: boolean;
 var read_content: content_t;
 var refill_content: content_t;
+var refill_profile: profile_t;
 var next_out_valid: boolean;
 var next_out: word_t;
 begin
@@ -355,9 +360,24 @@ begin
   end;
 
   -- h+2: refill the send buffer, start port A
+  -- The header register can change after the issue even when that header
+  -- issues nothing, so the profile is kept from h + 1. A second issue at
+  -- h + 1 has its own profile in the register by now.
   refill_content := buffer;
   if refill_q then
     refill_content := newest_content;
+    if issued_q then
+      refill_profile := header_profile;
+    else
+      refill_profile := issue_profile;
+      undefine issue_profile;
+    end;
+    if refill_profile != newest_profile then
+      error "set quantized for another profile than its issuing header's";
+    end;
+    if !issued_q then
+      undefine newest_profile;
+    end;
     if in_flight & cut & !hold_loaded then
       holding := buffer;
       hold_loaded := true;
@@ -368,8 +388,9 @@ begin
     write_tap := 0;
   end;
 
-  -- h+1: cut the message in flight
+  -- h+1: cut the message in flight, keep the profile
   if issued_q then
+    issue_profile := header_profile;
     if in_flight & !cut then
       cut := true;
       if watching then
@@ -482,6 +503,11 @@ begin
     end;
     issued_q := true;
     entry_since_issue := false;
+    if header_valid then
+      newest_profile := profile;
+    else
+      newest_profile := header_profile;
+    end;
     watching := true;
     watch_content := newest_content;
     watch_age := 0;
@@ -540,6 +566,9 @@ cover "port B loads while port A writes the same version"
 cover "cut closes on the ninth word from the holding register"
   out_valid & out.last & !out.zero & out.index = LAST_WORD & hold_loaded = false
   & out.content != buffer;
+
+cover "refill after a later header changed the profile"
+  refill_q & !issued_q & header_profile != issue_profile;
 
 cover "first tap word after a cut"
   watching & watch_cut & out_valid & out.index = 1 & out.content = watch_content;
