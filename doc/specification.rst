@@ -433,13 +433,21 @@ never reached and on a verifier that runs longer than five minutes.
 
 The message model (``model/handoff_messages.m``) exchanges single words
 between the block and the far end through a one-word channel. The far end
-keeps a sequence of words only when ``tap_last`` comes with its ninth word,
-applies its newest whole message from the next header on and reports it in
-that header. The model starts at the release of a core reset with the far end
-in any state, including a half-received message, and allows one more core
-reset later. It covers sends, re-sends, cuts with both kinds of closing word,
-profile changes, the seven-version window with the WINDOW_FULL re-send, the
-start-up sequence and the issue rule for history entries.
+keeps a sequence of words only when ``tap_last`` comes with its ninth word.
+It applies its newest whole message, in order, at a header of its choice and
+reports it in that header. A message that it holds during the start-up wait
+is applied by the fourth header after its last word arrived, as the
+interface requires (Tap messages). Outside the wait the model sets no such
+limit, which admits more far ends than the interface does. The model starts
+at the release of a core reset with the far end in any state, including a
+half-received message and a whole one not yet applied, and allows one more
+core reset later, which may leave a word in the channel. The start-up wait
+ends only once no word taken before the reset is left in the channel, which
+stands for the interface's bound on the time a word takes to reach the far
+end. The block then counts four headers and issues the start-up set. The
+model covers sends, re-sends, cuts with both kinds of closing word, profile
+changes, the seven-version window with the WINDOW_FULL re-send, the start-up
+sequence and the issue rule for history entries.
 
 The pipeline model (``model/handoff_pipeline.m``) steps the handoff
 controller one ``clk`` cycle at a time from the ADAPTING state. It contains
@@ -456,19 +464,24 @@ set and the swap at the delayed frame flag.
      - the far end keeps no corrupt message, applies only sets the block
        stored under that version and receives versions in issue order, a new
        version never overwrites the applied one, headers report only versions
-       in the window, the far end can always reach the newest version and the
-       block can always reach ADAPTING
+       in the window, the start-up set is confirmed only by the far end
+       applying it, the replica's set equals the far end's while adapting,
+       the far end can always reach the newest version and the block can
+       always reach ADAPTING
    * - Pipeline
      - an offered word is never withdrawn, the first tap word follows the
        issuing header at h + 4 (h + 6 after a cut) with ``tap_ready`` high,
-       port A never writes the address that port B reads, the swapped-in set
-       equals the far end's set for the frame
+       the send buffer is refilled for the issuing header's profile, port A
+       never writes the address that port B reads, the swapped-in set equals
+       the far end's set for the frame
 
 The models are bounded. The message model allows two profiles, seven profile
-changes and two history entries. The pipeline model allows two headers, two
-frame starts, two stall cycles and one history entry, and it has no core
-reset, no invalid profile code and no UNKNOWN_VERSION case. The averages are
-represented by one tag per issued version, so quantization is not checked.
+changes and two history entries, of which at most two profile changes and one
+history entry come after the later core reset. The pipeline model allows two
+headers, two frame starts, two stall cycles and one history entry, and it has
+no core reset, no invalid profile code and no UNKNOWN_VERSION case. The
+averages are represented by one tag per issued version and the profile it is
+quantized for, so the rounding itself is not checked.
 
 Rules found by the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~
