@@ -40,26 +40,6 @@ set start_snapshot [eco_route_cell_snapshot]
 
 global_route -start_incremental
 
-# rebuffer chains on failing paths
-# Setup repair with rebuffering can string dozens of rebuffer cells along a
-# path and then fail on it. In run final-10 the first round left 28 in a row
-# behind one xnor of the feedback estimator's multiplier, 3.3 ns of the path
-# to u_multiply_b.stage_high_reg[55] at -0.310 ns. The rebuffer cells on
-# failing paths are removed before the sizing. An empty name list would
-# strip every buffer, the clock tree too, so the call is skipped then.
-tee -quiet -variable report {report_checks -path_delay max -scenes slow -group_path_count 200 \
-  -endpoint_path_count 1 -slack_max 0 -digits 3}
-set chain {}
-foreach line [split $report \n] {
-  if {[regexp {\s(rebuffer[0-9]+)/X \(sg13g2_buf_[0-9]+\)} $line -> name] && [lsearch -exact $chain $name] < 0} {
-    lappend chain $name
-  }
-}
-puts "$tag: [llength $chain] rebuffer cells on failing paths removed"
-if {[llength $chain] > 0} {
-  remove_buffers {*}$chain
-}
-
 # slew, capacitance and fanout, then setup and hold
 # Rebuffering builds its trees from the incremental global routes, and in run
 # final-9 it stopped with RSZ-0074 on a net whose route reached one of its
