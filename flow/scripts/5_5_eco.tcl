@@ -31,18 +31,17 @@ puts [exec cat $out/eco3_start_timing.txt]
 
 set block [ord::get_db_block]
 set start_snapshot [eco_route_cell_snapshot]
-global_route -congestion_report_file $out/eco3_global_congestion.rpt
-global_route -start_incremental
 
 # rebuffer chains on failing paths
 # Setup repair with rebuffering can string dozens of rebuffer cells along a
 # path and then fail on it. In run final-10 the first round left 28 in a row
 # behind one xnor of the feedback estimator's multiplier, 3.3 ns of the path
 # to u_multiply_b.stage_high_reg[55] at -0.310 ns, which sizing cannot
-# recover. The rebuffer cells on failing paths are removed here, where every
-# net has a fresh global route: on the saved routes of the second round the
-# removal stopped with GRT-0703. An empty name list would strip every
-# buffer, the clock tree too, so the call is skipped then.
+# recover. The rebuffer cells on failing paths are removed ahead of this
+# round's global route of every net, outside the incremental mode: on the
+# saved routes of the second round the removal stopped with GRT-0703. An
+# empty name list would strip every buffer, the clock tree too, so the call
+# is skipped then.
 tee -quiet -variable report {report_checks -path_delay max -scenes slow -group_path_count 200 \
   -endpoint_path_count 1 -slack_max 0 -digits 3}
 set chain {}
@@ -57,6 +56,9 @@ if {[llength $chain] > 0} {
   estimate_parasitics -placement
   read_corner_spefs $build/5_5_eco_start.spef
 }
+
+global_route -congestion_report_file $out/eco3_global_congestion.rpt
+global_route -start_incremental
 
 # the next drive strength of the same function, or nothing
 proc next_size {master_name} {
