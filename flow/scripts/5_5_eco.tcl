@@ -74,6 +74,37 @@ proc next_size {master_name} {
   return [lindex $best 1]
 }
 
+# A driver with no larger size (xnor2, o21ai) gets a buffer beside its output
+# for every load of its net, so that it drives only the buffer's pin.
+set driver_buffers 0
+proc buffer_driver_output {inst_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
+  }
+  if {$output eq ""} { return "" }
+  set net [$output getNet]
+  if {[llength [$net getBTerms]] > 0} { return "" }
+  set name "eco3_driver_[incr ::driver_buffers]"
+  set load_net [odb::dbNet_create $block "${name}_net"]
+  foreach load [$net getITerms] {
+    if {$load eq $output} continue
+    $load disconnect
+    $load connect $load_net
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} { $pin connect $net }
+    if {[$pin isOutputSignal]} { $pin connect $load_net }
+  }
+  lassign [$output getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $name
+}
+
 set slew_limit 0.35
 set resized {}
 for {set pass 1} {$pass <= 3} {incr pass} {
@@ -88,12 +119,19 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL" || [$inst getPlacementStatus] eq "FIRM"} continue
     set bigger [next_size $master_name]
-    if {$bigger eq ""} continue
+    if {$bigger eq ""} {
+      set buffer [buffer_driver_output $inst_name]
+      if {$buffer ne ""} {
+        dict set resized $inst_name "$master_name, buffer $buffer for its loads"
+        incr changed
+      }
+      continue
+    }
     $inst swapMaster [[ord::get_db] findMaster $bigger]
     dict set resized $inst_name "$master_name $bigger"
     incr changed
   }
-  puts "eco3: pass $pass, $changed cells one size up"
+  puts "eco3: pass $pass, $changed cells one size up or buffered"
   if {$changed == 0} break
   estimate_parasitics -placement
   read_corner_spefs $build/5_5_eco_start.spef
@@ -103,7 +141,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # move and size cells without it. Run repeat-1 left a size-1 o21ai driving
 # 160 um, 2.593 ns at its load against the slow Liberty limit of 2.507, which
 # the flow's extraction read lower. The driver of every pin above 85% of the
-# limit is taken one size up.
+# limit is taken one size up, or buffered where it has no larger size.
 set slew_limit [expr {0.85 * 2.5074}]
 set_max_transition $slew_limit [current_design]
 for {set pass 1} {$pass <= 3} {incr pass} {
@@ -123,14 +161,20 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     set master_name [[$inst getMaster] getName]
     set bigger [next_size $master_name]
     if {$bigger eq ""} {
-      puts "eco3: no larger size of $master_name for $inst_name, slew at $pin_name stays"
+      set buffer [buffer_driver_output $inst_name]
+      if {$buffer eq ""} {
+        puts "eco3: $inst_name can be neither sized nor buffered, slew at $pin_name stays"
+        continue
+      }
+      dict set resized $inst_name "$master_name, buffer $buffer for slew at $pin_name"
+      incr changed
       continue
     }
     $inst swapMaster [[ord::get_db] findMaster $bigger]
     dict set resized $inst_name "$master_name $bigger for slew at $pin_name"
     incr changed
   }
-  puts "eco3: slew pass $pass, $pins pins above [format %.3f $slew_limit] ns, $changed drivers one size up"
+  puts "eco3: slew pass $pass, $pins pins above [format %.3f $slew_limit] ns, $changed drivers one size up or buffered"
   if {$changed == 0} break
   estimate_parasitics -placement
   read_corner_spefs $build/5_5_eco_start.spef
@@ -222,6 +266,7 @@ check_placement -verbose
 estimate_parasitics -placement
 read_corner_spefs $build/5_5_eco_start.spef
 timing_summary $out/eco3_sized_timing.txt
+report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 3 > $out/eco3_sized_setup.txt
 puts [exec cat $out/eco3_sized_timing.txt]
 
 # only the changed nets lose their wires
