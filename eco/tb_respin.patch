@@ -1,22 +1,19 @@
 --- a/tb/rxeq_far_end.sv
 +++ b/tb/rxeq_far_end.sv
-@@ -29,6 +29,7 @@
+@@ -31,6 +31,7 @@
    int next_header_mode = HDR_BACKGROUND;
    int next_lead = 1;
    bit apply_newest = 1;
 +  bit hold_profile = 1;
-   int frame_min = 32;
-   int frame_max = 64;
-   int gap_percent = 0;
-@@ -151,12 +152,17 @@
+   int apply_lag = 0;
+   bit keep_bound = 0;
+   longint core_reset_cycle = -1;
+@@ -166,9 +167,14 @@
      header_sent[slot] = 0;
      if (mode != HDR_NONE) begin
        plan_code[slot] = code;
 -      if (valid_profile(code)) profile = code;
-       if (apply_newest && newest_valid) begin
-         version = newest_version;
-         set = newest_set;
-       end
+       if (apply_newest) apply_held();
        plan_header_version[slot] = lie >= 0 ? lie : version;
 +
 +      // the firmware moves to a new modulation only in a frame whose header repeats the profile and reports the
@@ -29,7 +26,7 @@
      fe_frame_set[slot] = set;
 --- a/tb/rxeq_monitor.sv
 +++ b/tb/rxeq_monitor.sv
-@@ -125,6 +125,9 @@
+@@ -126,6 +126,9 @@
    int resend_optional = 0;
    longint resend_optional_cycle = -1;
    longint resend_cycle = -1;
@@ -39,7 +36,7 @@
    int resend_checks = 0;
    int messages_resent = 0;
  
-@@ -178,6 +181,9 @@
+@@ -182,6 +185,9 @@
      pending_issues = 0;
      resend_required = 0;
      resend_optional = 0;
@@ -48,8 +45,8 @@
 +    request_possible.delete();
      adapting_symbols = 0;
      after_cut = 0;
-   endfunction
-@@ -246,6 +252,9 @@
+     startup_version = -1;
+@@ -252,6 +258,9 @@
      if (valid_profile(code)) header_profile_handoff = code;
      n = newest_expected();
  
@@ -57,16 +54,16 @@
 +    header_hold = handoff_state == ST_ADAPTING && (changed || version != n);
 +
      if (handoff_state == ST_WAIT) begin
-       if (headers_since_reset == 2) begin
-         predict_issue((version + 1) % 8, 1, 0);
-@@ -261,11 +270,41 @@
+       if (headers_counted == STARTUP_HEADERS) begin
+         startup_version = (version + 1) % 8;
+@@ -269,11 +278,41 @@
        unconfirmed = (n - version + 8) % 8;
        if (unconfirmed >= 7) begin
          window_full_events++;
 +        note_request(1, 1);
          request_resend();
        end else begin
-         predict_issue((n + 1) % 8, handoff_state != ST_ADAPTING || adapting_symbols < 60, 1);
+         predict_issue((n + 1) % 8, adapting_symbols < 60, 1);
        end
 -    end else if (version != n) request_resend();
 +    end else if (version != n) begin
@@ -102,7 +99,7 @@
    endfunction
  
    function automatic void predict_issue(int version, bit zero, bit change);
-@@ -427,6 +466,7 @@
+@@ -437,6 +476,7 @@
                    $sformatf("message of version %0d sent again with no request", v))
        if (resend_required > 0) resend_required = 0;
        else resend_optional = 0;
@@ -112,7 +109,7 @@
        return;
 --- a/tb/rxeq_tb.sv
 +++ b/tb/rxeq_tb.sv
-@@ -227,7 +227,7 @@
+@@ -291,7 +291,7 @@
        end
      end
      if (requested - last_frame_cycle > 16 * SYMBOL_CYCLES + 40 && last_frame_cycle >= 0 && frames_since_reset > 0) begin
@@ -121,7 +118,7 @@
        mask[3:0] = 4'hf;
        expected[6:4] = 3'(monitor.sched_version);
        expected[7] = monitor.sched_valid;
-@@ -540,7 +540,7 @@
+@@ -642,7 +642,7 @@
      frames = 0;
      symbols = 0;
      generated = CONTROL_RESET;
@@ -130,7 +127,7 @@
      fd = $fopen({path, "_info.txt"}, "r");
      if (fd == 0) fail({path, "_info.txt not found"});
      while ($fscanf(fd, "%s %s", name, value) == 2) begin
-@@ -608,8 +608,10 @@
+@@ -717,8 +717,10 @@
  
    // 4: every profile, every lead, headers with and after a frame's first sample
    task automatic test_profiles();
@@ -142,7 +139,7 @@
      cycle_limit = 90000;
      order = '{3, 4, 5, 6, 7, 8, 9, 10, 8, 6, 4, 2};
      default_channel();
-@@ -637,6 +639,35 @@
+@@ -751,6 +753,35 @@
      while (far_end.queue_code.size() > 0) @(negedge clk);
      wait_frames(3);
  
@@ -178,7 +175,7 @@
      // capture across a profile change
      rearm_capture(from);
      far_end.next_profile = 4;
-@@ -717,6 +748,8 @@
+@@ -833,6 +864,8 @@
      `RXEQ_CHECK(requantized > 0, "no cut message closed on its ninth word")
      `RXEQ_CHECK(monitor.messages_cut >= 8, $sformatf("only %0d messages cut short", monitor.messages_cut))
  
@@ -187,7 +184,7 @@
      // seven versions unconfirmed: a profile change re-sends N and counts
      far_end.frame_min = 120;
      far_end.frame_max = 128;
-@@ -734,6 +767,9 @@
+@@ -850,6 +883,9 @@
      end
      `RXEQ_CHECK(window_full_events >= before_events + 3, "version window never full")
      wait_cycles(40);
@@ -197,7 +194,7 @@
      expect_reg(REG_WINDOW_FULL, 32'(window_full_events), '1, "WINDOW_FULL_COUNT");
      wr(REG_WINDOW_FULL, 0);
      expect_reg(REG_WINDOW_FULL, 0, '1, "WINDOW_FULL_COUNT after a write");
-@@ -979,6 +1015,11 @@
+@@ -1100,6 +1136,11 @@
      wait_frames(2);
      wait_decisions(100);
  
@@ -209,7 +206,7 @@
      // core reset alone in traffic, with a header waiting through it
      wr(REG_CONTROL, control_value);
      wr(REG_CAPTURE_ADDR, 32'h5c);
-@@ -993,7 +1034,9 @@
+@@ -1114,7 +1155,9 @@
      symbol_check_enable = 1;
      wait_decisions(200);
  
@@ -220,7 +217,7 @@
      wr(REG_CONTROL, control_value);
      wr(REG_CAPTURE_ADDR, 32'h5c);
      fork
-@@ -1001,6 +1044,9 @@
+@@ -1122,6 +1165,9 @@
        request_at_release(REG_CONTROL, control_value);
      join
      expect_reg(REG_CAPTURE_ADDR, 32'h5c, '1, "after a register reset");
@@ -230,7 +227,7 @@
      wait_decisions(200);
  
      // both together at their minimum in traffic
-@@ -1211,15 +1257,114 @@
+@@ -1364,15 +1410,114 @@
    endfunction
  
    task automatic flag_clear(logic [31:0] bits);
@@ -348,7 +345,7 @@
    task automatic test_registers();
 --- a/tb/rxeq_tb_pkg.sv
 +++ b/tb/rxeq_tb_pkg.sv
-@@ -51,6 +51,7 @@
+@@ -63,6 +63,7 @@
    localparam int FLAG_UNKNOWN_VERSION = 0;
    localparam int FLAG_INVALID_PROFILE = 1;
    localparam int FLAG_SOF_MISALIGNED = 2;
@@ -356,8 +353,8 @@
  
    // run bookkeeping
    int unsigned checks = 0;
-@@ -188,6 +189,9 @@
-   int headers_since_reset = 0;
+@@ -203,6 +204,9 @@
+   longint first_header_cycle = -1;
    bit in_frame = 0;
    int frame_profile = 2;
 +  bit header_hold = 0;
@@ -366,7 +363,7 @@
    longint last_header_cycle = -1000;
    longint last_frame_cycle = -1000;
    int frames_since_reset = 0;
-@@ -197,8 +201,19 @@
+@@ -212,8 +216,19 @@
    logic [31:0] version_words [8][9] = '{default: '{default: 0}};
    bit version_known [8][9] = '{default: '{default: 0}};
  
@@ -386,8 +383,8 @@
    int unknown_events = 0;
    int invalid_events = 0;
    int misaligned_events = 0;
-@@ -248,9 +263,14 @@
-     headers_since_reset = 0;
+@@ -266,9 +281,14 @@
+     first_header_cycle = -1;
      in_frame = 0;
      frame_profile = 2;
 +    header_hold = 0;
@@ -401,7 +398,7 @@
      handoff_state = ST_WAIT;
      window_full_events = 0;
      decisions = 0;
-@@ -267,6 +287,13 @@
+@@ -285,6 +305,13 @@
        if (sof) begin
          in_frame = 1;
          frame_profile = header_profile;
@@ -415,7 +412,7 @@
          frames_since_reset++;
          last_frame_cycle = cycle;
        end
-@@ -280,12 +307,19 @@
+@@ -298,12 +325,19 @@
        dut_far_symbol[k] = (far_sample == 2 * dut_pending_far + 1) ? dut_pending_far : -1;
        dut_sof[k] = dut_pending_sof;
        dut_in_frame[k] = in_frame;

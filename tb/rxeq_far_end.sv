@@ -31,6 +31,9 @@ module rxeq_far_end
   int next_header_mode = HDR_BACKGROUND;
   int next_lead = 1;
   bit apply_newest = 1;
+  int apply_lag = 0;
+  bit keep_bound = 0;
+  longint core_reset_cycle = -1;
   int frame_min = 32;
   int frame_max = 64;
   int gap_percent = 0;
@@ -80,7 +83,7 @@ module rxeq_far_end
   int queue_lead [$];
   int queue_lie [$];
 
-  // received messages
+  // received messages, and the whole ones held until they are applied or passed over
   logic [31:0] receive_words [9];
   int receive_count = 0;
   bit newest_valid = 0;
@@ -88,6 +91,10 @@ module rxeq_far_end
   logic [255:0] newest_set = '0;
   int whole_messages = 0;
   int discarded_messages = 0;
+  int held_version [$];
+  logic [255:0] held_set [$];
+  longint held_arrival [$];
+  int held_headers [$];
 
   // sample driver
   int sample = 0;
@@ -160,15 +167,44 @@ module rxeq_far_end
     if (mode != HDR_NONE) begin
       plan_code[slot] = code;
       if (valid_profile(code)) profile = code;
-      if (apply_newest && newest_valid) begin
-        version = newest_version;
-        set = newest_set;
-      end
+      if (apply_newest) apply_held();
       plan_header_version[slot] = lie >= 0 ? lie : version;
     end
     fe_frame_profile[slot] = profile;
     fe_frame_set[slot] = set;
     committed_frames = f + 1;
+  endfunction
+
+  // the newest held set that has waited apply_lag headers; older ones are passed over
+  function automatic int held_pick();
+    int pick;
+    pick = -1;
+    foreach (held_version[m]) if (held_headers[m] >= apply_lag) pick = m;
+    return pick;
+  endfunction
+
+  function automatic void apply_held();
+    int pick;
+    pick = held_pick();
+    if (pick < 0) return;
+    version = held_version[pick];
+    set = held_set[pick];
+    repeat (pick + 1) begin
+      void'(held_version.pop_front());
+      void'(held_set.pop_front());
+      void'(held_arrival.pop_front());
+      void'(held_headers.pop_front());
+    end
+  endfunction
+
+  // the version that the header of the next frame to reach the block will report
+  function automatic int next_report();
+    int pick, next;
+    next = sample > 0 ? frame_of_sample(sample - 1) + 1 : 0;
+    if (committed_frames > next) return plan_header_version[next % FRAME_LOG];
+    if (!apply_newest) return version;
+    pick = held_pick();
+    return pick < 0 ? version : held_version[pick];
   endfunction
 
   function automatic void generate_symbol();
@@ -293,6 +329,10 @@ module rxeq_far_end
           newest_valid = 1;
           newest_version = int'(receive_words[0][2:0]);
           for (int j = 1; j <= 8; j++) newest_set[32 * (j - 1) +: 32] = receive_words[j];
+          held_version.push_back(newest_version);
+          held_set.push_back(newest_set);
+          held_arrival.push_back(cycle);
+          held_headers.push_back(0);
           whole_messages++;
         end else discarded_messages++;
         receive_count = 0;
@@ -318,6 +358,15 @@ module rxeq_far_end
     if (header_taken) begin
       hdr_valid <= 0;
       header_accept_cycle = cycle;
+      foreach (held_headers[m]) held_headers[m]++;
+
+      // A held set must be applied by the frame of the fourth header after it arrived. The bound is checked for
+      // sets held across a core reset, on which the start-up rests, and for all sets with keep_bound, because the
+      // header bursts of some tests exceed it.
+      if ((keep_bound || (held_headers.size() > 0 && held_arrival[0] < core_reset_cycle)) && held_headers.size() > 0
+          && held_headers[0] >= 4 && (header_frame >= 0 || held_headers[0] > 4))
+        fail($sformatf("far end: version %0d held through %0d headers since cycle %0d", held_version[0],
+                       held_headers[0], held_arrival[0]));
       if (header_frame >= 0) begin
         header_sent[header_frame % FRAME_LOG] = 1;
         header_frame = -1;
@@ -342,6 +391,7 @@ module rxeq_far_end
     end
 
     if (!rst_n) begin
+      core_reset_cycle = cycle;
       smp_valid <= 0;
       realign = 1;
       exact_phase = 0;

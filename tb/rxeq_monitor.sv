@@ -33,6 +33,7 @@ module rxeq_monitor
   bit armed = 0;
   int frame_far_first = -1;
   int dut_frame_far [LOG_SIZE];
+  int startup_version = -1;
   int adapting_symbols = 0;
   int skipped_versions = 0;
   bit after_cut = 0;
@@ -183,6 +184,7 @@ module rxeq_monitor
     resend_optional = 0;
     adapting_symbols = 0;
     after_cut = 0;
+    startup_version = -1;
   endfunction
 
   // the ports come out of reset at the third clk edge after rst_n rises,
@@ -200,6 +202,7 @@ module rxeq_monitor
         reset_models();
       end else begin
         `RXEQ_CHECK(hdr_ready || !core_up_before, "hdr_ready low with the core out of reset")
+        if (!core_up_before) release_cycle = cycle;
         tap_edge();
         if (smp_valid && smp_ready) sample_edge();
         if (hdr_valid && hdr_ready) header_edge();
@@ -239,7 +242,7 @@ module rxeq_monitor
 
   // headers and the handoff states they move
   function automatic void header_edge();
-    int code, version, n, unconfirmed;
+    int code, version, n, unconfirmed, state;
     bit changed;
     code = int'(hdr_mod);
     version = int'(hdr_ver);
@@ -250,23 +253,25 @@ module rxeq_monitor
     n = newest_expected();
 
     if (handoff_state == ST_WAIT) begin
-      if (headers_since_reset == 2) begin
-        predict_issue((version + 1) % 8, 1, 0);
+      if (headers_counted == STARTUP_HEADERS) begin
+        startup_version = (version + 1) % 8;
+        predict_issue(startup_version, 1, 0);
         handoff_state = ST_STARTING;
       end
       return;
     end
 
-    if (handoff_state == ST_STARTING && version_issued[version]) handoff_state = ST_ADAPTING;
+    // the header that reports the start-up version is accepted in STARTING and issues nothing
+    state = handoff_state;
+    if (handoff_state == ST_STARTING && version == startup_version) handoff_state = ST_ADAPTING;
 
-    // no header issues a version before adaptation has started
-    if (changed && handoff_state == ST_ADAPTING) begin
+    if (changed && state == ST_ADAPTING) begin
       unconfirmed = (n - version + 8) % 8;
       if (unconfirmed >= 7) begin
         window_full_events++;
         request_resend();
       end else begin
-        predict_issue((n + 1) % 8, handoff_state != ST_ADAPTING || adapting_symbols < 60, 1);
+        predict_issue((n + 1) % 8, adapting_symbols < 60, 1);
       end
     end else if (version != n) request_resend();
   endfunction
@@ -332,7 +337,7 @@ module rxeq_monitor
       tap_held = 0;
       return;
     end
-    `RXEQ_CHECK(handoff_state != ST_WAIT, "tap word offered before the second header after reset")
+    `RXEQ_CHECK(handoff_state != ST_WAIT, "tap word offered before the start-up set was issued")
     `RXEQ_CHECK(!$isunknown({tap_last, tap_data}), "tap word unknown while tap_valid is high")
     accepted = tap_ready;
     tap_held = !accepted;

@@ -168,12 +168,14 @@ module rxeq_tb;
     while (far_end.frames_started < target) @(negedge clk);
   endtask
 
-  task automatic wait_headers_since_reset(int n);
+  // headers since the core reset, or with counted only those from the end of the start-up wait on
+  task automatic wait_headers_since_reset(int n, bit counted = 0);
     longint start;
     start = cycle;
-    while (headers_since_reset < n) begin
+    while ((counted ? headers_counted : headers_since_reset) < n) begin
       @(negedge clk);
-      if (cycle - start > 20000) fail($sformatf("header %0d after reset never accepted", n));
+      if (cycle - start > 20000)
+        fail($sformatf("header %0d after %s never accepted", n, counted ? "the start-up wait" : "reset"));
     end
   endtask
 
@@ -526,8 +528,18 @@ module rxeq_tb;
   endtask
 
   function automatic int report_version();
-    return far_end.newest_valid ? far_end.newest_version : far_end.version;
+    return far_end.next_report();
   endfunction
+
+  // nothing in flight, and the far end applies all it has received
+  task automatic wait_far_end_current();
+    longint start;
+    start = cycle;
+    while (tap_valid || monitor.message_active || monitor.pending_issues > 0 || far_end.held_version.size() > 0) begin
+      @(negedge clk);
+      if (cycle - start > 4000) fail("far end never applied the last set sent");
+    end
+  endtask
 
   // a header outside the frame plan; called at a negedge, it is accepted two posedges later
   task automatic inject(int code, int version);
@@ -662,7 +674,14 @@ module rxeq_tb;
       wr(REG_CONTROL, control);
       expect_reg(REG_CONTROL, control, '1, "CONTROL ahead of the vectors");
     end
+
+    // every header of the vectors counts towards the start-up
+    while (cycle - release_cycle < STARTUP_WAIT) @(negedge clk);
     far_end.running = 1;
+    wait_headers_since_reset(1);
+    `RXEQ_CHECK(release_cycle >= 0 && first_header_cycle - release_cycle >= STARTUP_WAIT,
+                $sformatf("first header of the vectors %0d cycles after the core reset's release, inside the start-up wait",
+                          first_header_cycle - release_cycle))
     fork
       wait_decisions(symbols, 40000);
       trace_reads(symbols);
@@ -1151,12 +1170,13 @@ module rxeq_tb;
 
   // 7: start-up after a core reset with the far end on an old set
   task automatic test_startup();
-    int target, startup_version, switched, received, confirm_profile;
+    int target, switched, startup_version;
     logic [31:0] data;
     bit wrapped;
-    cycle_limit = 90000;
+    cycle_limit = 120000;
     default_channel();
     far_end.version = 6;
+    far_end.keep_bound = 1;
     start_up();
     converge(0);
     far_end.next_profile = 2;
@@ -1175,8 +1195,11 @@ module rxeq_tb;
       wait_frames(1);
       `RXEQ_CHECK(far_end.version == target, $sformatf("far end moved on to version %0d", far_end.version))
 
+      // in the first round the far end applies nothing until the start-up set has reached it, and then changes the
+      // profile with the header that reports it
       symbol_check_enable = 0;
       if (round == 0) begin
+        wait_far_end_current();
         far_end.apply_newest = 0;
         far_end.next_profile = 4;
       end
@@ -1199,14 +1222,17 @@ module rxeq_tb;
       `RXEQ_CHECK(handoff_state == ST_WAIT, "left WAIT on the first header")
       expect_reg(REG_FFE_TAP0 + 8'(REF_TAP), 32'h2000_0000, '1, "reference tap while waiting");
       expect_reg(REG_FB_TAP1, 0, '1, "feedback estimate while waiting");
+      if (round == 0) boundary_headers();
 
-      // second header: the start-up set, numbered past the far end's report
-      wait_headers_since_reset(2);
+      // the fourth counted header: the start-up set, numbered past the far end's report
+      wait_headers_since_reset(STARTUP_HEADERS, 1);
       startup_version = (header_version + 1) % 8;
-      received = far_end.whole_messages;
+      `RXEQ_CHECK(monitor.startup_version == startup_version && headers_since_reset > STARTUP_HEADERS,
+                  $sformatf("start-up version %0d after %0d headers, expected %0d", monitor.startup_version,
+                            headers_since_reset, startup_version))
 
-      // in the second round the profile changes while starting; no version is
-      // issued then, so the start-up set stays the newest
+      // in the second round the profile changes while starting; no version is issued then, so the start-up set
+      // stays the newest
       if (round == 1) begin
         while (far_end.newest_version != startup_version) @(negedge clk);
         far_end.next_profile = 2;
@@ -1216,20 +1242,18 @@ module rxeq_tb;
       end
 
       wait_cycles(45);
-      check_status("after the second header");
+      check_status("after the start-up header");
       `RXEQ_CHECK(version_issued[startup_version], "no start-up version issued")
       if (handoff_state == ST_STARTING) begin
         expect_reg(REG_HISTORY_COUNT, 0, '1, "history while starting");
         expect_reg(REG_FFE_TAP0 + 8'(REF_TAP), 32'h2000_0000, '1, "reference tap while starting");
       end
 
-      // in the first round the header that reports the start-up set also changes the profile, and is treated
-      // as a header in ADAPTING: it issues the next version at once
+      // in the first round the header that reports the start-up version also changes the profile
       if (round == 0) begin
-        while (!(far_end.whole_messages > received && far_end.newest_version == startup_version)) @(negedge clk);
+        while (far_end.newest_version != startup_version) @(negedge clk);
         `RXEQ_CHECK(header_profile == 4, $sformatf("header profile %0d while starting, expected 4", header_profile))
-        confirm_profile = 2;
-        far_end.next_profile = confirm_profile;
+        far_end.next_profile = 2;
         far_end.apply_newest = 1;
       end
 
@@ -1237,16 +1261,20 @@ module rxeq_tb;
       switched = header_version;
       `RXEQ_CHECK(switched == startup_version,
                   $sformatf("adaptation started on version %0d, start-up version %0d", switched, startup_version))
+
+      // that header is accepted in STARTING, so it issues nothing: N stays, and the header register takes the
+      // profile for the next frame
       if (round == 0) begin
-        `RXEQ_CHECK(header_profile == confirm_profile && last_header_cycle == cycle - 1,
+        `RXEQ_CHECK(header_profile == 2 && last_header_cycle == cycle - 1,
                     "the header that started adaptation did not change the profile")
-        wait_cycles(9);
-        `RXEQ_CHECK(monitor.seen_newest == (startup_version + 1) % 8 && monitor.pending_issues == 0
-                    && monitor.message_profile == confirm_profile,
-                    $sformatf("header that started adaptation with profile %0d: newest version %0d, expected %0d",
-                              confirm_profile, monitor.seen_newest, (startup_version + 1) % 8))
-        expect_reg(REG_STATUS, 32'((startup_version + 1) % 8) << 8, 32'h0000_0700,
-                   "newest version after the header that started adaptation");
+        wait_cycles(12);
+        `RXEQ_CHECK(monitor.seen_newest == startup_version && monitor.pending_issues == 0 && !tap_valid,
+                    $sformatf("header that reported the start-up version %0d with a new profile: newest version %0d",
+                              startup_version, monitor.newest_expected()))
+        expect_reg(REG_STATUS, 32'(startup_version) << 8, 32'h0000_0700,
+                   "newest version after the header that started adaptation with a new profile");
+        wait_frames(2);
+        expect_reg(REG_STATUS, 32'h0000_0002, 32'h0000_000f, "range after the header that started adaptation");
       end
       wait_frames(1);
       wait_decisions(60);
@@ -1257,8 +1285,31 @@ module rxeq_tb;
       check_status("adapting");
       far_end.next_profile = 4;
     end
+
     drain();
     finish(8000);
+  endtask
+
+  // Headers back to back across the end of the start-up wait: the first is not counted, the fifth issues the
+  // start-up set, and the two after it change the header register's profile and restore it. The far end pauses
+  // around them.
+  task automatic boundary_headers();
+    int profile;
+    while (cycle < release_cycle + STARTUP_WAIT - 40) @(negedge clk);
+    `RXEQ_CHECK(headers_counted == 0, $sformatf("%0d headers counted inside the start-up wait", headers_counted))
+    far_end.running = 0;
+    while (cycle < release_cycle + STARTUP_WAIT - 2) @(negedge clk);
+    `RXEQ_CHECK(!hdr_valid && far_end.inject_code.size() == 0, "header pending at the end of the start-up wait")
+    profile = far_end.next_profile;
+    for (int h = 0; h <= STARTUP_HEADERS; h++) far_end.inject_header(profile, far_end.version);
+    far_end.inject_header(profile == 6 ? 4 : 6, far_end.version);
+    far_end.inject_header(profile, far_end.version);
+    wait_cycles(STARTUP_HEADERS + 4);
+    `RXEQ_CHECK(headers_counted == STARTUP_HEADERS + 2 && handoff_state == ST_STARTING
+                && last_header_cycle == release_cycle + STARTUP_WAIT + STARTUP_HEADERS + 1,
+                $sformatf("%0d headers counted, the last %0d cycles after the release, state %0d", headers_counted,
+                          last_header_cycle - release_cycle, handoff_state))
+    far_end.running = 1;
   endtask
 
   // 8: a profile change and a set change at one frame start, with a precursor channel

@@ -56,6 +56,10 @@ package rxeq_tb_pkg;
   localparam logic [31:0] RULE_ENTRY = 32'h0000_0663;
   localparam logic [31:0] RULE_CONTROL = 32'h0000_0bb3;
 
+  // start-up wait after a core reset, and the counted header that issues the start-up set
+  localparam int STARTUP_WAIT = 1024;
+  localparam int STARTUP_HEADERS = 4;
+
   localparam int FLAG_UNKNOWN_VERSION = 0;
   localparam int FLAG_INVALID_PROFILE = 1;
   localparam int FLAG_SOF_MISALIGNED = 2;
@@ -194,6 +198,9 @@ package rxeq_tb_pkg;
   int header_profile = 2;
   int header_version = 0;
   int headers_since_reset = 0;
+  int headers_counted = 0;
+  longint release_cycle = -1;
+  longint first_header_cycle = -1;
   bit in_frame = 0;
   int frame_profile = 2;
   longint last_header_cycle = -1000;
@@ -254,6 +261,9 @@ package rxeq_tb_pkg;
     header_profile = 2;
     header_version = 0;
     headers_since_reset = 0;
+    headers_counted = 0;
+    release_cycle = -1;
+    first_header_cycle = -1;
     in_frame = 0;
     frame_profile = 2;
     frames_since_reset = 0;
@@ -302,7 +312,9 @@ package rxeq_tb_pkg;
       invalid_events++;
     end
     header_version = version;
+    if (headers_since_reset == 0) first_header_cycle = cycle;
     headers_since_reset++;
+    if (release_cycle >= 0 && cycle - release_cycle >= STARTUP_WAIT) headers_counted++;
     last_header_cycle = cycle;
   endfunction
 
