@@ -8,7 +8,7 @@
    int apply_lag = 0;
    bit keep_bound = 0;
    longint core_reset_cycle = -1;
-@@ -166,9 +167,14 @@
+@@ -168,9 +169,14 @@
      header_sent[slot] = 0;
      if (mode != HDR_NONE) begin
        plan_code[slot] = code;
@@ -26,7 +26,7 @@
      fe_frame_set[slot] = set;
 --- a/tb/rxeq_monitor.sv
 +++ b/tb/rxeq_monitor.sv
-@@ -126,6 +126,9 @@
+@@ -129,6 +129,9 @@
    int resend_optional = 0;
    longint resend_optional_cycle = -1;
    longint resend_cycle = -1;
@@ -36,7 +36,7 @@
    int resend_checks = 0;
    int messages_resent = 0;
  
-@@ -182,6 +185,9 @@
+@@ -185,6 +188,9 @@
      pending_issues = 0;
      resend_required = 0;
      resend_optional = 0;
@@ -45,8 +45,8 @@
 +    request_possible.delete();
      adapting_symbols = 0;
      after_cut = 0;
-     startup_version = -1;
-@@ -252,6 +258,9 @@
+     frame_issued = 0;
+@@ -259,6 +265,9 @@
      if (valid_profile(code)) header_profile_handoff = code;
      n = newest_expected();
  
@@ -56,7 +56,7 @@
      if (handoff_state == ST_WAIT) begin
        if (headers_counted == STARTUP_HEADERS) begin
          startup_version = (version + 1) % 8;
-@@ -269,11 +278,41 @@
+@@ -276,11 +285,41 @@
        unconfirmed = (n - version + 8) % 8;
        if (unconfirmed >= 7) begin
          window_full_events++;
@@ -99,7 +99,7 @@
    endfunction
  
    function automatic void predict_issue(int version, bit zero, bit change);
-@@ -437,6 +476,7 @@
+@@ -452,6 +491,7 @@
                    $sformatf("message of version %0d sent again with no request", v))
        if (resend_required > 0) resend_required = 0;
        else resend_optional = 0;
@@ -118,7 +118,7 @@
        mask[3:0] = 4'hf;
        expected[6:4] = 3'(monitor.sched_version);
        expected[7] = monitor.sched_valid;
-@@ -642,7 +642,7 @@
+@@ -653,7 +653,7 @@
      frames = 0;
      symbols = 0;
      generated = CONTROL_RESET;
@@ -127,7 +127,7 @@
      fd = $fopen({path, "_info.txt"}, "r");
      if (fd == 0) fail({path, "_info.txt not found"});
      while ($fscanf(fd, "%s %s", name, value) == 2) begin
-@@ -717,8 +717,10 @@
+@@ -728,8 +728,10 @@
  
    // 4: every profile, every lead, headers with and after a frame's first sample
    task automatic test_profiles();
@@ -139,7 +139,7 @@
      cycle_limit = 90000;
      order = '{3, 4, 5, 6, 7, 8, 9, 10, 8, 6, 4, 2};
      default_channel();
-@@ -751,6 +753,35 @@
+@@ -762,6 +764,35 @@
      while (far_end.queue_code.size() > 0) @(negedge clk);
      wait_frames(3);
  
@@ -175,16 +175,16 @@
      // capture across a profile change
      rearm_capture(from);
      far_end.next_profile = 4;
-@@ -833,6 +864,8 @@
+@@ -844,6 +875,8 @@
      `RXEQ_CHECK(requantized > 0, "no cut message closed on its ninth word")
      `RXEQ_CHECK(monitor.messages_cut >= 8, $sformatf("only %0d messages cut short", monitor.messages_cut))
  
 +    resend_alarm_cases();
 +
+     refused_after_issue();
+ 
      // seven versions unconfirmed: a profile change re-sends N and counts
-     far_end.frame_min = 120;
-     far_end.frame_max = 128;
-@@ -850,6 +883,9 @@
+@@ -863,6 +896,9 @@
      end
      `RXEQ_CHECK(window_full_events >= before_events + 3, "version window never full")
      wait_cycles(40);
@@ -194,7 +194,7 @@
      expect_reg(REG_WINDOW_FULL, 32'(window_full_events), '1, "WINDOW_FULL_COUNT");
      wr(REG_WINDOW_FULL, 0);
      expect_reg(REG_WINDOW_FULL, 0, '1, "WINDOW_FULL_COUNT after a write");
-@@ -1100,6 +1136,11 @@
+@@ -1178,6 +1214,11 @@
      wait_frames(2);
      wait_decisions(100);
  
@@ -206,7 +206,7 @@
      // core reset alone in traffic, with a header waiting through it
      wr(REG_CONTROL, control_value);
      wr(REG_CAPTURE_ADDR, 32'h5c);
-@@ -1114,7 +1155,9 @@
+@@ -1192,7 +1233,9 @@
      symbol_check_enable = 1;
      wait_decisions(200);
  
@@ -217,7 +217,7 @@
      wr(REG_CONTROL, control_value);
      wr(REG_CAPTURE_ADDR, 32'h5c);
      fork
-@@ -1122,6 +1165,9 @@
+@@ -1200,6 +1243,9 @@
        request_at_release(REG_CONTROL, control_value);
      join
      expect_reg(REG_CAPTURE_ADDR, 32'h5c, '1, "after a register reset");
@@ -227,7 +227,7 @@
      wait_decisions(200);
  
      // both together at their minimum in traffic
-@@ -1364,15 +1410,114 @@
+@@ -1568,15 +1614,114 @@
    endfunction
  
    task automatic flag_clear(logic [31:0] bits);
@@ -353,7 +353,7 @@
  
    // run bookkeeping
    int unsigned checks = 0;
-@@ -203,6 +204,9 @@
+@@ -204,6 +205,9 @@
    longint first_header_cycle = -1;
    bit in_frame = 0;
    int frame_profile = 2;
@@ -363,7 +363,7 @@
    longint last_header_cycle = -1000;
    longint last_frame_cycle = -1000;
    int frames_since_reset = 0;
-@@ -212,8 +216,19 @@
+@@ -213,8 +217,19 @@
    logic [31:0] version_words [8][9] = '{default: '{default: 0}};
    bit version_known [8][9] = '{default: '{default: 0}};
  
@@ -383,7 +383,7 @@
    int unknown_events = 0;
    int invalid_events = 0;
    int misaligned_events = 0;
-@@ -266,9 +281,14 @@
+@@ -267,9 +282,14 @@
      first_header_cycle = -1;
      in_frame = 0;
      frame_profile = 2;
@@ -398,7 +398,7 @@
      handoff_state = ST_WAIT;
      window_full_events = 0;
      decisions = 0;
-@@ -285,6 +305,13 @@
+@@ -286,6 +306,13 @@
        if (sof) begin
          in_frame = 1;
          frame_profile = header_profile;
@@ -412,7 +412,7 @@
          frames_since_reset++;
          last_frame_cycle = cycle;
        end
-@@ -298,12 +325,19 @@
+@@ -299,12 +326,19 @@
        dut_far_symbol[k] = (far_sample == 2 * dut_pending_far + 1) ? dut_pending_far : -1;
        dut_sof[k] = dut_pending_sof;
        dut_in_frame[k] = in_frame;

@@ -68,6 +68,7 @@ module rxeq_far_end
   int profile = 2;
   int version = 3;
   logic [255:0] set = '0;
+  longint set_arrival = -1;
 
   // plans of committed frames, by frame index
   int plan_length [FRAME_LOG];
@@ -104,6 +105,7 @@ module rxeq_far_end
   int exact_count = 0;
   longint header_accept_cycle = -1;
   int header_frame = -1;
+  int accepted_frame = -1;
   int after_frame = -1;
   int after_count = 0;
   int inject_code [$];
@@ -172,6 +174,7 @@ module rxeq_far_end
     end
     fe_frame_profile[slot] = profile;
     fe_frame_set[slot] = set;
+    fe_frame_arrival[slot] = set_arrival;
     committed_frames = f + 1;
   endfunction
 
@@ -189,6 +192,7 @@ module rxeq_far_end
     if (pick < 0) return;
     version = held_version[pick];
     set = held_set[pick];
+    set_arrival = held_arrival[pick];
     repeat (pick + 1) begin
       void'(held_version.pop_front());
       void'(held_set.pop_front());
@@ -367,6 +371,7 @@ module rxeq_far_end
           && held_headers[0] >= 4 && (header_frame >= 0 || held_headers[0] > 4))
         fail($sformatf("far end: version %0d held through %0d headers since cycle %0d", held_version[0],
                        held_headers[0], held_arrival[0]));
+      accepted_frame = header_frame;
       if (header_frame >= 0) begin
         header_sent[header_frame % FRAME_LOG] = 1;
         header_frame = -1;

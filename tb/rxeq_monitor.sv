@@ -33,7 +33,10 @@ module rxeq_monitor
   bit armed = 0;
   int frame_far_first = -1;
   int dut_frame_far [LOG_SIZE];
+  bit frame_issued = 0;
+  bit dut_frame_issued [LOG_SIZE];
   int startup_version = -1;
+  int set_checks = 0;
   int adapting_symbols = 0;
   int skipped_versions = 0;
   bit after_cut = 0;
@@ -184,6 +187,7 @@ module rxeq_monitor
     resend_optional = 0;
     adapting_symbols = 0;
     after_cut = 0;
+    frame_issued = 0;
     startup_version = -1;
   endfunction
 
@@ -222,6 +226,7 @@ module rxeq_monitor
       k0 = dut_symbols;
       fv = header_version;
       frame_far_first = (offered_sample % 2 == 0) ? fe_frame[(offered_sample / 2) & LOG_MASK] : -1;
+      frame_issued = version_issued[fv];
       if (!(sched_valid && fv == sched_version)) begin
         if (version_issued[fv]) begin
           swap_decision.push_back(k0 + 4);
@@ -236,8 +241,10 @@ module rxeq_monitor
       end
     end
     note_sample(offered_sample, smp_sof);
-    if (!first) dut_frame_far[(dut_symbols - 1) & LOG_MASK] = dut_in_frame[(dut_symbols - 1) & LOG_MASK]
-                                                             ? frame_far_first : -1;
+    if (!first) begin
+      dut_frame_far[(dut_symbols - 1) & LOG_MASK] = dut_in_frame[(dut_symbols - 1) & LOG_MASK] ? frame_far_first : -1;
+      dut_frame_issued[(dut_symbols - 1) & LOG_MASK] = dut_in_frame[(dut_symbols - 1) & LOG_MASK] && frame_issued;
+    end
   endfunction
 
   // headers and the handoff states they move
@@ -292,6 +299,14 @@ module rxeq_monitor
     version_issued[version] = 1;
     zero_required[version] = zero;
     for (int w = 0; w < 9; w++) version_known[version][w] = 0;
+
+    // a set issued before the history has an entry is known from its header: all zero, for the header's profile
+    if (zero) begin
+      for (int w = 0; w < 9; w++) begin
+        version_words[version][w] = w == 0 ? {20'd0, 4'(header_profile_handoff), 5'd0, 3'(version)} : 0;
+        version_known[version][w] = 1;
+      end
+    end
     predict_cycle.push_back(cycle);
     predict_profile.push_back(header_profile_handoff);
     predict_cut.push_back(message_active);
@@ -498,10 +513,11 @@ module rxeq_monitor
         predict_idle[p] = 0;
         predict_cut[p] = 1;
       end
-      // issued by a history entry
-      `RXEQ_CHECK(handoff_state == ST_ADAPTING && (header_version == (v + 7) % 8 || cycle - last_header_cycle <= 12),
-                  $sformatf("version %0d issued with no cause (state %0d, applied %0d)", v, handoff_state,
-                            header_version))
+      // issued by a history entry, which needs an entry taken while adapting
+      `RXEQ_CHECK(handoff_state == ST_ADAPTING && adapting_symbols >= rxeq_pkg::HISTORY_PERIOD
+                  && (header_version == (v + 7) % 8 || cycle - last_header_cycle <= 12),
+                  $sformatf("version %0d issued with no cause (state %0d, applied %0d, %0d adapting symbols)", v,
+                            handoff_state, header_version, adapting_symbols))
       version_issued[v] = 1;
       zero_required[v] = 0;
       for (int w = 0; w < 9; w++) version_known[v][w] = 0;
@@ -528,7 +544,7 @@ module rxeq_monitor
         predict_version_seen[p] = 1;
         version_issued[v] = 1;
         zero_required[v] = predict_zero[p];
-        for (int w = 0; w < 9; w++) version_known[v][w] = 0;
+        if (!predict_zero[p]) for (int w = 0; w < 9; w++) version_known[v][w] = 0;
         if (predict_idle[p] && predict_ready[p]) begin
           `RXEQ_CHECK(cycle - predict_cycle[p] == 3,
                       $sformatf("version word of version %0d offered %0d cycles after its header, not 3",
@@ -702,6 +718,14 @@ module rxeq_monitor
                          int'(signed'(dec_soft_q)) - (512 * s_q + 256));
         end
         if (!record_correct[d & LOG_MASK]) symbol_errors++;
+
+        // a frame whose version was issued since the reset is precoded with that version's words at both ends
+        if (replica_set_known && dut_frame_issued[k & LOG_MASK]) begin
+          `RXEQ_CHECK(replica_set == fe_frame_set[frame % FRAME_LOG],
+                      $sformatf("replica set of version %0d differs from the far end's in frame %0d at decision %0d (%s)",
+                                sched_version, frame, d, record_correct[d & LOG_MASK] ? "right" : "wrong"))
+          set_checks++;
+        end
 
         // the replica follows the far end once its set and its last eight symbols agree
         if (record_correct[d & LOG_MASK] && replica_set_known

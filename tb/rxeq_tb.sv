@@ -531,6 +531,17 @@ module rxeq_tb;
     return far_end.next_report();
   endfunction
 
+  // the last version issued whole at the far end
+  task automatic wait_far_end_received();
+    longint start;
+    start = cycle;
+    while (tap_valid || monitor.message_active || monitor.pending_issues > 0
+           || far_end.newest_version != monitor.newest_expected()) begin
+      @(negedge clk);
+      if (cycle - start > 400) fail($sformatf("version %0d never reached the far end", monitor.newest_expected()));
+    end
+  endtask
+
   // nothing in flight, and the far end applies all it has received
   task automatic wait_far_end_current();
     longint start;
@@ -833,6 +844,8 @@ module rxeq_tb;
     `RXEQ_CHECK(requantized > 0, "no cut message closed on its ninth word")
     `RXEQ_CHECK(monitor.messages_cut >= 8, $sformatf("only %0d messages cut short", monitor.messages_cut))
 
+    refused_after_issue();
+
     // seven versions unconfirmed: a profile change re-sends N and counts
     far_end.frame_min = 120;
     far_end.frame_max = 128;
@@ -898,6 +911,71 @@ module rxeq_tb;
       `RXEQ_CHECK(monitor.profile_decisions[p] == 0,
                   $sformatf("%0d decisions in profile %0d, which the far end never sends here", monitor.profile_decisions[p], p))
     finish(20000);
+  endtask
+
+  // Seven profile changes with tap_ready low fill the version window, and a refused change follows the seventh
+  // one, two or three cycles later. The seventh set keeps the profile of the header that issued it.
+  task automatic refused_after_issue();
+    int report, refusals, issuing, refused, newest, count, found, changes;
+    int others [$];
+    longint h;
+    logic [31:0] word;
+    for (int gap = 1; gap <= 3; gap++) begin
+      wait_far_end_current();
+      wait_frames(1);
+      far_end.tap_mode = TAP_LOW;
+      wait_cycles(2);
+      report = report_version();
+      refused = header_profile;
+      issuing = refused == 2 ? 3 : 2;
+      others.delete();
+      for (int p = 2; p <= RULE_DENSE; p++) if (p != refused && p != issuing) others.push_back(p);
+      refusals = window_full_events;
+
+      // changes until six versions are unconfirmed, then the seventh and the refused one
+      changes = 0;
+      while ((monitor.newest_expected() - report + 8) % 8 < 6) begin
+        inject(others[changes % 2], report);
+        changes++;
+        wait_cycles(10);
+      end
+      count = far_end.injected;
+      far_end.inject_header(issuing, report);
+      if (gap == 1) far_end.inject_header(refused, report);
+      while (far_end.injected == count) @(negedge clk);
+      h = far_end.header_accept_cycle;
+      if (gap > 1) begin
+        while (cycle < h + gap - 1) @(negedge clk);
+        far_end.inject_header(refused, report);
+      end
+      while (far_end.injected < count + 2) @(negedge clk);
+      newest = (report + 7) % 8;
+      `RXEQ_CHECK(far_end.header_accept_cycle == h + gap && window_full_events == refusals + 1
+                  && monitor.newest_expected() == newest,
+                  $sformatf("refused header %0d cycles after the seventh issue, %0d refused, newest %0d",
+                            far_end.header_accept_cycle - h, window_full_events - refusals, monitor.newest_expected()))
+      wait_cycles(20);
+      far_end.tap_mode = TAP_HIGH;
+
+      // the message of the seventh version as it reached the far end
+      while (!(far_end.newest_valid && far_end.newest_version == newest)) @(negedge clk);
+      found = 0;
+      for (int m = monitor.log_version.size() - 1; m >= 0 && found == 0; m--)
+        if (monitor.log_version[m] == newest && monitor.log_length[m] == 9) found = m + 1;
+      `RXEQ_CHECK(found > 0, $sformatf("no whole message of version %0d", newest))
+      word = monitor.log_words[found - 1][31:0];
+      `RXEQ_CHECK(word == {20'd0, 4'(issuing), 5'd0, 3'(newest)},
+                  $sformatf("version word %h, refused header %0d cycles after the issue, expected profile %0d", word,
+                            gap, issuing))
+      for (int j = 1; j <= FB_TAPS; j++) begin
+        word = monitor.log_words[found - 1][32 * j +: 32];
+        `RXEQ_CHECK(word_i(word) == quantize(word_i(word), issuing) && word_q(word) == quantize(word_q(word), issuing),
+                    $sformatf("tap word %0d %h of version %0d not quantized for profile %0d", j, word, newest, issuing))
+      end
+      expect_reg(REG_WINDOW_FULL, 32'(window_full_events), '1, "WINDOW_FULL_COUNT after a refused change");
+      $display("window: version %0d issued for profile %0d after %0d changes, change to %0d refused %0d cycles later",
+               newest, issuing, changes, refused, gap);
+    end
   endtask
 
   // the first 'taps' tap words of the profile-10 set, requantized, equal the next set's
@@ -1168,7 +1246,8 @@ module rxeq_tb;
     finish(8000);
   endtask
 
-  // 7: start-up after a core reset with the far end on an old set
+  // 7: start-up after a core reset with the far end on an old set, UNKNOWN_VERSION at the start of adaptation, and
+  // sets that the far end received before the reset
   task automatic test_startup();
     int target, switched, startup_version;
     logic [31:0] data;
@@ -1286,6 +1365,10 @@ module rxeq_tb;
       far_end.next_profile = 4;
     end
 
+    far_end.next_profile = 2;
+    wait_frames(2);
+    adapting_in_frame();
+    held_sets();
     drain();
     finish(8000);
   endtask
@@ -1310,6 +1393,127 @@ module rxeq_tb;
                 $sformatf("%0d headers counted, the last %0d cycles after the release, state %0d", headers_counted,
                           last_header_cycle - release_cycle, handoff_state))
     far_end.running = 1;
+  endtask
+
+  // UNKNOWN_VERSION only for a frame that started while adapting: the header that reports the start-up version
+  // comes 0, 1 and 2 cycles after the first sample of a frame whose version has not been written since the reset
+  task automatic adapting_in_frame();
+    int lead, frame, events, count;
+    longint h, first;
+    logic [31:0] data;
+    lead = 4;
+    far_end.apply_lag = 2;
+    for (int offset = 0; offset <= 2; offset++) begin
+      symbol_check_enable = 0;
+      reset_at(1, 0, 200.0);
+      while (!core_up) @(negedge clk);
+      wait_state(ST_STARTING);
+      events = unknown_events;
+
+      // the next frame planned: an exact lead, and the old version, since the start-up set has waited no header
+      far_end.plan_frame(header_profile, HDR_EXACT, lead);
+      while (far_end.queue_code.size() > 0) @(negedge clk);
+      frame = far_end.committed_frames - 1;
+      `RXEQ_CHECK(far_end.plan_header_version[frame % FRAME_LOG] != monitor.startup_version,
+                  "far end applied the start-up set at once")
+      while (!far_end.header_sent[frame % FRAME_LOG]) @(negedge clk);
+      h = far_end.header_accept_cycle;
+      while (cycle < h + lead + offset - 1) @(negedge clk);
+      count = far_end.injected;
+      far_end.inject_header(header_profile, monitor.startup_version);
+      while (far_end.injected == count) @(negedge clk);
+      first = last_frame_cycle;
+      `RXEQ_CHECK(first == h + lead && last_header_cycle == first + offset && handoff_state == ST_ADAPTING,
+                  $sformatf("header %0d cycles after the first sample %0d cycles after the frame's header, state %0d",
+                            last_header_cycle - first, first - h, handoff_state))
+
+      wait_frames(2);
+      rd(REG_FLAGS, data);
+      `RXEQ_CHECK(data == 0 && unknown_events == events,
+                  $sformatf("FLAGS %h after adaptation started %0d cycles into a frame of version %0d", data, offset,
+                            far_end.plan_header_version[frame % FRAME_LOG]))
+      $display("start-up: version %0d reported %0d cycles after the first sample of a frame of version %0d, FLAGS %h",
+               monitor.startup_version, offset, far_end.plan_header_version[frame % FRAME_LOG], data);
+      wait_decisions(60);
+      symbol_check_enable = 1;
+      wait_decisions(100);
+    end
+    far_end.apply_lag = 0;
+  endtask
+
+  // The far end holds two sets that it received whole just before a core reset, and applies each three headers
+  // after it arrived, within its bound. tap_ready stays low for 5,000 cycles from the reset, so no set that the
+  // far end reports before then can be the start-up set.
+  task automatic held_sets();
+    int applied, newest, trigger, attempts;
+    longint reset_cycle, start;
+    logic [31:0] data;
+
+    // Two profile changes issue the sets, both whole at the far end before the reset. The first header also
+    // confirms N, which the far end has just taken into its next frame, so that a pending history entry issues no
+    // third set; should one come all the same, the sets are made again.
+    for (attempts = 1; attempts <= 4; attempts++) begin
+      far_end.apply_lag = 0;
+      start = cycle;
+      while (far_end.held_version.size() == 0 && cycle - start < 4000) @(negedge clk);
+      wait_far_end_current();
+      applied = far_end.next_report();
+      `RXEQ_CHECK(applied == monitor.newest_expected() && header_profile == 2,
+                  $sformatf("far end on version %0d in profile %0d, newest %0d", applied, header_profile,
+                            monitor.newest_expected()))
+      far_end.apply_lag = 3;
+      inject(4, applied);
+      wait_far_end_received();
+      inject(2, applied);
+      wait_far_end_received();
+      if (far_end.held_version.size() == 2 && far_end.held_version[0] == (applied + 1) % 8) break;
+    end
+    newest = far_end.newest_version;
+    `RXEQ_CHECK(far_end.version == applied && far_end.held_version.size() == 2
+                && far_end.held_version[0] == (applied + 1) % 8 && newest == (applied + 2) % 8
+                && far_end.held_set[0] != 0 && far_end.held_set[1] != 0,
+                $sformatf("far end on version %0d holds %0d sets up to version %0d", far_end.version,
+                          far_end.held_version.size(), newest))
+    symbol_check_enable = 0;
+    far_end.tap_mode = TAP_LOW;
+    reset_cycle = cycle;
+    reset_at(1, 0, 200.0);
+    while (!core_up) @(negedge clk);
+
+    // the start-up set comes past them all, and nothing confirms it before it can reach the far end
+    wait_state(ST_STARTING);
+    `RXEQ_CHECK(monitor.startup_version == (newest + 1) % 8 && far_end.held_version.size() == 0,
+                $sformatf("start-up version %0d with the far end holding sets up to version %0d",
+                          monitor.startup_version, newest))
+    while (cycle < reset_cycle + 5000) begin
+      @(negedge clk);
+      `RXEQ_CHECK(handoff_state == ST_STARTING, $sformatf("adaptation started on version %0d with tap_ready low",
+                                                          header_version))
+    end
+    rd(REG_STATUS, data);
+    `RXEQ_CHECK(int'(data[13:12]) == ST_STARTING, $sformatf("STATUS %h with the start-up set not sent", data))
+    far_end.tap_mode = TAP_HIGH;
+
+    // adaptation starts on the start-up set as the far end received it after the reset, and the block's x equals
+    // the far end's from that frame on
+    wait_state(ST_ADAPTING);
+    `RXEQ_CHECK(far_end.accepted_frame >= 0
+                && fe_frame_arrival[far_end.accepted_frame % FRAME_LOG] > reset_cycle + 5000
+                && fe_frame_set[far_end.accepted_frame % FRAME_LOG] == 0,
+                $sformatf("adaptation started on a set of version %0d that reached the far end at cycle %0d",
+                          header_version,
+                          far_end.accepted_frame >= 0 ? fe_frame_arrival[far_end.accepted_frame % FRAME_LOG] : -1))
+    $display("start-up: version %0d past the held sets up to %0d (%0d attempts), reported %0d cycles after the reset",
+             monitor.startup_version, newest, attempts, cycle - reset_cycle);
+    wait_trigger(0, trigger);
+    capture_check(trigger, 0, 16, 1, "start-up set against the far end");
+    wait_decisions(60);
+    symbol_check_enable = 1;
+    wait_decisions(300);
+    `RXEQ_CHECK(monitor.set_checks > 0 && monitor.replica_far_checks > 0,
+                $sformatf("%0d set checks and %0d x checks against the far end", monitor.set_checks,
+                          monitor.replica_far_checks))
+    far_end.apply_lag = 0;
   endtask
 
   // 8: a profile change and a set change at one frame start, with a precursor channel

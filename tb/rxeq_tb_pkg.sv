@@ -182,6 +182,7 @@ package rxeq_tb_pkg;
   // far-end frames
   int fe_frame_profile [FRAME_LOG];
   logic [255:0] fe_frame_set [FRAME_LOG];
+  longint fe_frame_arrival [FRAME_LOG];
 
   // block side, by symbol number since the core reset
   int dut_far_symbol [LOG_SIZE];
