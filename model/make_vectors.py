@@ -38,12 +38,21 @@ NOISE = 0.03
 TAIL = 2
 
 
+# The frames up to the start-up issue are short, so that adaptation starts
+# about 96 symbols in, as it did when the second header issued the start-up
+# set, and the adapting part of each scenario keeps its length.
+STARTUP_FRAME = 24
+
+
 def frame_plan(rng):
     frames = []
     for profile, symbols in SCHEDULE:
         left = symbols
         while left > 0:
-            length = left if left <= 64 else rng.randint(32, min(64, left - 32))
+            if len(frames) < len(EARLY_VERSIONS):
+                length = STARTUP_FRAME
+            else:
+                length = left if left <= 64 else rng.randint(32, min(64, left - 32))
             frames.append((profile, length))
             left -= length
     return frames
