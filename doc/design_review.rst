@@ -8,7 +8,9 @@ specification carries each fix. A second review of the plan added the cases
 R2-1 to R2-6, and the Murphi models of the tap handoff added M-1 and M-2.
 A measurement of the decision margin in 1024-QAM after the layout runs added
 P-1. A review of the plan for release 1.1 added R11-1 to R11-5, on the
-operating rule for dense profiles and on the rebuild of the layout.
+operating rule for dense profiles and on the rebuild of the layout. Cases
+worked on the respin's RTL against the specification added R12-1 to R12-4,
+four faults of the handoff controller that the base RTL had too.
 Each row names the bench run or flow run that covers it. The
 bench runs are described in the testbench plan.
 
@@ -180,9 +182,12 @@ a cycle at three to five units, and the replica loop at five units.
      - A message fully received before a core reset could confirm the new
        all-zero set by its number.
      - high
-     - The block waits for the second header after reset before it numbers
-       the start-up set.
-     - bench run ``startup``; Murphi message model
+     - The far end's bounds are stated in the interface (a word arrives
+       within 1,024 cycles, a set held whole is applied by the fourth header
+       after it arrived), and the block numbers the start-up set from the
+       fourth header accepted from 1,024 cycles after the reset (R12-4).
+     - bench run ``startup``; Murphi message model, whose far end holds sets
+       up to the bound
    * - R2-4
      - Closing a cut message at its ninth word sent a tap of the new version
        as the old message's b_8, a whole but corrupt set.
@@ -290,4 +295,45 @@ a cycle at three to five units, and the replica loop at five units.
        figures. The early switch is not a checked bench run, because its
        outcome outside the rule is random by seed.
      - ``make history-margin`` over 30 seeds; README and integration notes
-
+   * - R12-1
+     - UNKNOWN_VERSION was set for a frame that started in STARTING when a
+       header in the frame-start cycle or the next one started adaptation,
+       because the flag was gated with the state two cycles after the frame
+       start.
+     - medium
+     - The replica keeps the state of the frame-start cycle for the flag.
+     - bench run ``startup``: the header that reports the start-up version
+       0, 1 and 2 cycles after the first sample of a frame of an unknown
+       version leaves FLAGS at 0
+   * - R12-2
+     - The header that confirmed the start-up set issued a version for a new
+       profile in STARTING, against the rule that no header issues a
+       version there.
+     - high
+     - Issues and the WINDOW_FULL count take the state before the header,
+       so the confirming header only updates the header register.
+     - bench run ``startup`` (the monitor fails any version issued in
+       STARTING); Murphi message model
+   * - R12-3
+     - A profile change refused with seven versions unconfirmed, one or two
+       cycles after an issue, rewrote the issued version's rounding and
+       profile code, because the refill read the header register at h + 2.
+     - high
+     - The profile of the issued set is kept from h + 1, or taken from the
+       register when a second issue comes at h + 1.
+     - bench run ``messages``: a refused change 1, 2 and 3 cycles after the
+       seventh issue, whose version word and taps must be for the issuing
+       header's profile; Murphi pipeline model
+   * - R12-4
+     - A set that the far end held whole before a core reset and applied at
+       its third frame after it confirmed the all-zero start-up set, so the
+       replica differed from the far end's precoder for about 500 symbols.
+     - high
+     - The far end's bounds in the interface, and the start-up wait of
+       1,024 cycles and four headers in the block.
+     - bench run ``startup``: two sets received whole just before a core
+       reset and applied three headers after they arrived, with
+       ``tap_ready`` low for 5,000 cycles; the monitor compares the
+       replica's set with the far end's in every frame; Murphi message
+       model (a start-up set confirmed by a set from before the reset is an
+       error)
