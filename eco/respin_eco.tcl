@@ -432,7 +432,20 @@ set variables [list valid $header_valid ready $header_ready]
 foreach bit {0 1 2 3} {
   lappend variables m$bit [port_net "hdr_mod\[$bit\]"] p$bit [register_output "u_header.hdr_profile_reg\[$bit\]"]
 }
-set profile_change [found hdr_profile_change [find_function hdr_profile_change $variables reference_profile_change]]
+set profile_change [find_function hdr_profile_change $variables reference_profile_change]
+
+# The base's synthesis can fold the change into the handoff's issue logic and
+# keep only its product with adapting, as on run final-10. That product
+# serves the hold as well, since adapting & (change | version differs) is the
+# same with the change taken while adapting.
+proc reference_adapting_change {values} {
+  expr {[reference_profile_change $values] && [reference_adapting $values]}
+}
+if {[lindex $profile_change 0] eq "NULL"} {
+  set profile_change [find_function "hdr_profile_change and adapting" \
+    [concat $variables [list s0 $state_0 s1 $state_1]] reference_adapting_change]
+}
+set profile_change [found hdr_profile_change $profile_change]
 
 lassign [enable_root frame_start [registers_matching {^u_header\.frame_(profile|version)_reg}] {u_header.*}] \
   frame_start frame_hold_value
