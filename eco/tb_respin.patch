@@ -99,7 +99,7 @@
    endfunction
  
    function automatic void predict_issue(int version, bit zero, bit change);
-@@ -452,6 +491,7 @@
+@@ -455,6 +494,7 @@
                    $sformatf("message of version %0d sent again with no request", v))
        if (resend_required > 0) resend_required = 0;
        else resend_optional = 0;
@@ -182,9 +182,9 @@
 +    resend_alarm_cases();
 +
      refused_after_issue();
+     back_to_back_issues();
  
-     // seven versions unconfirmed: a profile change re-sends N and counts
-@@ -863,6 +896,9 @@
+@@ -864,6 +897,9 @@
      end
      `RXEQ_CHECK(window_full_events >= before_events + 3, "version window never full")
      wait_cycles(40);
@@ -194,7 +194,7 @@
      expect_reg(REG_WINDOW_FULL, 32'(window_full_events), '1, "WINDOW_FULL_COUNT");
      wr(REG_WINDOW_FULL, 0);
      expect_reg(REG_WINDOW_FULL, 0, '1, "WINDOW_FULL_COUNT after a write");
-@@ -1178,6 +1214,11 @@
+@@ -1208,6 +1244,11 @@
      wait_frames(2);
      wait_decisions(100);
  
@@ -206,7 +206,7 @@
      // core reset alone in traffic, with a header waiting through it
      wr(REG_CONTROL, control_value);
      wr(REG_CAPTURE_ADDR, 32'h5c);
-@@ -1192,7 +1233,9 @@
+@@ -1222,7 +1263,9 @@
      symbol_check_enable = 1;
      wait_decisions(200);
  
@@ -217,7 +217,7 @@
      wr(REG_CONTROL, control_value);
      wr(REG_CAPTURE_ADDR, 32'h5c);
      fork
-@@ -1200,6 +1243,9 @@
+@@ -1230,6 +1273,9 @@
        request_at_release(REG_CONTROL, control_value);
      join
      expect_reg(REG_CAPTURE_ADDR, 32'h5c, '1, "after a register reset");
@@ -227,7 +227,7 @@
      wait_decisions(200);
  
      // both together at their minimum in traffic
-@@ -1568,15 +1614,114 @@
+@@ -1598,15 +1644,114 @@
    endfunction
  
    task automatic flag_clear(logic [31:0] bits);

@@ -437,8 +437,11 @@ module rxeq_monitor
 
   // a message begins: a new version, or a re-send of the newest
   function automatic void message_start(int v, int profile);
-    bit history_skipped;
+    bit history_skipped, early;
     history_skipped = 0;
+
+    // timed from the oldest pending header, before any version that a later header superseded is dropped
+    early = handoff_state == ST_ADAPTING && early_for_prediction();
     message_active = 1;
     message_version = v;
     message_profile = profile;
@@ -504,7 +507,7 @@ module rxeq_monitor
     seen_any = 1;
     // the version that superseded a history entry's is the header's, even when the entry's issue brought its
     // version word ahead of h + 3
-    if (pending_issues > 0 && (history_skipped || !(handoff_state == ST_ADAPTING && early_for_prediction()))) begin
+    if (pending_issues > 0 && (history_skipped || !early)) begin
       pending_issues--;
       take_prediction(v, profile);
     end else begin

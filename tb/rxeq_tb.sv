@@ -691,7 +691,7 @@ module rxeq_tb;
     far_end.running = 1;
     wait_headers_since_reset(1);
     `RXEQ_CHECK(release_cycle >= 0 && first_header_cycle - release_cycle >= STARTUP_WAIT,
-                $sformatf("first header of the vectors %0d cycles after the core reset's release, inside the start-up wait",
+                $sformatf("first header of the vectors %0d cycles after the core's release, inside the start-up wait",
                           first_header_cycle - release_cycle))
     fork
       wait_decisions(symbols, 40000);
@@ -845,6 +845,7 @@ module rxeq_tb;
     `RXEQ_CHECK(monitor.messages_cut >= 8, $sformatf("only %0d messages cut short", monitor.messages_cut))
 
     refused_after_issue();
+    back_to_back_issues();
 
     // seven versions unconfirmed: a profile change re-sends N and counts
     far_end.frame_min = 120;
@@ -913,13 +914,32 @@ module rxeq_tb;
     finish(20000);
   endtask
 
+  // the last whole message of a version, once it has reached the far end: its version word and tap words for a profile
+  task automatic check_sent_set(int version, int profile, string what);
+    int found;
+    logic [31:0] word;
+    while (!(far_end.newest_valid && far_end.newest_version == version)) @(negedge clk);
+    found = 0;
+    for (int m = monitor.log_version.size() - 1; m >= 0 && found == 0; m--)
+      if (monitor.log_version[m] == version && monitor.log_length[m] == 9) found = m + 1;
+    `RXEQ_CHECK(found > 0, $sformatf("%s: no whole message of version %0d", what, version))
+    word = monitor.log_words[found - 1][31:0];
+    `RXEQ_CHECK(word == {20'd0, 4'(profile), 5'd0, 3'(version)},
+                $sformatf("%s: version word %h, expected profile %0d", what, word, profile))
+    for (int j = 1; j <= FB_TAPS; j++) begin
+      word = monitor.log_words[found - 1][32 * j +: 32];
+      `RXEQ_CHECK(word_i(word) == quantize(word_i(word), profile) && word_q(word) == quantize(word_q(word), profile),
+                  $sformatf("%s: tap word %0d %h of version %0d not quantized for profile %0d", what, j, word, version,
+                            profile))
+    end
+  endtask
+
   // Seven profile changes with tap_ready low fill the version window, and a refused change follows the seventh
   // one, two or three cycles later. The seventh set keeps the profile of the header that issued it.
   task automatic refused_after_issue();
-    int report, refusals, issuing, refused, newest, count, found, changes;
+    int report, refusals, issuing, refused, newest, count, changes;
     int others [$];
     longint h;
-    logic [31:0] word;
     for (int gap = 1; gap <= 3; gap++) begin
       wait_far_end_current();
       wait_frames(1);
@@ -957,25 +977,35 @@ module rxeq_tb;
       wait_cycles(20);
       far_end.tap_mode = TAP_HIGH;
 
-      // the message of the seventh version as it reached the far end
-      while (!(far_end.newest_valid && far_end.newest_version == newest)) @(negedge clk);
-      found = 0;
-      for (int m = monitor.log_version.size() - 1; m >= 0 && found == 0; m--)
-        if (monitor.log_version[m] == newest && monitor.log_length[m] == 9) found = m + 1;
-      `RXEQ_CHECK(found > 0, $sformatf("no whole message of version %0d", newest))
-      word = monitor.log_words[found - 1][31:0];
-      `RXEQ_CHECK(word == {20'd0, 4'(issuing), 5'd0, 3'(newest)},
-                  $sformatf("version word %h, refused header %0d cycles after the issue, expected profile %0d", word,
-                            gap, issuing))
-      for (int j = 1; j <= FB_TAPS; j++) begin
-        word = monitor.log_words[found - 1][32 * j +: 32];
-        `RXEQ_CHECK(word_i(word) == quantize(word_i(word), issuing) && word_q(word) == quantize(word_q(word), issuing),
-                    $sformatf("tap word %0d %h of version %0d not quantized for profile %0d", j, word, newest, issuing))
-      end
+      check_sent_set(newest, issuing, $sformatf("refused header %0d cycles after the issue", gap));
       expect_reg(REG_WINDOW_FULL, 32'(window_full_events), '1, "WINDOW_FULL_COUNT after a refused change");
       $display("window: version %0d issued for profile %0d after %0d changes, change to %0d refused %0d cycles later",
                newest, issuing, changes, refused, gap);
     end
+  endtask
+
+  // Profile changes in two consecutive cycles issue two versions, and only the second is sent, quantized for the
+  // second header's profile.
+  task automatic back_to_back_issues();
+    int report, first, second, newest, count;
+    longint h;
+    wait_far_end_current();
+    wait_frames(1);
+    report = report_version();
+    first = header_profile == 6 ? 5 : 6;
+    second = header_profile == 3 ? 2 : 3;
+    far_end.next_profile = second;
+    count = far_end.injected;
+    far_end.inject_header(first, report);
+    far_end.inject_header(second, report);
+    while (far_end.injected < count + 2) @(negedge clk);
+    h = far_end.header_accept_cycle;
+    newest = monitor.newest_expected();
+    `RXEQ_CHECK(last_header_cycle == h && (newest - report + 8) % 8 >= 2,
+                $sformatf("back-to-back headers issued up to version %0d with the far end on %0d", newest, report))
+    check_sent_set(newest, second, $sformatf("headers for profiles %0d and %0d in consecutive cycles", first, second));
+    $display("window: versions issued for profiles %0d and %0d in consecutive cycles, version %0d sent for %0d", first,
+             second, newest, second);
   endtask
 
   // the first 'taps' tap words of the profile-10 set, requantized, equal the next set's
