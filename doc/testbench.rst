@@ -56,10 +56,22 @@ with the set that it applies::
     x(k) = wrap_m(a(k) * 2^8 - floor(p(k) / 2^13))
 
 It keeps only whole nine-word messages, those whose ``tap_last`` comes on the
-ninth word, and at each frame start applies the newest whole message it has.
-Its state (set, version, precoder history, channel memory) is kept across
+ninth word. When it fixes a frame's plan it applies the newest whole message
+that has waited its apply lag, counted in headers accepted since the message
+arrived, and passes over the older ones. The lag is zero unless a test sets
+it, so a message is normally applied from the next frame on. Its state (set,
+version, held messages, precoder history, channel memory) is kept across
 resets of the block. Frames are 32 to 64 symbols unless a test sets other
 lengths.
+
+The far end checks its side of the interface (Tap messages): a set that it
+holds whole must be applied, or passed over, by the frame of the fourth
+header accepted after it arrived. The check covers every set held across a
+core reset, on which the block's start-up rests, and in the startup run
+every set. Elsewhere bursts of injected headers exceed the bound, and the
+runs that stop the far end from applying are outside it by design. Words
+reach the far end in the cycle they are taken, well within the 1,024-cycle
+bound.
 
 A frame's plan (profile, version, set and header delivery) is fixed when its
 first symbol is generated, eight symbols ahead of the sample driver, because
@@ -86,7 +98,9 @@ one of these ways:
 
 Tests can also inject headers outside the plan, for example to change the
 profile in the middle of a frame, to send an invalid code or to report an
-unknown version.
+unknown version. Unless a test chooses another, an injected header reports
+the version that the header of the next frame to reach the block will
+report.
 
 The channel is T/2 spaced. Sample n is the sum of ``x(j)`` times the gain at
 offset ``n - 2j - 1`` half symbols, for offsets -3 to 7, then Gaussian noise
@@ -191,6 +205,13 @@ replica's active set and the capture triggers. Decision d is the decision for
 the symbol that the block accepted as symbol d - 4, which the far-end log maps
 to the symbol that was sent.
 
+The start-up wait is counted from the core's release, the third ``clk`` edge
+after ``rst_n`` rises, at which ``hdr_ready`` rises. A header accepted 1,024
+or more cycles after that edge is counted, and the monitor predicts the
+start-up set at the fourth counted header. A set issued before the history's
+first entry is known from its header (all zero, for the header's profile),
+so the replica's set is known even while its message waits on ``tap_ready``.
+
 Checks
 ------
 
@@ -226,13 +247,17 @@ Checks
    * - version word format, profile code valid, tap words quantized to
        2^(10 - b) for the profile of the message (or 32767)
      - Messages, Quantization
-   * - no message before the second header after a core reset, the start-up
-       set issued as R + 1 and all zero, every set issued before adaptation
-       all zero
+   * - no message before the start-up set is issued, at the fourth header
+       counted from 1,024 cycles after the core's release, as R + 1 and all
+       zero, every set issued before the history's first entry all zero
      - Start-up after a core reset
-   * - new versions numbered N + 1, only on a profile change, the start-up or
-       (while adapting) with N confirmed, quantized for the header's profile
-     - Versions
+   * - new versions numbered N + 1, only on a profile change in ADAPTING, the
+       start-up or (while adapting, after at least 64 adapting symbols) with N
+       confirmed, and a header's set quantized for that header's profile
+     - Versions, Start-up after a core reset
+   * - in every frame whose version was issued since the core reset, the
+       replica's set equal to the far end's
+     - Precoder replica, Start-up after a core reset
    * - version word at h + 3 and first tap word at h + 4 when nothing is in
        flight, first tap word by h + 6 after a cut and by h + 8 always, with
        ``tap_ready`` high
@@ -276,9 +301,35 @@ Checks
        write of every field bit inverted
      - Resets, Register port
    * - a header in WAIT that reports N's reset value with a new profile
-       issues nothing, a header that confirms the start-up version and
-       changes the profile issues N + 1 for the new profile at once
+       issues nothing, and the header that confirms the start-up version and
+       changes the profile issues nothing: N stays, and the range takes the
+       new profile from the next frame
      - Versions, Start-up after a core reset
+   * - headers one cycle before and at the end of the start-up wait, only
+       the second counted, and the start-up set's version word for the
+       issuing header's profile when the next header changes the profile
+     - Start-up after a core reset, Messages
+   * - FLAGS clear when the header that starts adaptation comes 0, 1 or 2
+       cycles after the first sample of a frame whose version has not been
+       written since the core reset
+     - Frames, Sign-error updates
+   * - with two sets that the far end received whole just before a core
+       reset and applies three headers after they arrived, the start-up set
+       numbered past both, no adaptation while ``tap_ready`` is low, the
+       confirming frame precoded with the start-up set as received after the
+       reset, and the capture's x equal to the far end's from that frame on
+     - Start-up after a core reset, Tap messages (interface)
+   * - a profile change refused with seven versions unconfirmed, one, two or
+       three cycles after the issuing header: the issued set's version word
+       and tap words for the issuing header's profile, and WINDOW_FULL_COUNT
+       counts the refusal
+     - Versions, Messages
+   * - profile changes in two consecutive cycles: one message, of the second
+       version, for the second header's profile
+     - Versions, Sending, re-sending and cuts
+   * - the first header of the vectors at least 1,024 cycles after the
+       core's release
+     - Start-up after a core reset
    * - HISTORY_COUNT reads 256, and a set issued after 256 entries of a held
        estimate equals that estimate exactly at profile 10
      - Tap history, Quantization
@@ -305,10 +356,11 @@ Runs
        rate. Prints ``FIGURE symbol_cycles``, ``FIGURE mac_units`` and
        ``FIGURE resend_cycles``.
    * - ``+test=vectors``
-     - Replays the reference model's open-loop vectors with no gaps, compares
-       every decision word bit for bit, reads FFE_TAP0 to FFE_TAP19 in turn
-       while the block adapts, then reads FFE_TAP0 to FFE_TAP19 and FB_TAP1
-       to FB_TAP8.
+     - Replays the reference model's open-loop vectors with no gaps, from
+       1,024 cycles after the core's release on, so that every header of the
+       vectors is counted. Compares every decision word bit for bit, reads
+       FFE_TAP0 to FFE_TAP19 in turn while the block adapts, then reads
+       FFE_TAP0 to FFE_TAP19 and FB_TAP1 to FB_TAP8.
    * - ``+test=vectors +gaps +seed=5``
      - The same with random gaps on ``smp_valid``, stalls on ``dec_ready`` and
        a toggling ``tap_ready``, and with ``dec_ready`` held low for 140
@@ -329,10 +381,14 @@ Runs
      - A set for profile 10 is issued and cut at each of its nine words by a
        second profile change, with ``tap_ready`` high and then toggling. A
        message closed on its ninth word must carry the old b_8, which is
-       checked by requantizing the old set for the new profile. Then the far
-       end stops applying, the version window fills, and WINDOW_FULL_COUNT is
-       read, cleared, and swept against a write. The far end sends no profile
-       above 64-QAM, and no decision may fall in one.
+       checked by requantizing the old set for the new profile. With
+       ``tap_ready`` low, profile changes then fill the version window, and a
+       refused change follows the last issuing header by one, two or three
+       cycles. Two profile changes in consecutive cycles follow, with
+       ``tap_ready`` high. Then the far end stops applying, the version window
+       fills, and WINDOW_FULL_COUNT is read, cleared, and swept against a
+       write. The far end sends no profile above 64-QAM, and no decision may
+       fall in one.
    * - ``+test=resets +seed=3``
      - Both resets at their minimum of 160 ns from the start, then each alone
        and both together in traffic, with a header held through the core
@@ -344,12 +400,19 @@ Runs
        times with ``test_mode`` low and then high.
    * - ``+test=startup +seed=4``
      - Core reset while the far end applies version 0 after a wrap, then
-       while it applies version 5. The block must wait for the second header,
-       issue the zero set as R + 1, hold its taps and history, and adapt when
-       the far end reports the start-up version. In the first round the
-       first header after the reset reports version 0 with profile 6, and
-       the header that reports the start-up version also changes the profile
-       from 4 to 2. In the second round the profile changes while starting.
+       while it applies version 5. The block must wait 1,024 cycles and four
+       counted headers, issue the zero set as R + 1, hold its taps and
+       history, and adapt when the far end reports the start-up version. In
+       the first round the first header after the reset reports version 0
+       with profile 6, seven headers back to back cross the end of the wait,
+       and the header that reports the start-up version also changes the
+       profile from 4 to 2. In the second round the profile changes while
+       starting. Three more core resets follow, in 4-QAM with a far end that
+       applies a set two headers after it arrives, each with the confirming
+       header 0, 1 and 2 cycles after the first sample of a frame of an
+       unknown version. Last, the far end receives two sets whole just before
+       a core reset, applies them three headers after they arrived, and
+       ``tap_ready`` is low for 5,000 cycles from the reset.
    * - ``+test=boundary +seed=6``
      - A precursor channel, then one frame start that changes both the
        profile and the set. The decisions and the capture's x are compared
@@ -385,8 +448,8 @@ Runs
        so the floor remainder is exercised over bits 0 to 5. The 1,200
        symbols take about 0.2 s.
 
-The runs take about 8 s together in the sign-off's bench check, of which
-the history run takes 4.4 s.
+The runs take 17 to 20 s together in the sign-off's bench check on a machine
+shared with layout runs, of which the history run takes 8 to 11 s.
 
 Every run also ends by draining the block and checking that every accepted
 symbol gave exactly one decision. A run fails when fewer checks than its
