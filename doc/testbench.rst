@@ -445,8 +445,8 @@ Runs
        reset, reads it back, and then replays the ``step_`` vectors as the
        vectors run does, with the same tap reads. Every FFE and feedback
        update is a right shift with floor, and the FFE update drops six bits,
-       so the floor remainder is exercised over bits 0 to 5. The 1,200
-       symbols take about 0.2 s.
+       so the floor remainder is exercised over bits 0 to 5. The 3,600
+       symbols take about 0.6 s.
 
 The runs take 17 to 20 s together in the sign-off's bench check on a machine
 shared with layout runs, of which the history run takes 8 to 11 s.

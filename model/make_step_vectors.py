@@ -13,7 +13,7 @@ PREFIX = "step"
 CONTROL = 0x0000_0AE3
 
 # profile, symbols in that profile
-SCHEDULE = [(4, 500), (6, 300), (2, 200), (10, 200)]
+SCHEDULE = [(4, 1500), (6, 900), (2, 600), (10, 600)]
 
 
 class StepReceiver(make_tap_trace.TracingReceiver):

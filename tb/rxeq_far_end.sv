@@ -324,8 +324,9 @@ module rxeq_far_end
   endfunction
 
   // message receiver: keeps whole nine-word messages only
+  // no transfer counts before the first core reset, nor while the core is in reset
   always @(posedge clk) begin
-    if (tap_valid && tap_ready) begin
+    if (tap_valid && tap_ready && rst_n && core_reset_cycle >= 0) begin
       if (receive_count < 9) receive_words[receive_count] = tap_data;
       receive_count++;
       if (tap_last) begin
