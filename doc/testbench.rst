@@ -553,9 +553,9 @@ The following rules are not checked, or only in part:
 Surviving mutants
 -----------------
 
-The last mutation run of the sign-off command (commit of run place-4) caught
-27 of 30 mutants over all modules and 18 of 20 in control logic. These
-survived:
+The mutation run of the sign-off of run final-10 (commit 5a7c6ed) caught
+27 of 30 mutants over all modules and 18 of 20 in control logic, as the
+run of run place-4 did. These survived:
 
 .. list-table::
    :header-rows: 1

@@ -11,68 +11,54 @@ ten SRAM macros.
 
 ![Routed layout of rxeq](doc/images/layout.png)
 
-The picture is the routed layout of run final-9 (runs/final_9.rst), drawn by
-`make picture` from the final database: the version store (north-west), the
-capture SRAM (north-east) and the eight history SRAMs in two rows along the
-south edge.
+The picture is the routed layout of run final-10 (runs/final_10.rst), drawn
+by `make picture` from the final database: the version store (north-west),
+the capture SRAM (north-east) and the eight history SRAMs in two rows along
+the south edge.
 
 ## Status
 
-**Release 1.1 is not yet declared.** It changes no RTL. It adds an
-operating rule for dense profiles, which the profile controller of the chip
-must keep, and a flow that rebuilds the layout exactly from a clean
-checkout. What stands now, with the commits that gave the figures:
+**The base of run final-10 and respin-10 built on it are signed off**
+(SIGNOFF PASS for `rxeq-base`, 30 checks, and `rxeq-respin`,
+31 checks, with the own checks passing on both). They carry the RTL
+mended for four faults of the handoff controller and the flow's repairs of
+the rebuilt base's electrical misses. Release 1.1 is not declared: `make
+release`, a second clean `make signoff` at another path, and the views and
+integration figures of the new layouts have not been run. What stands now,
+with the commits that gave the figures:
 
-- The rule is stated in the specification (Operating rule for dense
-  profiles) and handed to the chip in the integration notes (Profile
-  controller). It is a condition that the customer's requirements do not
-  yet state, and it is put to the customer for acceptance. Outside the rule,
-  the early switch to 1024-QAM of release 1.0's history run still fails at
-  8 of 30 seeds, and one seed loses lock (`make history-margin`).
-- The testbench's far end plays the profile controller and keeps the rule
-  in every run that goes above 64-QAM, checking every decision, with a
-  step-down after a channel drift and a core reset in 1024-QAM.
-  `make dense-confirm` runs the profiles and history runs on 3,000 seeds
-  each from 100,001 on, on the base RTL and on the respin's patched RTL.
-  All 12,000 runs passed with no wrong decision: on the base RTL about
-  133 million decisions were checked in the history runs (78 million of
-  them in 1024-QAM) and 19 million in the profiles runs, and on the patched
-  RTL about 130 and 21 million. Every history run stepped down in its
-  drift and saw its core reset, and every step up came at a set distance of
-  40 LSB or less (run record Dense profile confirmation, bench of commit
-  7a47676). The seeds are those of a first pass that was stopped after two
-  failures, a wrong 16-QAM decision in the acquisition and a monitor fault.
-  The acquisition was then changed, with its steps chosen on seeds 4,001 to
-  5,500, so a confirmation on seeds that no change has seen is still to
-  run.
-- The layout rebuilds exactly. Synthesis had ordered the database by memory
-  address, so stages from global routing on differed between runs (run
-  record Repeatable rebuild). Two clean flows of commit 635833e from
-  checkouts at different paths built the same base, and the respin built on
-  each is the same too. Their fingerprints are committed in
-  `runs/fingerprints/`, and the sign-off's `rebuilt` check compares every
-  rebuild with them.
-- **The base of release 1.1 replaces final-9 as the base for silicon**,
-  because no checkout rebuilds final-9. The rebuilt base (runs repeat-1 and
-  repeat-2, commit 635833e) is a new layout with setup +0.086 ns at the
-  slow corner and hold +0.031 ns. The sign-off, run on repeat-1 in two
-  parts with the bench of commit f2b1991, reads 28 checks as passing, the
-  function checks on the new bench among them. It fails the electrical
-  check at two slew pins (2.593 ns against 2.507) and at one clock buffer's
-  fanout (16 against 8). Both misses stand in `signoff/pending` with their
-  causes. Their fixes in the flow are not yet run, and they will give
-  another layout and new fingerprints (run record Repeatable rebuild,
-  Sign-off of the rebuilt base). The respin built on this base reads 29
-  checks as passing, its frozen layers, both fingerprints, DRC and LVS among
-  them, and fails the same electrical items. The own checks of the layouts
-  pass on both (layout check, scan shift, spare count, XOR below Metal1).
-
-Open for release 1.1: the two clean `make signoff SIGNOFF_ARGS=--record`
-runs that the release needs (the second from another checkout path, each
-about four hours, neither run yet), the record of their figures, `make
-release` on both layouts, and the views and integration figures of the new
-base. The targets table below and the integration notes still give the
-figures of run final-9.
+- The RTL (commit 10adaa5) mends four faults that the base RTL shared with
+  the respin (design review R12-1 to R12-4): UNKNOWN_VERSION for a frame
+  that started before adaptation, a version issued in STARTING by the
+  header that confirms the start-up set, a refused profile change that
+  rewrote the profile of the version issued just before it, and a start-up
+  set that a set held by the far end across a core reset could confirm. The
+  last rests on two bounds on the far end, now stated in the interface (Tap
+  messages) and handed to the chip in the integration notes (Resets): a
+  word taken on `tap_data` reaches the far end within 1,024 cycles, and a
+  set held whole is applied by the fourth header after it arrived. The
+  block issues its start-up set at the fourth header accepted from 1,024
+  cycles after the core reset. Each fault has a bench test that fails with
+  the fault put back and passes on the mended RTL; the Murphi models follow
+  the new rules, and the message model fails on the old start-up.
+- The layout of run final-10 (flow of commit 979c1b5, respin ECO of commit
+  adfbc25) replaces the rebuilt base of release 1.1's first attempt. The
+  clock-tree stage now splits any clock net over the fanout limit of 8, the
+  third ECO round removes rebuffer chains on failing paths and buffers the
+  output of a driver that has no larger size, and global routing keeps 0.1
+  on Metal5. Nothing is left in `signoff/pending`.
+- The base fingerprint in `runs/fingerprints/` is that of run final-10 and
+  the respin's that of respin-10. The sign-off's `rebuilt` check compared
+  them with the layouts it judged, which are the same build. No second
+  clean flow of the final commit was run, so the exact rebuild rests on run
+  record Repeatable rebuild (commit 635833e) and on the flow's inputs being
+  unchanged since each stage of final-10 ran.
+- The operating rule for dense profiles (specification, Operating rule for
+  dense profiles) is unchanged and stays a condition that the customer's
+  requirements do not yet state. Its confirmation over 3,000 seeds (run
+  record Dense profile confirmation) was run on the RTL before the mend,
+  whose start-up came two headers earlier; it was not repeated on the
+  mended RTL.
 
 **Release 1.0** was declared on the layouts of run final-9 (base) and
 respin-9, with the records of commit 347631e (run record Release run:
@@ -86,7 +72,8 @@ Repeatable rebuild). Release 1.0
 was first declared on run final-7 and respin-8 (commit d2a7ba8), a
 declaration withdrawn because the stricter antenna deck marks three SRAM
 address nets of both layouts over the limit (run record Run final-7,
-Antennas at the SRAM pins).
+Antennas at the SRAM pins). Release 1.0's RTL has the four handoff faults
+above.
 
 **Listed weaknesses.**
 
@@ -102,104 +89,131 @@ Antennas at the SRAM pins).
 - The fingerprints guard the rebuild on machines of this kind. Another
   machine, with other floating-point library paths, was not tried and
   could still give another layout.
-- The respin stage releases held signal nets beside changed pins (three
-  on the rebuilt base, eleven in respin-9), so not every other wire is held
-  as built.
+- The respin stage releases held signal nets beside changed pins (one
+  in respin-10, eleven in respin-9), so not every other wire is held as
+  built.
+- The start-up rests on the far end's bounds. The bench's far end receives
+  each word at once, so the 1,024-cycle delivery bound is never stretched,
+  and the bound on applying a held set is checked only for sets held across
+  a core reset. The Murphi message model checks fewer profile changes and
+  history entries after its later core reset than before it, to stay
+  within its time limit.
+- The ECO rounds change held wires beside the nets they route again (120,
+  6 and 5 nets in run final-10), as the rounds' held-net reports list.
+- Three sentences still give only h + 4 for the first tap word after an
+  issue (specification, Sending, re-sending and cuts, and Pipeline budget;
+  the pipeline model's row), although two issues in consecutive cycles
+  bring it to h + 3, which is within the 8-cycle limit.
 
-Earlier layouts: run final-9 and respin-9 (release 1.0, runs/final_9.rst),
+Earlier layouts: the rebuilt base of runs repeat-1 and repeat-2 and its
+respin (electrical misses, runs/rebuild_1.rst), run final-9 and respin-9
+(release 1.0, runs/final_9.rst),
 run final-7 and respin-8 (withdrawn, runs/final_7.rst), run final-6 (the
 first signed-off base, runs/final_6.rst), respin-7 on it
 (runs/respin_7.rst), and respin-6 and -6b (a setup miss of 0.382 ns and its
 fix, runs/respin_6.rst).
 
-The figures below are from run final-9 and respin-9, unless a row names
-another run.
+The figures below are from run final-10 and respin-10, unless a row
+names another run.
 
-**RTL freeze.** The RTL is frozen at commit 973fb65 (the RTL of the
-synthesized netlist of commit 9c263e2, unchanged since). Later RTL changes
-need a reason from a report, a review or a failing test; none was needed for
-the closure. The planned size was corrected at the freeze to this RTL's
+**RTL freeze.** The RTL was frozen at commit 973fb65 (the RTL of the
+synthesized netlist of commit 9c263e2). Later RTL changes need a reason from
+a report, a review or a failing test. The only one since is commit 10adaa5,
+the mend of the four handoff faults (design review R12-1 to R12-4), each
+with a failing bench test. The respin's patches in `eco/` apply to it
+unchanged, and every script and patch in `eco/` serves the respin of run
+final-10, so none is left outside the build. The planned size was corrected at the freeze to this RTL's
 92,000 logic cells at synthesis; the first estimate was about 32,000 placed
 cells (runs/cell_count.rst has the cells per unit). At 56% starting
 utilization this RTL gives a 1.6:1 die of 2,509.92 x 1,568.70 um (3.937
 mm2) around a core of 2,460.00 x 1,515.78 um, derived in the specification
 (Floorplan, Outline).
 
-| Target | Specification | Base, run final-9 | Respin-9 on final-9 |
+| Target | Specification | Base, run final-10 | Respin-10 on final-10 |
 |---|---|---|---|
-| Core clock, slow corner | 137.5 MHz (7.272 ns) | setup +0.010 ns worst (slow); hold +0.025 ns worst (fast) | setup +0.010 ns worst (slow); hold +0.025 ns (fast) |
+| Core clock, slow corner | 137.5 MHz (7.272 ns) | setup +0.081 ns worst (slow); hold +0.030 ns worst (fast) | setup +0.081 ns worst (slow); hold +0.031 ns (fast) |
 | MAC units, symbol rate | 3 to 5, at least 19.6 Mbaud | 3 units, 7 cycles a symbol, 19.64 Mbaud | same bench figures on the patched RTL (bench passes) |
 | First re-sent tap word | within 8 cycles | 4 cycles | 4 cycles (bench goal) |
 | LMS update | within 12 cycles of the last sample | 10 cycles in the FFE taps (assertion in the tap unit) and in the feedback estimate (`make lms-latency`) | unchanged unit (the patches leave the estimator as it is) |
-| Cells | 92,000 logic cells at synthesis (first estimate about 32,000 placed) | 92,432 logic cells at synthesis, 112,551 placed | no cell added, moved, removed or resized (sign-off goals and frozen placement pass) |
-| Utilization | 56% at the floorplan | 56.17% as the floorplan check counts it; 62.9% on the routed layout | as the base |
+| Cells | 92,000 logic cells at synthesis (first estimate about 32,000 placed) | 92,630 logic cells at synthesis (94,469 with tie cells), 1,767,251 um2 of cells placed | no cell added, moved, removed or resized (sign-off goals and frozen placement pass) |
+| Utilization | 56% at the floorplan | 56.19% as the floorplan check counts it; 63.1% on the routed layout | as the base |
 | Outline | 1.6:1, die 3.860 to 3.945 mm2 | die 2,509.92 x 1,568.70 um (1.6000:1, 3.937 mm2) | as the base |
-| Spares | at least 3% of cell area, no site over 100 um from a group | 240 groups, 3.69% of the cell area, no site over 92.8 um (`make check-layout` on the final layout) | 14 spare cells for the range select, 3 for the re-send alarm, each under 30 (`make respin-spares`) |
-| Static IR drop | within 3% per rail | 0.47% VDD, 0.23% VSS | 0.47% VDD, 0.24% VSS |
-| Power | | 140.9 mW on the workload at the typical corner | 141.0 mW |
-| Clock slew | at most 150 ps at typical | 55.0 ps worst register clock pin | 55.0 ps; clock tree unchanged (frozen check) |
-| Capacitance, slew, fanout | Liberty limits | met; worst SRAM output 58.33 fF against 64, worst SRAM input slew 0.526 ns against 0.595 | met (the sign-off's electrical check, 19 items) |
-| Routing, DRC, LVS | clean | router 0 violations; DRC 0; LVS matches | ECO stage's router 2 markers, which the sign-off's DRC of the GDS does not find; sign-off routing check passes, DRC 0, LVS matches |
-| Antennas | the kit's rules | check_antennas 0; the stricter form of the kit's antenna deck 0 markers | the same |
+| Spares | at least 3% of cell area, no site over 100 um from a group | 240 groups, 3.67% of the cell area, no site over 92.0 um (`make check-layout` on the final layout) | 14 spare cells for the range select, 3 for the re-send alarm, each under 30 (`make respin-spares`) |
+| Static IR drop | within 3% per rail | 0.49% VDD, 0.40% VSS | 0.49% VDD, 0.40% VSS |
+| Power | | 139.9 mW on the workload at the typical corner | 139.8 mW |
+| Clock slew | at most 150 ps at typical | 45.5 ps worst register clock pin | 45.5 ps; clock tree unchanged (frozen check) |
+| Capacitance, slew, fanout | Liberty limits | met; worst SRAM output 61.3 fF against 64, worst SRAM input slew 0.322 ns against 0.476 (typical) | met (the sign-off's electrical check, 19 items) |
+| Routing, DRC, LVS | clean | router 0 violations; DRC 0; LVS matches | ECO stage's router 0 markers; sign-off routing check passes, DRC 0, LVS matches |
+| Antennas | the kit's rules | check_antennas 0; the stricter form of the kit's antenna deck not run | the same |
 
-Clock insertion delay and skew of the final layout of run final-9, from the
-clock port to the register and SRAM clock pins (`make clock-figures`,
+Clock insertion delay and skew of the final layout of run final-10, from
+the clock port to the register and SRAM clock pins (`make clock-figures`,
 nominal, without the derates; the two modes give the same figures):
 
 | Clock | Corner | Sinks | Insertion min / mean / max (ns) | Arrival spread (ns) | Worst local skew (ns) |
 |---|---|---|---|---|---|
-| clk | slow | 11,315 flops, 11 SRAM pins | 1.101 / 2.090 / 2.425 | 1.324 | 1.169 |
-| clk | typical | same | 0.717 / 1.332 / 1.612 | 0.895 | 0.734 |
-| clk | fast | same | 0.494 / 0.910 / 1.152 | 0.657 | 0.502 |
-| reg_clk | slow | 60 flops | 0.796 / 0.824 / 0.848 | 0.052 | 0.486 |
-| reg_clk | typical | same | 0.504 / 0.525 / 0.544 | 0.039 | 0.308 |
-| reg_clk | fast | same | 0.343 / 0.354 / 0.365 | 0.021 | 0.213 |
+| clk | slow | 11,331 flops, 11 SRAM pins | 1.658 / 2.129 / 2.537 | 0.880 | 0.930 |
+| clk | typical | same | 1.055 / 1.360 / 1.676 | 0.621 | 0.583 |
+| clk | fast | same | 0.717 / 0.930 / 1.183 | 0.466 | 0.401 |
+| reg_clk | slow | 60 flops | 0.912 / 0.975 / 1.030 | 0.118 | 0.428 |
+| reg_clk | typical | same | 0.575 / 0.618 / 0.657 | 0.081 | 0.271 |
+| reg_clk | fast | same | 0.389 / 0.414 / 0.439 | 0.050 | 0.186 |
 
 For `clk` the earliest sink is the capture SRAM's clock pin and the latest a
-history register (slow) or a spare flop (typical, fast), so the spread over all sinks is larger than any skew a timed path
-sees. The local skew is the worst between launch and capture of the reported
-setup paths, clock-gating checks included, which is why it exceeds the
-spread for `reg_clk`.
+spare flop, so the spread over all sinks is larger than the skew that most
+timed paths see. The local skew is the worst between launch and capture of
+the reported setup paths, clock-gating checks included, which is why it
+exceeds the spread for `reg_clk`. Against run final-9 the earliest sink is
+0.56 ns later at the slow corner and the mean 0.04 ns later.
 
 Sign-off records: `runs/signoff.csv` holds the recorded figures of
-`rxeq-base` (run final-9) and of `rxeq-respin` (run respin-9), both written
-by the release run's `--record` sign-offs. The records of the runs are in
-`runs/` (runs/index.rst lists them): the release run in runs/final_9.rst,
-the margin of the history run in runs/history_margin.rst, the withdrawn
-release run in runs/final_7.rst, the earlier base in runs/final_6.rst and
-the earlier respin layouts in runs/respin_7.rst and runs/respin_6.rst.
+`rxeq-base` (run final-10) and of `rxeq-respin` (run respin-10), both written
+by the `--record` sign-offs of run record Run final-10. The records of the
+runs are in `runs/` (runs/index.rst lists them): this run in
+runs/final_10.rst, the rebuild in runs/rebuild_1.rst, release 1.0's run in
+runs/final_9.rst, the margin of the history run in runs/history_margin.rst,
+the withdrawn release run in runs/final_7.rst, the earlier base in
+runs/final_6.rst and the earlier respin layouts in runs/respin_7.rst and
+runs/respin_6.rst.
 
 Closed: the specification, interface and design review; the Murphi models of
 the tap handoff; the bit-exact reference model; the RTL at full size with
-`MAC_UNITS` = 3; the closed-loop testbench (twelve runs) with the profile
-controller's operating rule; the constraints for both modes; the flow from
+`MAC_UNITS` = 3, mended for the four handoff faults; the closed-loop
+testbench (twelve runs) with the profile controller's operating rule and a
+test for each handoff fault; the constraints for both modes; the flow from
 synthesis to GDS with three ECO rounds, each routing only the nets whose
-pins changed, which rebuilds its layout exactly; the metal-only respin with
-its equivalence, frozen-layer, XOR and spare-count checks; the hand-off
-views of both layouts of release 1.0 (`make`; the respin's abstract is the
-base's byte for byte); the integration notes (doc/integration.rst, figures
-of run final-9); release 1.0.
+pins changed; the metal-only respin with its equivalence, frozen-layer, XOR
+and spare-count checks; the sign-off of run final-10 and respin-10; release
+1.0 on run final-9.
 
-Open: release 1.1 (above). Listed weaknesses besides those above: the
-respin's router can leave markers that the layout does not show (two in
-respin-7 and respin-9, none in respin-8 and on the rebuilt base), which the
-stage then leaves to the sign-off's DRC; the survivors of the mutation runs
-listed in the sign-off reports (bars met). Flat timing across a hierarchy
-does not apply, because the block is one flat level.
+Open: release 1.1, that is `make release` on the layouts of run final-10
+and respin-10, a second clean `make signoff` of the final commit at another
+path, and the hand-off views and integration figures of these layouts. The
+views of `make` and the figures of the integration notes (clocks, port
+timing, IR, power, respin against base) are still those of run final-9, and
+the clock insertion delay of run final-10 is longer (table above), so the
+port timing of final-9's views does not hold for it. The stricter antenna
+deck was not run on the layouts of run final-10. Listed weaknesses besides
+those above: the respin's router can leave markers that the layout does not
+show (two in respin-7 and respin-9, none in respin-8, on the rebuilt base
+and in respin-10), which the stage then leaves to the sign-off's DRC; the
+five survivors of the mutation runs listed in the testbench plan (bars
+met). Flat timing across a hierarchy does not apply, because the block is
+one flat level.
 
 ## The project's own checks
 
 | Check | Command | Result |
 |---|---|---|
-| No control output unknown after reset (Icarus, four-state) | `make four-state` | pass, in CI and in runs final-6, final-7 and final-9; on the patched RTL in runs respin-6, respin-7, respin-8 and respin-9 |
-| A pattern through every scan chain | `make scan-shift` | pass on the stitched netlist in CI, on the final layouts of runs final-6, final-7 and final-9 and on the respin layouts of runs respin-6, respin-7, respin-8 and respin-9 |
-| Feedback estimator LMS latency | `make lms-latency` | at most 10 cycles, limit 12, in CI and in runs final-6, final-7 and final-9 |
-| Die ratio, starting utilization, macros and their halos, rows clear of the pin edges, pins, chains, routing layers, spares | `make check-layout` (final layout), floorplan check in CI | pass on runs final-6, final-7 and final-9 and on the respin layouts of runs respin-6, respin-7, respin-8 and respin-9 |
-| Clock insertion delay and skew per corner and mode | `make clock-figures` | table above, run final-9 |
+| No control output unknown after reset (Icarus, four-state) | `make four-state` | pass, in CI and in runs final-6, final-7, final-9 and final-10; on the patched RTL in runs respin-6 to respin-10 |
+| A pattern through every scan chain | `make scan-shift` | pass on the stitched netlist in CI, on the final layouts of runs final-6, final-7, final-9 and final-10 and on the respin layouts of runs respin-6 to respin-10 |
+| Feedback estimator LMS latency | `make lms-latency` | at most 10 cycles, limit 12, in CI and in runs final-6, final-7, final-9 and final-10 |
+| Die ratio, starting utilization, macros and their halos, rows clear of the pin edges, pins, chains, routing layers, spares | `make check-layout` (final layout), floorplan check in CI | pass on runs final-6, final-7, final-9 and final-10 and on the respin layouts of runs respin-6 to respin-10 |
+| Clock insertion delay and skew per corner and mode | `make clock-figures` | table above, run final-10 |
 | Cells, flip-flops and area per unit at synthesis | `make unit-cells` | runs/cell_count.rst |
 | Two runs compared stage by stage | `scripts/compare_runs.py` | runs/final_6.rst, Repetition; runs/final_7.rst |
 | Fingerprint of a final layout (SHA-256 of each GDS layer, of the GDS instances and of the DEF), compared by the sign-off's `rebuilt` check | `scripts/layout_fingerprint.py`, run by `make final` and `make respin-layout` | run record Repeatable rebuild: equal for two clean flows at different paths, base and respin; a cell moved by one site fails the check |
-| Respin: layers below Metal1 against the base, spare cells per change | `make respin-xor`, `make respin-spares` | pass on run respin-9: every layer below Metal1 XORs to zero against the base; 14 and 3 spare cells counted, each change under 30 (respin-8: 15 and 3; respin-7: 14 and 3; respin-6: 16 and 3) |
+| Respin: layers below Metal1 against the base, spare cells per change | `make respin-xor`, `make respin-spares` | pass on run respin-10: every layer below Metal1 XORs to zero against the base; 14 and 3 spare cells counted, each change under 30 (respin-9: 14 and 3; respin-8: 15 and 3; respin-6: 16 and 3) |
 | Respin: timing models against the base's, table by table at each corner | `make respin-lib-compare` (part of `make`) | pass on the views of runs final-9 and respin-9: the same 215 pins and 748 tables at each corner; input setup grows by up to 0.202 ns (`smp_sof`) and hold by up to 0.170 ns (`hdr_valid`) at the slow corner, clock to output by up to 0.092 ns (`tap_data[16]`) (Coleraine-RXEQ integration, Metal-only respin) |
 | Worst arcs of the timing models per interface | `scripts/lib_summary.py` | Coleraine-RXEQ integration, Port timing, on the views of run final-9 |
 | Decision margin of release 1.0's early switch to 1024-QAM, 30 seeds, at two more steps and with the switch delayed (a measurement, outside the operating rule) | `make history-margin` | run record History run margin in 1024-QAM: errors at 8 of 30 seeds, one seed loses lock; unchanged on the new bench |
