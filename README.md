@@ -20,7 +20,8 @@ the south edge.
 
 **The base of run final-10 and respin-10 built on it are signed off**
 (SIGNOFF PASS for `rxeq-base`, 30 checks, and `rxeq-respin`,
-31 checks, with the own checks passing on both). They carry the RTL
+31 checks, with the own checks passing on both, from commit 5a7c6ed; run
+record Run final-10). They carry the RTL
 mended for four faults of the handoff controller and the flow's repairs of
 the rebuilt base's electrical misses. Release 1.1 is not declared: `make
 release`, a second clean `make signoff` at another path, and the views and
