@@ -34,6 +34,13 @@ dense-rule:
 dense-confirm: respin-src
 	DENSE_CONFIRM_BUILD=$(CHECKS_BUILD)/dense_confirm DENSE_CONFIRM_THREADS=$(CHECKS_THREADS) scripts/dense_confirm.sh
 
+# the acquisition run on many seeds at three and at five units, a measurement
+# (ACQUISITION_PATCH=scripts/acquisition_from_reset.patch counts step 1 of
+# the rule from the core reset instead)
+.PHONY: acquisition-runs
+acquisition-runs:
+	ACQUISITION_BUILD=$(CHECKS_BUILD)/acquisition ACQUISITION_THREADS=$(CHECKS_THREADS) scripts/acquisition_runs.sh
+
 UNIT_CELLS_BUILD ?= build/unit_cells
 CLOCK_FIGURES_BUILD ?= build/clock_figures
 

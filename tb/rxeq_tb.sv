@@ -461,7 +461,7 @@ module rxeq_tb;
   endtask
 
   // closed loop from reset: QPSK with a large step, then 16-QAM and 64-QAM at the reset step
-  task automatic converge(bit dense = 1, logic [31:0] steps_16qam = 32'h0000_0223);
+  task automatic converge(bit dense = 1);
     far_end.next_profile = 2;
     far_end.running = 1;
     wr(REG_CONTROL, 32'h0000_0223);
@@ -469,7 +469,6 @@ module rxeq_tb;
     wait_decisions(100);
     symbol_check_enable = 1;
     wait_decisions(300);
-    if (steps_16qam != 32'h0000_0223) wr(REG_CONTROL, steps_16qam);
     far_end.next_profile = 4;
     wait_decisions(400);
     wr(REG_CONTROL, CONTROL_RESET);
@@ -479,14 +478,48 @@ module rxeq_tb;
     end
   endtask
 
-  // acquisition as the operating rule has it: each profile at its own step, QPSK at MU 2, 16-QAM at MU 4 long
-  // enough for the sent set to follow, 64-QAM at MU 6; the bench's other runs keep 16-QAM at MU 2 and 64-QAM at
-  // MU 4, which give rare wrong decisions there
-  task automatic acquire();
-    converge(0, CONTROL_RESET);
-    wait_decisions(800);
+  // acquisition by step 1 of the operating rule: QPSK at MU 2 until the controller's STATUS poll reads ADAPTING
+  // and for 400 decisions after that poll, 16-QAM at the reset steps (MU 4) for 1,200 decisions, then 64-QAM at
+  // MU 6; the bench's other runs keep 16-QAM at MU 2 and 64-QAM at MU 4, which give rare wrong decisions there.
+  // The controller learns that the block adapts only from STATUS. Decisions are checked from 100 decisions after
+  // that poll, or, with acquire_checks_all, from the first decision of a QPSK frame on
+  bit acquire_checks_all = 0;
+  int acquire_adapting = -1;
+  int acquire_16qam = -1;
+  int acquire_64qam = -1;
+
+  task automatic acquire(int limit = 60000);
+    longint start;
+    if (!rule_watch) fail("rule: acquisition without the controller's STATUS polls");
+    acquire_adapting = -1;
+    far_end.next_profile = 2;
+    far_end.running = 1;
+    wr(REG_CONTROL, 32'h0000_0223);
+    start = cycle;
+    if (acquire_checks_all) begin
+      // a QPSK frame whose header the block has taken, and the decisions of earlier frames out of the pipeline
+      while (!(frames_since_reset > 0 && frame_profile == 2 && far_end.profile == 2)) begin
+        @(negedge clk);
+        if (cycle - start > limit) fail("rule: no QPSK frame after the controller's step to QPSK");
+      end
+      wait_decisions(16);
+      symbol_check_enable = 1;
+    end
+    while (!rule.adapting) begin
+      @(negedge clk);
+      if (cycle - start > limit) fail("rule: STATUS never read ADAPTING");
+    end
+    acquire_adapting = decisions;
+    wait_decisions(100);
+    symbol_check_enable = 1;
+    wait_decisions(300);
+    wr(REG_CONTROL, CONTROL_RESET);
+    far_end.next_profile = 4;
+    acquire_16qam = decisions;
+    wait_decisions(1200);
     wr(REG_CONTROL, RULE_ENTRY);
     far_end.next_profile = 6;
+    acquire_64qam = decisions;
     wait_decisions(300);
   endtask
 
@@ -1017,7 +1050,8 @@ module rxeq_tb;
     return 1;
   endfunction
 
-  // 6: each reset alone and together, and resets across register accesses
+  // 6: each reset alone and together, resets across register accesses, and acquisitions by the operating rule
+  // after core resets
   realtime core_fall = 0;
   realtime reg_fall = 0;
 
@@ -1273,6 +1307,10 @@ module rxeq_tb;
 
     release_timing(0);
     release_timing(1);
+
+    // acquisitions by the operating rule after core resets, on short, middle and long frames
+    resume();
+    rule_acquisitions(0);
     finish(8000);
   endtask
 
@@ -1862,6 +1900,71 @@ module rxeq_tb;
     finish(20000);
   endtask
 
+  // acquisitions by the operating rule on a channel and noise at which the 4-QAM acquisition decides whether
+  // 16-QAM holds: three starts, the first from power-up (in the resets run from a core reset) on the shortest
+  // frames, then after core resets in 64-QAM on frames of 40 to 64 symbols and on long frames. Every decision in
+  // the far end's profile is checked from the first QPSK frame of each start on
+  int acquire_frame_min [3] = '{16, 40, 160};
+  int acquire_frame_max [3] = '{40, 64, 400};
+
+  task automatic rule_acquisitions(bit power_up);
+    int earlier [11];
+    int seen;
+    longint start;
+    cycle_limit = cycle + 400000;
+    far_end.clear_channel();
+    far_end.set_gain(0, 1.0, 0.0);
+    far_end.set_gain(2, 0.22, 0.09);
+    far_end.set_gain(4, -0.10, 0.05);
+    far_end.set_gain(6, 0.03, -0.04);
+    far_end.noise = 0.6 / 32.0;
+    acquire_checks_all = 1;
+    for (int s = 0; s < 3; s++) begin
+      far_end.frame_min = acquire_frame_min[s];
+      far_end.frame_max = acquire_frame_max[s];
+      for (int p = 2; p <= 10; p++) earlier[p] = monitor.profile_checks[p];
+      symbol_check_enable = 0;
+      if (s == 0 && power_up) start_up();
+      else begin
+        // no decision is checked until the controller has seen the reset and the far end is back in QPSK; a
+        // controller that has not yet seen the block adapt has nothing to see
+        seen = rule.resets_seen;
+        reset_at(1, 0, 200.0);
+        start = cycle;
+        while (rule.adapting && rule.resets_seen == seen) begin
+          @(negedge clk);
+          if (cycle - start > 8 * acquire_frame_max[s] * SYMBOL_CYCLES + 4000)
+            fail("rule: core reset not seen in the registers");
+        end
+      end
+      rule_watch = 1;
+      acquire();
+      wait_frames(2);
+      wait_decisions(1000);
+      $display("%s%s%s", $sformatf("acquisition: start %0d, frames of %0d to %0d symbols: ", s, acquire_frame_min[s],
+                                   acquire_frame_max[s]),
+               $sformatf("STATUS read ADAPTING at decision %0d after the reset, ", acquire_adapting),
+               $sformatf("16-QAM from decision %0d, 64-QAM from decision %0d", acquire_16qam, acquire_64qam));
+      // the far end changes profile at its next frame, so the 16-QAM stretch can lose up to a frame
+      `RXEQ_CHECK(monitor.profile_checks[2] - earlier[2] >= 300
+                  && monitor.profile_checks[4] - earlier[4] >= 1100 - acquire_frame_max[s]
+                  && monitor.profile_checks[6] - earlier[6] >= 900,
+                  $sformatf("acquisition %0d: %0d, %0d and %0d decisions checked in 4-, 16- and 64-QAM", s,
+                            monitor.profile_checks[2] - earlier[2], monitor.profile_checks[4] - earlier[4],
+                            monitor.profile_checks[6] - earlier[6]))
+    end
+    `RXEQ_CHECK(rule.resets_seen == 2 && rule.step_ups == 0,
+                $sformatf("rule: %0d core resets seen, %0d step ups", rule.resets_seen, rule.step_ups))
+    drain();
+  endtask
+
+  // 12: the acquisitions alone, from power-up; not one of the bench's runs, but the run that make
+  // acquisition-runs repeats over many seeds and at three and five units
+  task automatic test_acquisition();
+    rule_acquisitions(1);
+    finish(8000);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -1881,6 +1984,7 @@ module rxeq_tb;
       "registers": test_registers();
       "stalls": test_stalls();
       "history": test_history();
+      "acquisition": test_acquisition();
       default: fail($sformatf("unknown test %s", test));
     endcase
   end
