@@ -10,7 +10,9 @@ A measurement of the decision margin in 1024-QAM after the layout runs added
 P-1. A review of the plan for release 1.1 added R11-1 to R11-5, on the
 operating rule for dense profiles and on the rebuild of the layout. Cases
 worked on the respin's RTL against the specification added R12-1 to R12-4,
-four faults of the handoff controller that the base RTL had too.
+four faults of the handoff controller that the base RTL had too. The
+operating rule's acquisition, worked against the mended start-up, added
+R13-1.
 Each row names the bench run or flow run that covers it. The
 bench runs are described in the testbench plan.
 
@@ -337,3 +339,18 @@ a cycle at three to five units, and the replica loop at five units.
        replica's set with the far end's in every frame; Murphi message
        model (a start-up set confirmed by a set from before the reset is an
        error)
+   * - R13-1
+     - The operating rule counted its 400 decisions of 4-QAM acquisition
+       from the core reset. With the start-up set issued at the fourth header
+       from 1,024 cycles after the reset, adaptation starts some 250 to 2,100
+       decisions after it, later the longer the frames are, so a controller
+       keeping the rule moved to 16-QAM with few or no adapting decisions
+       and lost decisions there, at three and at five units.
+     - high
+     - Step 1 of the rule counts the 400 decisions from the first STATUS
+       read that shows ADAPTING.
+     - bench run ``resets``: three acquisitions by the rule after core
+       resets, on frames of 16 to 40, 40 to 64 and 160 to 400 symbols, with
+       every decision checked from the first 4-QAM frame; ``make
+       acquisition-runs`` at three and five units (run record Acquisition
+       after start-up)

@@ -796,7 +796,10 @@ rule is a condition of the block that the customer's requirements do not
 yet state. In short, the controller:
 
 - acquires in 4-QAM after power-up and after every core reset of the block,
-  which it detects from STATUS, CONTROL and HISTORY_COUNT,
+  which it detects from STATUS, CONTROL and HISTORY_COUNT, and counts the
+  4-QAM acquisition's 400 decisions from the first STATUS read that shows
+  ADAPTING, not from the reset, since the start-up set, and with it
+  adaptation, comes later after the reset the longer the frames are,
 - writes and reads back the tracking steps before the first dense profile,
 - steps up above 64-QAM only when the last set sent lies within the rule's
   distance of FB_TAP1 to FB_TAP8 and the decision error has stayed under its

@@ -383,7 +383,8 @@ the send buffer is refilled, so the far end receives a whole and correct
 message. Otherwise the closing word is zero and the far end discards the
 short message. The new message follows at once.
 With ``tap_ready`` high from the header on, its first tap word is offered at
-h + 4, and at h + 6 at the latest after a cut.
+h + 4, or at h + 3 when the version was issued in the cycle after another,
+and at h + 6 at the latest after a cut.
 
 Start-up after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -411,6 +412,10 @@ newest version and is re-sent until the far end reports it. A profile change
 in STARTING only updates the header register, which is safe because every
 set is zero until adaptation starts. The first set for a profile taken in
 STARTING is issued in ADAPTING, by the next profile change or history entry.
+Adaptation therefore starts after the start-up wait and at least five
+headers, a number of decisions after the reset that grows with the frame
+length and the unit count, and the operating rule counts its acquisition
+from the start of adaptation (Operating rule for dense profiles).
 
 .. list-table::
    :header-rows: 1
@@ -475,10 +480,11 @@ set and the swap at the delayed frame flag.
        always reach ADAPTING
    * - Pipeline
      - an offered word is never withdrawn, the first tap word follows the
-       issuing header at h + 4 (h + 6 after a cut) with ``tap_ready`` high,
-       the send buffer is refilled for the issuing header's profile, port A
-       never writes the address that port B reads, the swapped-in set equals
-       the far end's set for the frame
+       issuing header by h + 4 at the latest (by h + 6 after a cut) with
+       ``tap_ready`` high, a bound that h + 3, for a version issued in the
+       cycle after another, also meets, the send buffer is refilled for the
+       issuing header's profile, port A never writes the address that port B
+       reads, the swapped-in set equals the far end's set for the frame
 
 The models are bounded. The message model allows two profiles, seven profile
 changes and two history entries, of which at most two profile changes and one
@@ -555,10 +561,17 @@ registers CONTROL, STATUS, HISTORY_COUNT and FB_TAP1 to FB_TAP8.
 
 The controller keeps these steps:
 
-1. After power-up or a core reset, the link acquires in 4-QAM for 400
-   decisions with CONTROL at 0x0000_0223, continues in 16-QAM for 1,200
-   decisions at the reset value 0x0000_0443, and then moves to 64-QAM with
-   CONTROL at 0x0000_0663.
+1. After power-up or a core reset, the link acquires in 4-QAM with CONTROL
+   at 0x0000_0223 until a STATUS read shows the state ADAPTING and for 400
+   decisions after that read, continues in 16-QAM for 1,200 decisions at the
+   reset value 0x0000_0443, and then moves to 64-QAM with CONTROL at
+   0x0000_0663. The 400 decisions are counted from that read and not from
+   the reset: adaptation starts only when a header reports the start-up set
+   (Start-up after a core reset), which comes later after the reset the
+   longer the frames are, and frames have no upper bound. At three units the
+   bench's acquisitions started adapting 235 to 340 decisions after the
+   reset with frames of 16 to 40 symbols, and 990 to 1,953 with frames of
+   160 to 400 symbols (run record Acquisition after start-up).
 2. Before the first profile above P_dense, the controller writes the
    tracking steps into CONTROL and reads them back.
 3. It steps up above P_dense only when the window holds 2,048 decisions and
@@ -691,8 +704,9 @@ fold. The terms of b_2 to b_8 are summed ahead of the loop, in full
 precision.
 
 A profile-changing header accepted at cycle h gives the first tap word of the
-new set at h + 4, and at h + 6 after a cut (section on the tap handoff). The
-limit is 8 cycles.
+new set at h + 4, or at h + 3 when the version was issued in the cycle after
+another, and at h + 6 after a cut (section on the tap handoff). The limit is
+8 cycles.
 
 Memories
 --------

@@ -175,8 +175,9 @@ record Operating rule for dense profiles.
      - What the controller does
    * - start, or a core reset seen
      - ceiling at ``RULE_DENSE``, window and decision error cleared; 4-QAM at
-       CONTROL 0x0000_0223, 16-QAM for 1,200 decisions at the reset value,
-       then 64-QAM at ``RULE_ENTRY``
+       CONTROL 0x0000_0223 until its STATUS read shows ADAPTING and for 400
+       decisions after that read, 16-QAM for 1,200 decisions at the reset
+       value, then 64-QAM at ``RULE_ENTRY``
    * - a test asks for a profile above ``RULE_DENSE``
      - writes ``RULE_CONTROL`` (the tracking steps) and reads it back, waits
        until the window holds ``RULE_WINDOW`` decisions and the set distance
@@ -188,7 +189,10 @@ record Operating rule for dense profiles.
        again
 
 The controller reads STATUS at every ``dec_sof`` while a test lets it share
-the register port, in the profiles and history runs. The register master
+the register port, in the profiles, history and resets runs. Its acquisition
+waits for a STATUS read of ADAPTING and never for the block's internal state,
+so it starts counting the 400 decisions of 4-QAM up to a frame after the block
+starts adapting. The register master
 serves one access at a time to the test and the controller. Each event
 prints a line that begins with ``rule:``, and every run ends with the
 controller's largest decision error in each profile and its counts of step
@@ -396,8 +400,19 @@ Runs
        reset. Then a core reset falls in each of 24 ``clk`` cycles of a read
        and of a write, and a register reset in each of 8 ``reg_clk`` cycles.
        CONTROL is written with every field bit inverted and a core reset
-       follows. Last, the release of each domain is timed three or four
-       times with ``test_mode`` low and then high.
+       follows. The release of each domain is then timed three or four
+       times with ``test_mode`` low and then high. Last come three
+       acquisitions by the profile controller's rule, each after a core
+       reset, on the channel 1, 0.22 + 0.09j, -0.10 + 0.05j,
+       0.03 - 0.04j (symbol-spaced) with noise of 0.6 LSB, with frames of 16
+       to 40, 40 to 64 and 160 to 400 symbols. The second and third resets
+       fall in 64-QAM. Every decision in the far end's profile is checked
+       from the first 4-QAM frame after the controller has seen the reset,
+       and each acquisition must check at least 300 decisions in 4-QAM,
+       1,100 less the longest frame in 16-QAM and 900 in 64-QAM. With the
+       rule counted from the reset instead
+       (``scripts/acquisition_from_reset.patch``) the run fails at its seed,
+       on a wrong 16-QAM decision.
    * - ``+test=startup +seed=4``
      - Core reset while the far end applies version 0 after a wrap, then
        while it applies version 5. The block must wait 1,024 cycles and four
@@ -449,7 +464,8 @@ Runs
        symbols take about 0.6 s.
 
 The runs take 17 to 20 s together in the sign-off's bench check on a machine
-shared with layout runs, of which the history run takes 8 to 11 s.
+shared with layout runs, of which the history run takes 8 to 11 s. The
+resets run took 4 s with its acquisitions.
 
 Every run also ends by draining the block and checking that every accepted
 symbol gave exactly one decision. A run fails when fewer checks than its
@@ -540,6 +556,12 @@ The following rules are not checked, or only in part:
 - Each run has one seed here. ``make dense-confirm``, outside CI, repeats the
   runs that reach a profile above 64-QAM on 3,000 more seeds each, on the
   base RTL and on the respin's (run record Dense profile confirmation).
+  ``make acquisition-runs``, also outside CI, repeats the resets run's
+  acquisitions, the first from power-up, over many seeds at three units and
+  at five, the five-unit bench built from a copy of the RTL with
+  ``MAC_UNITS`` at 5 (run record Acquisition after start-up). The acquisitions
+  use one channel, and the rule's 400 decisions are not shown to be enough on
+  channels with more intersymbol interference.
 - The RTL's assertions are disabled only while the synchronized reset is
   low. From a random start they can fire in the first cycles, before the
   bench's first reset has acted, and so they are read only from zero starts.

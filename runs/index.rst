@@ -331,6 +331,16 @@ design without the macros.
      -
      -
      - `Dense profile confirmation <dense_confirm.rst>`_
+   * - acquisition-runs
+     - RTL 10adaa5, bench 772eb28
+     - ``make acquisition-runs``: three acquisitions by the rule per seed at three and five units, seeds 200,001 to 201,000; 2,000 of 2,000 pass with step 1 counted from the STATUS read of ADAPTING, 200 of 200 fail with it counted from the reset (seeds to 200,100)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Acquisition after start-up <acquisition.rst>`_
    * - final-10
      - 10adaa5 to 979c1b5 in one build folder (stages after a fix ran again from the last good database); sign-off from 5a7c6ed
      - synthesis to GDS of the mended RTL with the clock-net split, Metal5 at 0.1, the rebuffer-chain removal and driver buffering of the third ECO round; ``make signoff-base SIGNOFF_ARGS=--record``: SIGNOFF PASS (30 checks), own checks pass
