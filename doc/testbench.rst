@@ -182,8 +182,13 @@ record Operating rule for dense profiles.
      - writes ``RULE_CONTROL`` (the tracking steps) and reads it back, waits
        until the window holds ``RULE_WINDOW`` decisions and the set distance
        is at most ``RULE_DISTANCE``, then raises the ceiling
-   * - decision error at its limit with the ceiling above ``RULE_DENSE``
+   * - decision error at its limit with the ceiling and the STATUS range
+       above ``RULE_DENSE``
      - steps down: ceiling at ``RULE_DENSE``
+   * - decision error at its limit with the ceiling above ``RULE_DENSE`` and
+       the STATUS range still at or below it
+     - restarts the window only, as step 4 of the rule steps down only at the
+       limit of a profile above P_dense
    * - STATUS range back at or below ``RULE_DENSE``
      - ceiling at ``RULE_DENSE``, so that the next step up needs the rule
        again

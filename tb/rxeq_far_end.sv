@@ -608,9 +608,11 @@ module rxeq_profile_rule
       if (filled == SPAN && error_rms() > range_worst[range]) range_worst[range] = error_rms();
     end
 
+    // step 4 of the rule: a step down at the limit of a profile above the dense limit; while STATUS still shows
+    // a profile at or below it after a step up, reaching that profile's limit restarts the window only
     if (over_limit()) begin
       clean = 0;
-      if (ceiling > dense) step_down();
+      if (ceiling > dense && range > dense) step_down();
     end else clean++;
   endfunction
 

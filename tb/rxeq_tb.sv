@@ -1979,12 +1979,12 @@ module rxeq_tb;
       "profiles": test_profiles();
       "messages": test_messages();
       "resets": test_resets();
+      "acquisition": test_acquisition();
       "startup": test_startup();
       "boundary": test_boundary();
       "registers": test_registers();
       "stalls": test_stalls();
       "history": test_history();
-      "acquisition": test_acquisition();
       default: fail($sformatf("unknown test %s", test));
     endcase
   end

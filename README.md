@@ -55,11 +55,18 @@ with the commits that gave the figures:
   record Repeatable rebuild (commit 635833e) and on the flow's inputs being
   unchanged since each stage of final-10 ran.
 - The operating rule for dense profiles (specification, Operating rule for
-  dense profiles) is unchanged and stays a condition that the customer's
-  requirements do not yet state. Its confirmation over 3,000 seeds (run
-  record Dense profile confirmation) was run on the RTL before the mend,
-  whose start-up came two headers earlier; it was not repeated on the
-  mended RTL.
+  dense profiles) stays a condition that the customer's requirements do not
+  yet state. Its first step now counts the 400 decisions of 4-QAM
+  acquisition from the controller's first STATUS read of ADAPTING, not from
+  the reset: with the start-up at the fourth counted header, adaptation
+  starts 235 to 2,152 decisions after the reset, later the longer the
+  frames (design review R13-1). Counted from the reset, the rule lost
+  16-QAM decisions in all 200 seeds of `make acquisition-runs` at three and
+  five units; counted from ADAPTING, 2,000 of 2,000 passed (run record
+  Acquisition after start-up). The bench's resets run ends with three such
+  acquisitions after core resets and fails at its seed with the rule
+  counted from the reset (`scripts/acquisition_from_reset.patch`).
+  DENSE_CONFIRM_PLACEHOLDER
 
 **Release 1.0** was declared on the layouts of run final-9 (base) and
 respin-9, with the records of commit 347631e (run record Release run:
@@ -101,10 +108,10 @@ above.
   within its time limit.
 - The ECO rounds change held wires beside the nets they route again (120,
   6 and 5 nets in run final-10), as the rounds' held-net reports list.
-- Three sentences still give only h + 4 for the first tap word after an
-  issue (specification, Sending, re-sending and cuts, and Pipeline budget;
-  the pipeline model's row), although two issues in consecutive cycles
-  bring it to h + 3, which is within the 8-cycle limit.
+- The acquisitions by the rule are measured on one channel and one noise
+  level. A channel with more intersymbol interference may need more than
+  400 adapting decisions in 4-QAM, and the rule gives the controller no
+  test of its own for that.
 
 Earlier layouts: the rebuilt base of runs repeat-1 and repeat-2 and its
 respin (electrical misses, runs/rebuild_1.rst), run final-9 and respin-9
@@ -220,6 +227,7 @@ one flat level.
 | Decision margin of release 1.0's early switch to 1024-QAM, 30 seeds, at two more steps and with the switch delayed (a measurement, outside the operating rule) | `make history-margin` | run record History run margin in 1024-QAM: errors at 8 of 30 seeds, one seed loses lock; unchanged on the new bench |
 | Figures that chose the operating rule's values (a measurement on seeds 1 to 300, 1,001 to 4,000 and 4,001 to 5,500) | `make dense-rule` | run record Operating rule for dense profiles |
 | Every dense-profile bench run on 3,000 seeds on the base and the respin RTL, failing on any wrong decision (outside CI, about two hours at 6 runs at a time) | `make dense-confirm` | run record Dense profile confirmation |
+| The rule's three acquisitions (power-up, then core resets, frames of 16 to 400 symbols) on many seeds at three and five units, failing on any wrong decision (outside CI, about 12 minutes for 1,000 seeds at 4 runs at a time) | `make acquisition-runs` | run record Acquisition after start-up: 2,000 of 2,000 pass; all 200 fail with `ACQUISITION_PATCH=scripts/acquisition_from_reset.patch` |
 | Clock slew at every clock-tree pin | none | does not apply: the SDC sets no clock-path transition limit |
 
 Each check was seen to fail once on a bad input.
