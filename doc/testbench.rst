@@ -543,7 +543,9 @@ The following rules are not checked, or only in part:
   switch is outside the operating rule and is no longer a bench run. ``make
   history-margin`` still measures it on a patched copy of the bench (run
   record History run margin in 1024-QAM): wrong decisions at 8 of 30 seeds,
-  and seed 22 loses lock. This is the outcome when the rule is not kept.
+  and seed 22 loses lock, on the RTL of commit 973fb65; wrong decisions at
+  13 of 30 seeds, and no loss of lock, on the mended RTL. This is the
+  outcome when the rule is not kept.
 - The rule is exercised on one channel, with one slow drift of one
   post-cursor and one core reset. A disturbance that takes the decision
   error from under its limit to the decision boundary within about a frame
@@ -580,8 +582,9 @@ The following rules are not checked, or only in part:
 Surviving mutants
 -----------------
 
-The mutation run of the sign-off of run final-10 (commit 5a7c6ed) caught
-27 of 30 mutants over all modules and 18 of 20 in control logic, as the
+The mutation runs of the two sign-offs of run final-10 (commits 5a7c6ed
+and c3a8e1e) each caught 27 of 30 mutants over all modules and 18 of 20 in
+control logic, with the same survivors, as the
 run of run place-4 did. These survived:
 
 .. list-table::

@@ -27,6 +27,9 @@ same three acquisitions, each after a core reset.
 
 The bench is that of commit 772eb28 (RTL of commit 10adaa5), built by
 Verilator 5.046, four runs at a time beside the dense-profile confirmation.
+The later controller change of commit c3a8e1e acts only with the ceiling
+above 64-QAM, which these runs never raise (each run checks that the
+controller made no step up), so it does not change them.
 
 Rule counted from the reset
 ---------------------------

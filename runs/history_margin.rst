@@ -120,3 +120,24 @@ give a decision error rate for the block. Both belong to the next change of
 the architecture, with its own design review. Not measured: other channels
 and noise levels, and the other bench runs that reach 1024-QAM (the
 profiles and messages runs).
+
+On the mended start-up
+----------------------
+
+``make history-margin`` (2 threads, 365 s) on the RTL of commit 10adaa5,
+whose start-up comes at the fourth counted header, gave the same report on
+the bench of commit 00c69d7 and on that of commit c3a8e1e::
+
+    | MU_FFE | decisions before the switch | seeds with errors | errors, first 1000 decisions | errors, later | rms first 1000 | rms later | peak later | set distance at the switch (LSB) |
+    |---|---|---|---|---|---|---|---|---|
+    | 8 | 0 more | 13 | 61 of 30000 | 3 of 478491 | 60.1 | 43.0 | 266 | 66 to 201 |
+    | 8 | 4000 more | 1 | 0 of 30000 | 1 of 479903 | 44.8 | 42.1 | 265 | 22 to 44 |
+    | 8 | 12000 more | 4 | 2 of 30000 | 4 of 480033 | 45.3 | 42.7 | 313 | 24 to 41 |
+    | 10 | 0 more | 25 | 379 of 30000 | 0 of 478491 | 71.3 | 20.4 | 191 | 64 to 201 |
+    | 12 | 0 more | 30 | 2059 of 30000 | 14 of 478491 | 111.2 | 24.0 | 324 | 71 to 201 |
+
+At the bench's own schedule 13 of 30 seeds now make wrong decisions, 64 in
+all, and none loses lock; the table of the Measurement section, with 8
+seeds and seed 22 losing lock, comes from the RTL of commit 973fb65. The early
+switch is still outside the operating rule, and the switch still comes with
+the sent set 66 to 201 LSB from b'.
