@@ -177,3 +177,40 @@ the sign-off's own run of it passed.
 Not run: ``make release``, the stricter antenna deck (stopped unfinished after about an hour, to
 free memory for the two sign-offs), a second clean flow of the
 final commit, and the hand-off views of these layouts.
+
+Sign-off after the rule's mend
+------------------------------
+
+Commits 772eb28 and c3a8e1e change the bench (the rule's acquisition
+counted from the controller's first STATUS read of ADAPTING, three
+acquisitions at the end of the resets run, and the controller's step down
+only at the limit of a profile above P_dense), and later commits change
+documents and records only. None of them changes an input of a flow stage
+(RTL, constraints, flow scripts), so the layouts of run final-10 and
+respin-10 were not built again. The bench's files are inputs of the
+sign-off, so both layouts were signed off again from the same clone, fast-
+forwarded to commit c3a8e1e, by the commands of ``make signoff-base``
+(without ``--record``) and, after ``make respin-src``, ``make respin-judge
+RESPIN_JOBS=8 RESPIN_THREADS=8``, the respin's beside the base's from its
+DRC on::
+
+    SIGNOFF PASS rxeq-base: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS rxeq-respin: 32 passed; not applicable: levels, faults
+
+The base's figures are those of the first sign-off (setup +0.081 ns, hold
++0.030 ns, 139.87 mW), and the ``record`` check, which compares them with
+``runs/signoff.csv``, passed (20 items). The gate-level runs passed from
+all four starts on both netlists, the resets run with its acquisitions
+among them, and the base's mutation run left the same five survivors. The base's
+DRC took 4,804 s beside the respin's sign-off and the dense-profile
+confirmation. Own checks: on the base ``make four-state``, ``make
+lms-latency``, ``make scan-shift`` and the layout check pass; on the respin
+the spare count (14 and 3 cells, each under 30), the XOR of every layer
+below Metal1 against the base (0 failures), four-state, scan shift and the
+layout check pass. The respin's DRC took 5,081 s. Both counts include
+the ``record`` check, which the first sign-off's ``--record`` run did not
+judge (31 and 32 checks against 30 and 31).
+
+An earlier sign-off from commit d1586e5 passed the base (31 checks) and
+was stopped during the respin's, when the repeated confirmation showed the
+controller fault that commit c3a8e1e mends.

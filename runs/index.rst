@@ -342,7 +342,7 @@ design without the macros.
      -
      - `Acquisition after start-up <acquisition.rst>`_
    * - final-10
-     - 10adaa5 to 979c1b5 in one build folder (stages after a fix ran again from the last good database); sign-off from 5a7c6ed
+     - 10adaa5 to 979c1b5 in one build folder (stages after a fix ran again from the last good database); sign-off from 5a7c6ed, and again from c3a8e1e (SIGNOFF PASS, 31 checks)
      - synthesis to GDS of the mended RTL with the clock-net split, Metal5 at 0.1, the rebuffer-chain removal and driver buffering of the third ECO round; ``make signoff-base SIGNOFF_ARGS=--record``: SIGNOFF PASS (30 checks), own checks pass
      - +0.081 (sign-off)
      - 0.0
@@ -352,7 +352,7 @@ design without the macros.
      - 1,767,251
      - `Run final-10 <final_10.rst>`_
    * - respin-10
-     - adfbc25, on the final database of final-10; sign-off from 5a7c6ed
+     - adfbc25, on the final database of final-10; sign-off from 5a7c6ed, and again from c3a8e1e (SIGNOFF PASS, 32 checks)
      - metal-only respin, one attempt, 0 router markers; ``make respin-judge SIGNOFF_ARGS=--record``: SIGNOFF PASS (31 checks), spare count, XOR and own checks pass
      - +0.081 (sign-off)
      - 0.0

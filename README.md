@@ -19,9 +19,12 @@ the south edge.
 ## Status
 
 **The base of run final-10 and respin-10 built on it are signed off**
-(SIGNOFF PASS for `rxeq-base`, 30 checks, and `rxeq-respin`,
-31 checks, with the own checks passing on both, from commit 5a7c6ed; run
-record Run final-10). They carry the RTL
+(SIGNOFF PASS for `rxeq-base`, 31 checks, and `rxeq-respin`,
+32 checks, with the own checks passing on both, from commit
+c3a8e1e; run record Run final-10, Sign-off after the rule's mend). The
+commits after 5a7c6ed, where these layouts were first signed off, change
+the bench, the documents and the records and no input of a flow stage, so
+the layouts were not built again. They carry the RTL
 mended for four faults of the handoff controller and the flow's repairs of
 the rebuilt base's electrical misses. Release 1.1 is not declared: `make
 release`, a second clean `make signoff` at another path, and the views and
@@ -61,12 +64,20 @@ with the commits that gave the figures:
   the reset: with the start-up at the fourth counted header, adaptation
   starts 235 to 2,152 decisions after the reset, later the longer the
   frames (design review R13-1). Counted from the reset, the rule lost
-  16-QAM decisions in all 200 seeds of `make acquisition-runs` at three and
-  five units; counted from ADAPTING, 2,000 of 2,000 passed (run record
+  decisions, mostly in 16-QAM, in all 200 seeds of `make acquisition-runs`
+  at three and five units; counted from ADAPTING, 2,000 of 2,000 passed (run record
   Acquisition after start-up). The bench's resets run ends with three such
   acquisitions after core resets and fails at its seed with the rule
   counted from the reset (`scripts/acquisition_from_reset.patch`).
-  DENSE_CONFIRM_PLACEHOLDER
+  The rule's confirmation over 3,000 seeds was repeated on the mended RTL
+  and its respin, with the bench of commit c3a8e1e: 12,000 of 12,000 runs
+  pass with no wrong decision (run record Dense profile confirmation).
+- The bench's profile controller now steps down only at the limit of a
+  profile above 64-QAM, as step 4 of the rule states (commit c3a8e1e). It
+  used to step down in 64-QAM when the error reached the 64-QAM limit right
+  after a step up, which failed one run of the repeated confirmation on a
+  coverage check, with no wrong decision (run record Dense profile
+  confirmation, First call).
 
 **Release 1.0** was declared on the layouts of run final-9 (base) and
 respin-9, with the records of commit 347631e (run record Release run:
@@ -224,7 +235,7 @@ one flat level.
 | Respin: layers below Metal1 against the base, spare cells per change | `make respin-xor`, `make respin-spares` | pass on run respin-10: every layer below Metal1 XORs to zero against the base; 14 and 3 spare cells counted, each change under 30 (respin-9: 14 and 3; respin-8: 15 and 3; respin-6: 16 and 3) |
 | Respin: timing models against the base's, table by table at each corner | `make respin-lib-compare` (part of `make`) | pass on the views of runs final-9 and respin-9: the same 215 pins and 748 tables at each corner; input setup grows by up to 0.202 ns (`smp_sof`) and hold by up to 0.170 ns (`hdr_valid`) at the slow corner, clock to output by up to 0.092 ns (`tap_data[16]`) (Coleraine-RXEQ integration, Metal-only respin) |
 | Worst arcs of the timing models per interface | `scripts/lib_summary.py` | Coleraine-RXEQ integration, Port timing, on the views of run final-9 |
-| Decision margin of release 1.0's early switch to 1024-QAM, 30 seeds, at two more steps and with the switch delayed (a measurement, outside the operating rule) | `make history-margin` | run record History run margin in 1024-QAM: errors at 8 of 30 seeds, one seed loses lock; unchanged on the new bench |
+| Decision margin of release 1.0's early switch to 1024-QAM, 30 seeds, at two more steps and with the switch delayed (a measurement, outside the operating rule) | `make history-margin` | run record History run margin in 1024-QAM: errors at 8 of 30 seeds and one seed losing lock on the RTL of commit 973fb65; errors at 13 of 30 seeds and no loss of lock on the mended RTL (commit 10adaa5), with the same report on the benches of commits 00c69d7 and c3a8e1e |
 | Figures that chose the operating rule's values (a measurement on seeds 1 to 300, 1,001 to 4,000 and 4,001 to 5,500) | `make dense-rule` | run record Operating rule for dense profiles |
 | Every dense-profile bench run on 3,000 seeds on the base and the respin RTL, failing on any wrong decision (outside CI, about two hours at 6 runs at a time) | `make dense-confirm` | run record Dense profile confirmation |
 | The rule's three acquisitions (power-up, then core resets, frames of 16 to 400 symbols) on many seeds at three and five units, failing on any wrong decision (outside CI, about 12 minutes for 1,000 seeds at 4 runs at a time) | `make acquisition-runs` | run record Acquisition after start-up: 2,000 of 2,000 pass; all 200 fail with `ACQUISITION_PATCH=scripts/acquisition_from_reset.patch` |
