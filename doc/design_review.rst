@@ -342,7 +342,7 @@ a cycle at three to five units, and the replica loop at five units.
    * - R13-1
      - The operating rule counted its 400 decisions of 4-QAM acquisition
        from the core reset. With the start-up set issued at the fourth header
-       from 1,024 cycles after the reset, adaptation starts some 250 to 2,100
+       from 1,024 cycles after the reset, adaptation starts 235 to 2,152
        decisions after it, later the longer the frames are, so a controller
        keeping the rule moved to 16-QAM with few or no adapting decisions
        and lost decisions there, at three and at five units.
