@@ -225,18 +225,21 @@ a cycle at three to five units, and the replica loop at five units.
        version issued at s or later.
      - Murphi pipeline model
    * - P-1
-     - A switch to 1024-QAM about 1,400 symbols after reset sends a set
-       averaged over about 21 history entries, some from the convergence,
-       82 to 183 LSB from the estimate. With four times the 64-QAM symbol
+     - A switch to 1024-QAM about 1,400 symbols after reset (release
+       1.0's history run) sends a set averaged over about 21 history
+       entries, some from the convergence, 82 to 183 LSB from the estimate.
+       With four times the 64-QAM symbol
        size the residual precoder error crosses the decision boundary, and
        the wrong decisions feed the replica and the estimator, which can
        lose lock.
      - high
      - The profile controller keeps the operating rule for dense profiles
        (specification, Operating rule for dense profiles), which the
-       requirements do not yet state. The early switch is outside the rule,
-       and its outcome is unchanged: errors at 8 of 30 seeds, loss of lock
-       at seed 22.
+       requirements do not yet state. The early switch is outside the rule.
+       On the RTL of the layouts it comes about 1,900 decisions after the
+       reset, with the set 66 to 201 LSB from the estimate, and gives
+       errors at 13 of 30 seeds and no loss of lock; on release 1.0's RTL,
+       errors at 8 of 30 seeds and loss of lock at seed 22.
      - bench runs ``profiles`` and ``history`` (the rule); ``make
        history-margin`` (the early switch); ``make dense-confirm``
    * - R11-1
@@ -288,9 +291,9 @@ a cycle at three to five units, and the replica loop at five units.
        release 1.1
    * - R11-5
      - The requirements set no hold-off before a dense profile, so a
-       controller built to them may switch 1,400 symbols after a reset,
-       where decisions fail at 8 of 30 seeds. No sign-off run shows this
-       under the plan.
+       controller built to them may switch to 1024-QAM about 1,900
+       decisions after a reset, where decisions fail at 13 of 30 seeds on
+       the RTL of the layouts. No sign-off run shows this under the plan.
      - medium
      - In part. The rule is listed as a condition that the requirements do
        not yet state, for the customer's acceptance, with the early-switch

@@ -807,9 +807,11 @@ yet state. In short, the controller:
 - steps down to 64-QAM as soon as the decision error reaches its limit.
 
 A controller that does not keep the rule can lose decisions and lock. In the
-testbench's early switch to 1024-QAM, about 1,400 decisions after a core
-reset, decisions failed at 8 of 30 seeds and one seed lost lock (run record
-History run margin in 1024-QAM). The block has no lock detector.
+testbench's early switch to 1024-QAM, about 1,900 decisions after the
+reset, decisions fail at 13 of 30 seeds on the RTL of the layouts, with no
+loss of lock in those seeds; on release 1.0's RTL one seed of 30 lost lock
+(run record History run margin in 1024-QAM). The block has no lock
+detector.
 
 Open points
 -----------

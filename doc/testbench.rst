@@ -538,13 +538,14 @@ The following rules are not checked, or only in part:
   40-cycle bound on recomputing the averages is internal. The history is
   filled only in the history run, with one held estimate, so a wrong
   subtraction shows only as a set that differs from that estimate.
-- The history run of release 1.0 switched to 1024-QAM about 1,400 decisions
-  after the core reset, while the sent set still lagged the estimate. That
-  switch is outside the operating rule and is no longer a bench run. ``make
-  history-margin`` still measures it on a patched copy of the bench (run
-  record History run margin in 1024-QAM): wrong decisions at 8 of 30 seeds,
-  and seed 22 loses lock, on the RTL of commit 973fb65; wrong decisions at
-  13 of 30 seeds, and no loss of lock, on the mended RTL. This is the
+- The early switch to 1024-QAM of release 1.0's history run, made while
+  the sent set still lags the estimate, is outside the operating rule and
+  is not a bench run. ``make history-margin`` measures it on a patched copy
+  of the bench (run record History run margin in 1024-QAM). On the mended
+  RTL the switch comes about 1,900 decisions after the reset, and decisions
+  are wrong at 13 of 30 seeds, with no loss of lock; on the RTL of commit
+  973fb65 it came about 1,400 decisions after the reset, with wrong
+  decisions at 8 of 30 seeds and loss of lock at seed 22. This is the
   outcome when the rule is not kept.
 - The rule is exercised on one channel, with one slow drift of one
   post-cursor and one core reset. A disturbance that takes the decision

@@ -136,7 +136,14 @@ the bench of commit 00c69d7 and on that of commit c3a8e1e::
     | 10 | 0 more | 25 | 379 of 30000 | 0 of 478491 | 71.3 | 20.4 | 191 | 64 to 201 |
     | 12 | 0 more | 30 | 2059 of 30000 | 14 of 478491 | 111.2 | 24.0 | 324 | 71 to 201 |
 
-At the bench's own schedule 13 of 30 seeds now make wrong decisions, 64 in
+The same report came again from ``make history-margin`` on commit 1a772db
+(4 threads). Its margin lines at the bench's own schedule (MU_FFE 8, no
+decisions added) put the first profile-10 decision at decision 1,857 to
+1,991 after the reset, later than the about 1,400 that the opening of this
+record gives for the RTL of commit 973fb65 (not measured again here), as
+the start-up comes at the fourth counted header.
+
+At the bench's own schedule 13 of 30 seeds make wrong decisions, 64 in
 all, and none loses lock; the table of the Measurement section, with 8
 seeds and seed 22 losing lock, comes from the RTL of commit 973fb65. The early
 switch is still outside the operating rule, and the switch still comes with

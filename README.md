@@ -37,7 +37,7 @@ with the commits that gave the figures:
   header that confirms the start-up set, a refused profile change that
   rewrote the profile of the version issued just before it, and a start-up
   set that a set held by the far end across a core reset could confirm. The
-  last rests on two bounds on the far end, now stated in the interface (Tap
+  last rests on two bounds on the far end, stated in the interface (Tap
   messages) and handed to the chip in the integration notes (Resets): a
   word taken on `tap_data` reaches the far end within 1,024 cycles, and a
   set held whole is applied by the fourth header after it arrived. The
@@ -46,8 +46,8 @@ with the commits that gave the figures:
   the fault put back and passes on the mended RTL; the Murphi models follow
   the new rules, and the message model fails on the old start-up.
 - The layout of run final-10 (flow of commit 979c1b5, respin ECO of commit
-  adfbc25) replaces the rebuilt base of release 1.1's first attempt. The
-  clock-tree stage now splits any clock net over the fanout limit of 8, the
+  adfbc25) is the base layout, and respin-10 is built on it. The
+  clock-tree stage splits any clock net over the fanout limit of 8, the
   third ECO round removes rebuffer chains on failing paths and buffers the
   output of a driver that has no larger size, and global routing keeps 0.1
   on Metal5. Nothing is left in `signoff/pending`.
@@ -59,25 +59,20 @@ with the commits that gave the figures:
   unchanged since each stage of final-10 ran.
 - The operating rule for dense profiles (specification, Operating rule for
   dense profiles) stays a condition that the customer's requirements do not
-  yet state. Its first step now counts the 400 decisions of 4-QAM
-  acquisition from the controller's first STATUS read of ADAPTING, not from
-  the reset: with the start-up at the fourth counted header, adaptation
+  yet state. Its first step counts the 400 decisions of 4-QAM acquisition
+  from the controller's first STATUS read of ADAPTING, since adaptation
   starts 235 to 2,152 decisions after the reset, later the longer the
-  frames (design review R13-1). Counted from the reset, the rule lost
-  decisions, mostly in 16-QAM, in all 200 seeds of `make acquisition-runs`
-  at three and five units; counted from ADAPTING, 2,000 of 2,000 passed (run record
-  Acquisition after start-up). The bench's resets run ends with three such
-  acquisitions after core resets and fails at its seed with the rule
-  counted from the reset (`scripts/acquisition_from_reset.patch`).
-  The rule's confirmation over 3,000 seeds was repeated on the mended RTL
-  and its respin, with the bench of commit c3a8e1e: 12,000 of 12,000 runs
-  pass with no wrong decision (run record Dense profile confirmation).
-- The bench's profile controller now steps down only at the limit of a
-  profile above 64-QAM, as step 4 of the rule states (commit c3a8e1e). It
-  used to step down in 64-QAM when the error reached the 64-QAM limit right
-  after a step up, which failed one run of the repeated confirmation on a
-  coverage check, with no wrong decision (run record Dense profile
-  confirmation, First call).
+  frames (design review R13-1). With the rule kept, 2,000 of 2,000 runs of
+  `make acquisition-runs` pass at three and five units; with step 1 counted
+  from the reset, all 200 seeds tried lose decisions, mostly in 16-QAM (run
+  record Acquisition after start-up). The bench's resets run ends with
+  three such acquisitions after core resets and fails at its seed with the
+  rule counted from the reset (`scripts/acquisition_from_reset.patch`).
+  The bench's profile controller keeps the rule as written, and steps down
+  only at the limit of a profile above 64-QAM (step 4). The rule's
+  confirmation over 3,000 seeds, on the RTL of the layouts and its respin
+  with the bench of commit c3a8e1e, gives 12,000 of 12,000 runs passing
+  with no wrong decision (run record Dense profile confirmation).
 
 **Release 1.0** was declared on the layouts of run final-9 (base) and
 respin-9, with the records of commit 347631e (run record Release run:
@@ -97,8 +92,10 @@ above.
 **Listed weaknesses.**
 
 - The rule is a condition on the chip's profile controller. The block has
-  no lock detector, and a controller that steps up early loses decisions
-  and can lose lock (design review rows P-1, R11-5).
+  no lock detector. A controller that steps up early loses decisions (13 of
+  30 seeds of the early switch on the RTL of the layouts), and a burst of
+  wrong decisions can grow to a loss of lock, as at one seed of 30 on
+  release 1.0's RTL (design review rows P-1, R11-5).
 - The bench's runs that stay at or below 64-QAM keep release 1.0's
   schedule, which reaches 64-QAM at the reset steps (MU 4). That step gives
   rare wrong decisions from step noise (29 of 3,000 seeds over about 2,000
@@ -235,7 +232,7 @@ one flat level.
 | Respin: layers below Metal1 against the base, spare cells per change | `make respin-xor`, `make respin-spares` | pass on run respin-10: every layer below Metal1 XORs to zero against the base; 14 and 3 spare cells counted, each change under 30 (respin-9: 14 and 3; respin-8: 15 and 3; respin-6: 16 and 3) |
 | Respin: timing models against the base's, table by table at each corner | `make respin-lib-compare` (part of `make`) | pass on the views of runs final-9 and respin-9: the same 215 pins and 748 tables at each corner; input setup grows by up to 0.202 ns (`smp_sof`) and hold by up to 0.170 ns (`hdr_valid`) at the slow corner, clock to output by up to 0.092 ns (`tap_data[16]`) (Coleraine-RXEQ integration, Metal-only respin) |
 | Worst arcs of the timing models per interface | `scripts/lib_summary.py` | Coleraine-RXEQ integration, Port timing, on the views of run final-9 |
-| Decision margin of release 1.0's early switch to 1024-QAM, 30 seeds, at two more steps and with the switch delayed (a measurement, outside the operating rule) | `make history-margin` | run record History run margin in 1024-QAM: errors at 8 of 30 seeds and one seed losing lock on the RTL of commit 973fb65; errors at 13 of 30 seeds and no loss of lock on the mended RTL (commit 10adaa5), with the same report on the benches of commits 00c69d7 and c3a8e1e |
+| Decision margin of release 1.0's early switch to 1024-QAM, 30 seeds, at two more steps and with the switch delayed (a measurement, outside the operating rule) | `make history-margin` | run record History run margin in 1024-QAM: errors at 8 of 30 seeds and one seed losing lock on the RTL of commit 973fb65; errors at 13 of 30 seeds and no loss of lock on the mended RTL (commit 10adaa5), whose switch comes 1,857 to 1,991 decisions after the reset, with the same report on the benches of commits 00c69d7, c3a8e1e and 1a772db |
 | Figures that chose the operating rule's values (a measurement on seeds 1 to 300, 1,001 to 4,000 and 4,001 to 5,500) | `make dense-rule` | run record Operating rule for dense profiles |
 | Every dense-profile bench run on 3,000 seeds on the base and the respin RTL, failing on any wrong decision (outside CI, about two hours at 6 runs at a time) | `make dense-confirm` | run record Dense profile confirmation |
 | The rule's three acquisitions (power-up, then core resets, frames of 16 to 400 symbols) on many seeds at three and five units, failing on any wrong decision (outside CI, about 12 minutes for 1,000 seeds at 4 runs at a time) | `make acquisition-runs` | run record Acquisition after start-up: 2,000 of 2,000 pass; all 200 fail with `ACQUISITION_PATCH=scripts/acquisition_from_reset.patch` |
